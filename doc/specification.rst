@@ -1,0 +1,418 @@
+Granite-ATU specification
+=========================
+
+Granite-ATU is the decode attention unit of a phone NPU. It scores one query
+token, eight heads of 64 BF16 elements, against a context whose keys and values
+are cached as INT4 with a per-token FP16 scale for each head, and it returns the
+BF16 attention output for all eight heads. It runs on one 1.2 GHz core clock
+and takes one context token every 8/LANES cycles, which is one token every two
+cycles at the planned four key lanes.
+
+The unit is built on two levels. Eight identical hardened tiles (``atu_tile``)
+each own one head. The top (``atu_top``) holds the stream ports, the query
+quantizer and table builder, the sequencer, the readout chain, the normalizer
+and the AXI4-Lite registers. The ports and registers are specified in the
+interface document (Granite-ATU interface). This document gives the operation,
+every number format with its rounding, the order of events that the result
+depends on, the resets, and the floorplan and clocking.
+
+Operation
+---------
+
+A job has three phases.
+
+1. The query arrives on ``s_axis_query`` as 64 beats, head-major. The quantizer
+   maps each head to INT8 with one power-of-two scale, and the table builder
+   writes that head's subset-sum table, its element sum Q and its query
+   exponent into the tile of the head.
+2. Keys and values stream in on ``s_axis_key`` and ``s_axis_value``, two beats
+   a token. In every tile, the key lanes score each key against the table, the
+   scale unit turns the integer score into a base-2 score, and the softmax keeps
+   the running maximum and sum and adds each value token, weighted, into the 64
+   accumulators.
+3. After the last value the sequencer reads the tiles head by head. The
+   normalizer divides each accumulator by its head's running sum, rounds to
+   BF16 and sends 64 beats on ``m_axis_ctx``.
+
+A new query is taken only when the previous job's context has been sent. Keys
+and values of a job are taken only after all eight tables of the job have been
+written.
+
+Query quantization
+------------------
+
+Element ``i`` of a head is a BF16 number with sign ``sg``, biased exponent
+``e`` (8 bits) and fraction ``f`` (7 bits). Its mantissa is ``mant = 128 + f``,
+or 0 when ``e`` is 0, so subnormal inputs count as zero. Exponent 255 carries no
+special meaning and is taken as an ordinary exponent, so the host must send
+finite numbers.
+
+For each head, ``emax`` is the largest ``e`` over its 64 elements. Each element
+becomes
+
+.. code-block:: text
+
+   sh    = emax - e + 1                              (1 or more)
+   mag   = (mant + 2^(sh-1)) >> sh    if sh <= 8,  else 0
+   mag   = min(mag, 127)
+   q     = sg ? -mag : mag                           (INT8 in [-127, 127])
+
+so the largest element lands in [64, 127]. The head's query scale is
+``2^(emax - 133)``: a BF16 element equals ``mant * 2^(e - 134)`` and ``q`` is
+``mant * 2^(e - emax - 1)`` before rounding. A head whose elements are all zero
+has ``emax`` = 0 and every ``q`` = 0.
+
+We chose a power-of-two scale over ``127 / max|x|`` because it needs no
+divider and keeps the scale an exponent that the score unit adds into its
+shift. It costs at most one bit of the INT8 range.
+
+Subset-sum tables
+-----------------
+
+Group ``g`` (0 to 15) holds elements ``4g`` to ``4g+3``. For each group the
+builder forms the eight mirrored entries
+
+.. code-block:: text
+
+   T_g(b) = sum over i = 0..3 of (2*b_i - 1) * q[4g+i]     for b = 0..7 (b_3 = 0)
+
+as 10-bit two's complement (|T| <= 508). The other eight patterns are their
+negatives, ``T_g(b) = -T_g(~b & 15)``. The builder also sends the head's
+element sum ``Q`` (14-bit signed) and ``emax`` (8 bits).
+
+Key scoring
+-----------
+
+Key element ``k`` is INT4 two's complement, ``k = -8 b_3 + 4 b_2 + 2 b_1 + b_0``
+in terms of its bit planes. A lane scores one 256-bit key in eight cycles, one
+bit plane of one half of the key a cycle. For plane ``p`` and group ``g`` the
+four bits ``u = {b_p of elements 4g+3, 4g+2, 4g+1, 4g}`` select
+
+.. code-block:: text
+
+   L(g, u) = T_g(u)               if u[3] = 0
+           = -T_g(~u & 7)         if u[3] = 1
+
+The lane adds the eight lookups of a half into a plane sum and accumulates
+
+.. code-block:: text
+
+   X = sum over planes p of w_p * sum over groups g of L(g, u(g, p)),
+       w_0 = 1, w_1 = 2, w_2 = 4, w_3 = -8
+
+in an 18-bit signed register. The integer score is exact:
+
+.. code-block:: text
+
+   S = (X - Q) / 2          (17-bit signed; X - Q is always even)
+
+which equals the dot product of the INT8 query with the INT4 key. The order in
+which a lane visits planes and halves is free, since the sum is exact.
+
+Score scale
+-----------
+
+The key scale ``ks`` of the token for this head is FP16 with sign ``sk``,
+exponent ``ek`` (5 bits) and fraction ``fk`` (10 bits). We use
+``mk = 1024 + fk`` and ``eek = ek`` for ``ek`` > 0, and ``mk = fk``, ``eek = 1``
+for ``ek`` = 0. Exponent 31 is taken as an ordinary exponent.
+
+The score in base-2 units is ``S * ks * 2^(emax-133) * log2(e) / 8``, carried
+as a 22-bit signed fixed-point number ``s`` with 10 fraction bits (range
+[-2048, 2048)). With ``C = 47274``, which is ``log2(e)`` rounded to 15 fraction
+bits:
+
+.. code-block:: text
+
+   P  = S * mk * C                                  (44-bit signed)
+   P  = sk ? -P : P
+   sh = emax + eek - 166
+   s  = sat22(P << sh)                               if sh >= 0
+      = sat22((P + 2^(-sh-1)) >>> -sh)               if sh < 0 (floor shift)
+
+``sat22`` clamps to [-2^21, 2^21 - 1]. The rounding is half up. A right shift of
+46 or more gives 0. Scores leave the scale unit in token order.
+
+Softmax
+-------
+
+The softmax works in base 2 on blocks of 16 consecutive tokens (tokens ``16b``
+to ``16b+15`` form block ``b``). The last block of a job holds the tokens that
+remain and can be shorter.
+
+Running maximum
+   ``M`` has the format of ``s`` and is empty at the start of a job. Each score
+   is compared with ``M`` in token order, and ``M`` takes the larger in the same
+   cycle. The first score of a job sets ``M``.
+
+Reference
+   When the last score of block ``b`` has been compared, the reference
+   ``R_b = ceil(M)`` is taken, a 13-bit signed integer:
+   ``R_b = (M + 1023) >>> 10``. The correction of block ``b`` is
+   ``d_b = R_b - R_(b-1)`` for ``b`` >= 1, never negative, and ``d_0 = 0``.
+   A shift uses ``min(d, 63)``.
+
+Weight
+   A value token ``t`` of block ``b`` gets ``p = 2^(s_t - R_b)``, which is at
+   most 1:
+
+   .. code-block:: text
+
+      x  = R_b * 1024 - s_t                 (x >= 0)
+      xi = x >> 10,  xf = x & 1023
+      i  = xf >> 4,  j = xf & 15
+      E(n) = round(65536 * 2^(-n/64))     for n = 0..64 (E(0) = 65536, E(64) = 32768)
+      pf = E(i) - (((E(i) - E(i+1)) * j) >> 4)
+      p  = (xi >= 17) ? 0 : pf >> xi        (17 bits, 16 fraction bits)
+
+   ``E`` is rounded half up. The table has 65 entries from 65536 down to
+   32768.
+
+Value scale
+   The value scale ``vs`` is FP16, decoded as the key scale into ``sv``,
+   ``mv`` and ``eev``. The tile's value exponent ``B`` is the ``eev`` of the
+   first value token that the job adds. Each token's weight is
+
+   .. code-block:: text
+
+      W  = p * mv                                   (28 bits)
+      k  = eev - B - 15
+      w  = min(65535, W << k)    if k >= 0
+         = W >> -k               if k < 0
+      w  = sv ? -w : w                              (17-bit signed)
+
+Accumulators
+   The running sum is 34 bits unsigned with 16 fraction bits. Each of the 64
+   accumulators is 32-bit signed. For value token ``t`` with INT4 elements
+   ``v_j``:
+
+   .. code-block:: text
+
+      sum   = (sum >> d) + p
+      acc_j = sat32((acc_j >>> d) + w * v_j)      for j = 0..63
+
+   where ``d`` is the correction that lands with this token (see below) and is
+   0 otherwise. ``>>>`` is an arithmetic (floor) shift and ``sat32`` clamps to
+   the 32-bit range. With every ``eev`` at most ``B`` no accumulator or sum can
+   overflow within 65,536 tokens: ``|w| <= 4095`` and ``|w * v| <= 32,760``.
+   The longest context is 65,536 tokens.
+
+At the start of a job the running sum and the accumulators are zero and ``B``
+is unset.
+
+Where the correction lands
+--------------------------
+
+The result depends on where each correction falls among the value tokens,
+because the shifts round. The unit fixes this order, so that the same data gives
+the same result whatever the stalls on either stream:
+
+* Every value token of block ``b-1`` is added in reference ``R_(b-1)``.
+* The correction ``d_b`` is then applied to the running sum and to all 64
+  accumulators.
+* Every value token of block ``b`` is added in reference ``R_b``.
+
+The correction of block ``b`` is applied only if value token ``16b`` is added
+later. When the value stream of a job ends before it, the accumulators and the
+sum keep their values, and no later correction applies.
+
+In time, the correction reaches the running sum and all 64 accumulators at
+most 6 cycles after the last score of block ``b`` has been compared, whether or
+not values are flowing. The order above is kept by holding the compare, not the
+correction: the last score of block ``b`` (``b`` >= 1) is compared only once the
+tile has received all of block ``b-1``'s value beats, or the end of the value
+stream. A value beat of block ``b`` enters the accumulators no earlier than the
+cycle in which that correction lands, and the sequencer admits it only when the
+block's last score will have been compared in time. At full rate the value
+stream of block ``b`` follows that of block ``b-1`` without a gap, so the order
+costs no throughput.
+
+The bench checks each correction's timing against the block's last compare
+and checks every output bit-exactly against the model.
+
+Sequencer rules
+---------------
+
+The sequencer holds back each stream as follows. All other timing is free.
+
+* Keys are taken only when the tile's score FIFO (32 entries) has room for
+  every score that can be in flight, and at most LANES tokens in any 8 cycles.
+* Value beats of block ``b`` are taken only once every key of block ``b`` has
+  been taken and its last score will be in the score FIFO by the time the
+  value beats of block ``b-1`` have reached the tile.
+* The key stream's TLAST fixes the token count ``N``. A key TLAST on beat 0 of
+  a token ends the key stream before that token, which is dropped, so ``N``
+  counts complete tokens only.
+* A value TLAST on token ``N-1`` ends the job normally.
+* A value TLAST on an earlier token ends the values of the job there. The
+  scores of the later tokens are dropped, and the remaining key beats up to the
+  key TLAST are taken and dropped without scoring and without FIFO space. A
+  value TLAST on beat 0 of a token drops that token as well. Error flag
+  ``value_early`` is set.
+* Value beats after token ``N-1`` are taken and dropped up to their TLAST.
+  Error flag ``value_late`` is set.
+* A key TLAST on beat 0 sets error flag ``key_half``.
+
+In every case the context is sent, and the next job starts clean.
+
+Normalizer
+----------
+
+For each head the normalizer reads the running sum ``sum``, the value exponent
+``B`` and the 64 accumulators ``a``. When ``sum`` is 0 every output is +0.
+Otherwise:
+
+.. code-block:: text
+
+   es = floor(log2(sum))                          (0..33)
+   ms = (es >= 15) ? sum >> (es - 15) : sum << (15 - es)     (in [2^15, 2^16))
+   r  = floor(2^31 / ms)                          (in (2^15, 2^16])
+   P  = a * r                                     (49-bit signed)
+   E  = B - 26 - es
+
+and the output is ``P * 2^E`` rounded to BF16. For ``P`` = 0 the output is +0.
+Otherwise, with ``L = floor(log2|P|)``, the eight bits of ``|P|`` from bit ``L``
+down are the mantissa, rounded to nearest with ties to even on the bits below;
+a carry out of the mantissa raises ``L`` by one. The biased exponent is
+``L + E + 127``. An exponent above 254 gives the largest finite BF16 of that
+sign, and one below 1 gives a zero of that sign. Neither can happen with the
+formats above, since the exponent stays within [68, 229].
+
+Accuracy against double precision
+---------------------------------
+
+The reference model also computes attention in double precision on the same
+quantized inputs: ``softmax(S_t * qs * ks_t / 8)`` over the tokens that the job
+adds, applied to ``v * vs``. The bound that the bench enforces is given in the
+section on verification.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Logic
+   * - clk
+     - ``clk``
+     - 833.3 ps
+     - tiles and all top datapath
+   * - axil_clk
+     - ``axil_clk``
+     - 1,666.6 ps
+     - AXI4-Lite slave and registers
+
+``axil_clk`` is divided from ``clk`` outside the unit, and each of its rising
+edges coincides with every second rising edge of ``clk``. The constraints
+declare it as generated from ``clk``, so paths between the clocks are timed as
+synchronous paths and need no synchronizer. In shift mode ``scan_en`` is 1 and
+both clock ports run at 100 MHz with aligned edges.
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer in its own clock domain, on assertion as well as release,
+so no flop sees a reset edge between clock edges. The synchronized reset first
+drops every ready output of its domain from a flop, and one cycle later resets
+the logic behind it, so no transfer completes on the edge where that logic
+resets. The top passes the core reset to the tiles through a register stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What it does
+     - Minimum length
+   * - ``rst_n``
+     - Abandons the current job. Stream ready outputs fall within three
+       ``clk`` cycles and the context stream stops. The sequencer, the
+       tiles' job state, the sticky status bits and the last job's counts are
+       cleared. The AXI4-Lite side keeps running, and its control register is
+       kept.
+     - 8 ``clk`` cycles
+   * - ``axil_rst_n``
+     - Resets the AXI4-Lite slave and the control register, so the enable
+       clears and no new job starts. A running job completes and its context is
+       sent. The sticky status bits live on the core side and are kept. An
+       AXI4-Lite transaction in progress is abandoned.
+     - 8 ``axil_clk`` cycles
+
+Tables, key buffers and accumulators have no reset. Every job clears what it
+needs when it starts.
+
+Tile boundary
+-------------
+
+Every tile pin is on the tile's west edge, which faces the spine. Every input
+is registered directly behind its pin and every output comes from a flop, so
+each path between the levels is a flop, a short wire and a flop. ``scan_en`` is
+the exception: it reaches the scan enables and the clock gates' test enables
+through a buffer tree and passes no flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - 1, 1
+     - Core clock; synchronous reset, active low, from a spine register
+   * - ``job_start``
+     - 1
+     - One-cycle pulse after the job's table is written and before its first
+       key beat. Clears the lanes, the score FIFO, the maximum, the
+       reference, the value exponent, the running sum and the accumulators.
+   * - ``key_valid``, ``key_beat``, ``key_end``
+     - 1, 1, 1
+     - A key beat (``key_beat`` 0 or 1). ``key_end`` marks the last key beat
+       of the job, and can also come alone (``key_valid`` low) when the key
+       stream ends without a beat to pass on.
+   * - ``key_data``, ``key_scale``
+     - 128, 16
+     - The head's slice of the key beat; its FP16 scale, on beat 0
+   * - ``val_valid``, ``val_beat``, ``val_end``, ``val_data``, ``val_scale``
+     - 1, 1, 1, 128, 16
+     - The same for values. ``val_end`` marks the last value beat that the
+       tile gets in the job, on beat 1, or comes alone.
+   * - ``tbl_we``, ``tbl_pair``, ``tbl_entries``
+     - 1, 3, 160
+     - Writes groups ``2*tbl_pair`` (bits [79:0]) and ``2*tbl_pair+1``
+       (bits [159:80]); entry ``b`` of a group in bits ``[10b+9:10b]``
+   * - ``tbl_head_we``, ``tbl_qsum``, ``tbl_qexp``
+     - 1, 14, 8
+     - Writes the head's Q and ``emax``
+   * - ``rd_sel``, ``rd_addr``
+     - 1, 4
+     - Readout request
+   * - ``rd_data``
+     - 256
+     - Two cycles after a request at the pins: for ``rd_addr`` 0 to 7,
+       accumulator ``8*rd_addr+i`` in bits ``[32i+31:32i]``; for 8, the
+       running sum in [33:0] and ``B`` in [38:34]. Zero when ``rd_sel`` was
+       low.
+   * - ``score_ready``
+     - 1
+     - One-cycle pulse for each block whose last score has entered the score
+       FIFO (the last, short block included)
+   * - ``busy``
+     - 1
+     - High while a value beat taken by the tile has not yet reached the
+       accumulators or a correction is pending
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 8, 8
+     - Scan; eight chains a tile
+
+The sequencer keeps to these rules at the tile pins:
+
+* Beats of a token arrive in order, beat 0 then beat 1, with gaps allowed, and
+  beat 0 of token ``t + LANES`` arrives no earlier than 8 cycles after beat 0
+  of token ``t``.
+* Value beats of block ``b`` arrive only after the tile has pulsed
+  ``score_ready`` for block ``b``, counted at the sequencer.
+* The number of tokens whose key has been sent and whose value has not, or
+  which have not been dropped, never exceeds 32.
+* Tables are written only between jobs, before ``job_start``.
+* After a job's ``val_end`` the sequencer waits until ``busy`` is low before
+  it reads the tile.

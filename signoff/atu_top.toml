@@ -1,0 +1,2 @@
+include = "signoff/atu_top.limits.toml"
+design = "design.json"
