@@ -12,9 +12,10 @@ The unit is built on two levels. Eight identical hardened tiles (``atu_tile``)
 each own one head. The top (``atu_top``) holds the stream ports, the query
 quantizer and table builder, the sequencer, the readout chain, the normalizer
 and the AXI4-Lite registers. The ports and registers are specified in the
-interface document (Granite-ATU interface). This document gives the operation,
-every number format with its rounding, the order of events that the result
-depends on, the resets, and the floorplan and clocking.
+interface document (Granite-ATU interface), and the floorplan, clocking and
+power grid in Granite-ATU floorplan. This document gives the operation, every
+number format with its rounding, the order of events that the result depends
+on, the resets and the tile boundary.
 
 Operation
 ---------
@@ -177,9 +178,13 @@ Value scale
 
       W  = p * mv                                   (28 bits)
       k  = eev - B - 15
-      w  = min(65535, W << k)    if k >= 0
+      w  = W << k                if k >= 0
          = W >> -k               if k < 0
+      w  = min(w, 65535)
       w  = sv ? -w : w                              (17-bit signed)
+
+   The clamp applies to both shifts: a token whose ``eev`` exceeds ``B`` by 5
+   or more can reach it.
 
 Accumulators
    The running sum is 34 bits unsigned with 16 fraction bits. Each of the 64
@@ -284,7 +289,7 @@ Accuracy against double precision
 The reference model also computes attention in double precision on the same
 quantized inputs: ``softmax(S_t * qs * ks_t / 8)`` over the tokens that the job
 adds, applied to ``v * vs``. The bound that the bench enforces is given in the
-section on verification.
+Granite-ATU verification plan.
 
 Clocks, resets and modes
 ------------------------

@@ -1,0 +1,195 @@
+Granite-ATU design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across the tile
+boundary and the corners, the clock and power plans, and the design's
+hazards. Rows 1 to 11 are the faults that this review showed. Rows 12 to 14
+were found afterwards by working further cases through the plan.
+Rows 15 to 17 check the changes that the Granite-ATU specification makes to the
+plan, each with the case that was worked through it.
+
+A test marked "not yet run" does not exist yet or has not passed. The rows are
+updated as the runs come in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - At 4 lanes a block of 16 tokens fills 32 value cycles. A separate
+       correction slot makes it 33, so with the maximum rising every block the
+       score FIFO fills and cycles_per_token times lanes comes to about 8.34,
+       over the 8.16 limit.
+     - high
+     - No slot. The shift is folded into the accumulate step
+       (``acc = (acc >>> d) + w*v``, ``sum = (sum >> d) + p``) and an idle
+       cycle adds a zero product.
+     - The sustained run (+test=sustained) and the power-virus run
+       (+test=power_virus), not yet run
+   * - 2
+     - A correction kept in order behind the previous block's values lands
+       13 cycles after the block's maximum when value TVALID drops for 10
+       cycles. Letting it overtake weights a late token in the old reference
+       (R = 3, R' = 5, s = 2.5 gives p = 0.707 instead of 0.177).
+     - high
+     - The correction lands at most 6 cycles after the block's last compare,
+       whether or not values flow. Row 12 fixes the order around it.
+     - A bench assertion on the cycles from each last compare to the corrected
+       sum and accumulators, in all runs, not yet run
+   * - 3
+     - ``rst_n`` falls just after an edge while query TVALID and TREADY are
+       high. TREADY is still 1 at the next edge, so the beat completes on the
+       edge where the capture flops reset and is lost. AWREADY and WREADY do
+       the same, and the write gets no response.
+     - high
+     - Ready outputs drop from flops one cycle before the logic behind them
+       resets. The plan's asynchronously gated ready is replaced by row 14.
+     - The reset runs, with an assertion that no handshake completes while the
+       logic behind the port is in reset, not yet run
+   * - 4
+     - At an estimated 1.6 W/mm2 under the virus, with two bump columns on a
+       die about 90 um wide, one source point a bump on thin M9 gives 2.7 to 3%
+       at the top alone, above its share and above the whole 2.4%.
+     - high
+     - Each bump is fed over its pad footprint on wide M8 and M9 straps. The
+       split is 0.4% for a tile and 2.0% for the top, and the top grid is
+       checked with lumped tile currents before the outline is frozen.
+     - Sign-off's IR check at both levels, the report per tile instance, and
+       the early top-grid IR run, not yet run
+   * - 5
+     - 36,000 cells fill 72% of a 7,200 um2 core only as synthesized. Swapping
+       about 6,100 flops for scan flops adds 445 um2 (78%), and layout growth of 8 to 24%
+       takes it to 84 to 97%, which will not route on M1 to M6.
+     - high
+     - The outline is sized for 72% placed, with scan flops, the clock tree and
+       repair buffers in (about 9,000 um2, 67 by 134 um, estimate).
+     - The tile's floorplan check in CI (utilization, aspect ratio, pin edge)
+       and the trial layout, not yet run
+   * - 6
+     - Keys carry 16 tokens and values 17. Value token 16 waits for a block
+       that does not close, so busy stays set. Stopping at the key count
+       instead pairs all later jobs' scores with values one token late.
+     - medium
+     - The key TLAST fixes N. An early value TLAST ends the job there, a late
+       one has its surplus beats dropped up to their TLAST, and both set an
+       error flag. The context is sent and the next job starts clean.
+     - The stream-error run, mismatches in both directions, each followed by a
+       clean job, not yet run
+   * - 7
+     - A registered ``scan_en`` is itself an SDFH whose SE is ``scan_en``. In
+       shift it loads its chain predecessor, and the tile's 6,000 or so flops
+       shift or capture at random.
+     - medium
+     - ``scan_en`` passes no flop. It runs from its port through a buffer tree
+       in each level.
+     - The scan shift simulation through every chain on the final netlists,
+       not yet run
+   * - 8
+     - A one-cycle done or error pulse that ends on a ``clk`` edge that is not
+       an ``axil_clk`` edge is not seen, and software polling for done waits
+       forever. A one-cycle clear from the AXI4-Lite side acts twice.
+     - medium
+     - Status events are sticky levels on the core side, cleared by a register
+       write. Commands are levels or toggles that the core acts on once.
+     - The AXI4-Lite run, with jobs ending and clears written in both phases of
+       ``axil_clk``, not yet run
+   * - 9
+     - With a register stage every two tiles counted from the middle, tiles 0
+       and 1 are one stage deeper than tiles 2 and 3. Read without gaps, tile
+       1's last words are ORed with tile 2's first.
+     - medium
+     - The readout of each tile passes the same number of stages to the
+       normalizer.
+     - The sustained run and the random-heads run, each output element
+       against the model, not yet run
+   * - 10
+     - Registering the spine side of every tile pin adds about 2,048 readout
+       flops and 1,552 table-bus flops, which the plan's 2,500-cell lines did
+       not hold. Placed, the top comes to about 35,000 cells.
+     - medium
+     - The readout is registered after the OR at each pair of tiles. The
+       estimates are now 4,000 cells for the readout chain and 2,700 for the
+       table bus, and placed counts are recorded apart from synthesized ones.
+     - Cell counts at first synthesis and at placement, recorded in the runs
+       table, not yet run
+   * - 11
+     - With 64 rescale shifters the tile came to about 38,100 cells at 4 lanes
+       and 35,600 at 3, so the rule "nearest 36,000" picks 3 lanes and a
+       quarter less throughput.
+     - medium
+     - None. The rate target scales with LANES, so the throughput goal is
+       written per lane. With row 1's fix the value path needs 32 shifters and
+       the estimate stays near 36,000 at 4 lanes.
+     - The first synthesis at 4 lanes and its sizing record, not yet run
+   * - 12
+     - A correction that lands a fixed time after a compare, while values are
+       added whenever the port delivers them, lets a few stall cycles move a
+       token across it. With acc = 3, w*v = 1 and d = 1, (3 + 1) >> 1 = 2 but
+       (3 >> 1) + (1 >> 1) = 1, so results depend on SRAM stalls and no model
+       can be bit-exact.
+     - high
+     - The order is fixed: block b-1's values in R_(b-1), then d_b, then block
+       b's values. The compare of a block's last score waits for the previous
+       block's values, and the sequencer admits block b's values only after
+       ``score_ready``. At full rate this costs no throughput.
+     - Runs with random stalls on both streams, bit-exact against the model,
+       which has no notion of timing, not yet run
+   * - 13
+     - 1,000 keys with the value TLAST on token 99. The remaining key beats
+       (about 870 tokens) stay at the port, so the next job scores them, or
+       the unit hangs waiting for score FIFO space.
+     - medium
+     - After an early value TLAST the sequencer takes and drops the remaining
+       key beats up to the key TLAST, without scoring and without FIFO space.
+       The next job's keys are taken only after that.
+     - The stream-error run with a long context, not yet run
+   * - 14
+     - ``rst_n`` falls just before a clock edge. Applied directly to ready
+       gates and synchronous-reset inputs, it changes a ready inside the
+       source's setup window, and flops reset on different edges or go
+       metastable.
+     - high
+     - Both resets pass two synchronizer flops in their domain on
+       assertion as well as release. Ready outputs drop from flops one cycle
+       before the logic resets. The minimum lengths (8 cycles of the domain's
+       clock) include these cycles.
+     - The reset runs and the clock-domain crossing check at sign-off, not yet
+       run
+   * - 15
+     - Change: the query scale is a power of two. A head whose largest element
+       has mantissa 128 maps it to 64 instead of 127, and mantissa 255 maps to
+       127 (128 clamped).
+     - low, accepted
+     - At most one bit of INT8 range is lost. In return there is no divider,
+       and the scale is an exponent that the score unit adds into its shift.
+     - The random-heads run against the model, and the model's comparison
+       with double precision, not yet run
+   * - 16
+     - Change: the value exponent B comes from the job's first value token.
+       With B = 10 and a later token at exponent 15, W can reach 134,152,192,
+       and W >> 10 = 131,008 does not fit in 17 bits. A token whose exponent
+       is more than 4 above B can overflow like this, and its weight is then
+       saturated at 65,535.
+     - low, accepted
+     - Saturation is defined, and with all exponents at most B no
+       accumulator can overflow within 65,536 tokens. Contexts whose value
+       scales rise within a job lose accuracy instead of wrapping.
+     - A run with value scales that rise within a job, bit-exact against the
+       model, not yet run
+   * - 17
+     - Change: block b's values are admitted before its last compare and held
+       in the tile until the correction lands. Since that compare waits for
+       block b-1's values (row 12), admitting block b's values only after it,
+       as planned, leaves a gap of at least four cycles (port, capture
+       and tile flops, estimate) per 32-cycle block, or 8 x 36 / 32 = 9.0
+       against the 8.16 limit.
+     - high
+     - The sequencer admits block b's values once ``score_ready`` is seen, so
+       at full rate they follow block b-1's without a gap.
+     - The sustained run (+test=sustained), not yet run

@@ -1,0 +1,214 @@
+Granite-ATU floorplan, clocking and power grid
+==============================================
+
+The eight tiles stand in one column, ``u_tile_0`` at the north, with channels
+of at most 10 um between them. The spine is a strip of standard cells along the
+west edge of the die, and each tile faces it with its west edge, where all of
+its signal pins are. Each tile's key and value slices enter the die on the west
+edge directly opposite the tile and are captured in the spine beside it, so no
+key or value wire runs along the unit. The quantizer, table builder, sequencer
+and normalizer sit in the middle of the spine, beside tiles 3 and 4. The table
+bus and the readout chain run north and south from there.
+
+We chose this over a central spine between two rows of four tiles. Such a spine
+carries about 2,200 key and value wires past its first column. On M4 and M6
+(20.8 and 15.6 tracks per um) that needs 70 to 90 um of spine height at two
+thirds to 85% of the tracks, and about a fifth more die area.
+
+Every area and outline below rests on estimated cell counts and an estimated
+average cell area. The trial layout's measured numbers will replace them, and
+the outline is fixed at RTL freeze.
+
+Tile outline
+------------
+
+We size the tile for 72% utilization as placed, with scan flops, the clock tree
+and repair buffers in. The average cell area is taken as 0.144 um2, about ten
+placement sites of 0.054 by 0.27 um. This figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Area (um2)
+   * - 36,000 cells as synthesized, 36,000 x 0.144
+     - 5,184
+   * - About 6,100 flops swapped for SDFHx1 (1.35 um wide against 1.08 um),
+       6,100 x 0.073
+     - 445
+   * - Netlist with scan
+     - 5,629
+   * - Layout growth of 8, 16 or 24%
+     - 6,079, 6,529 or 6,980
+   * - Core at 72% placed
+     - 8,443, 9,068 or 9,694
+
+We take the middle case, about 9,000 um2, as a 2:1 rectangle of 67 by 134 um
+(8,978 um2, 496 rows). It places at 68 to 78% across the growth range, and
+72.7% in the middle case. An outline taken from the synthesized area alone
+(7,200 um2) would end at 84 to 97%, which does not route on M1 to M6.
+
+Tile pins
+---------
+
+All tile signal pins are on the west edge, which is 134 um long. The
+specification's tile boundary table adds up as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+   * - ``clk``, ``rst_n``, ``job_start``
+     - 3
+   * - Key slice (valid, beat, end, 128 data, 16 scale)
+     - 147
+   * - Value slice (the same)
+     - 147
+   * - Table write (``tbl_we``, ``tbl_pair``, ``tbl_entries``,
+       ``tbl_head_we``, ``tbl_qsum``, ``tbl_qexp``)
+     - 187
+   * - Readout (``rd_sel``, ``rd_addr``, ``rd_data``)
+     - 261
+   * - ``score_ready``, ``busy``
+     - 2
+   * - Scan (``scan_en``, 8 ``scan_in``, 8 ``scan_out``)
+     - 17
+   * - Total
+     - 764
+
+A vertical edge takes its pins on the horizontal layers. In the ASAP7 technology
+LEF the M4 pitch is 48 nm and the M6 pitch 64 nm, so the edge has 2,791 M4
+tracks and 2,093 M6 tracks. Split over M4 and M6, the 764 pins need 382 a
+layer, which is one M4 track in seven and one M6 track in five, leaving room for
+the M6 power straps. M2 (36 nm, 3,722 tracks) is a third layer if pin groups
+must bunch opposite their spine flops. On one layer alone a pin would be needed
+every 175 nm, which is too dense for pin access.
+
+Spine and die
+-------------
+
+Beside each tile the spine holds the flops of that tile's boundary: the key and
+value capture flops (2 x 147), the table-bus register (187), the request, reset
+and status flops (9), and half of the 256-bit readout register that each pair of
+tiles shares (128). That is 618 flops, or 225 um2 as SDFHx1. Over the 144 um of
+spine beside a tile (tile and channel) they need only 2.6 um of width at 60%
+density.
+
+Two other loads set the width. The central units (quantizer 4,000, table
+builder 2,700, sequencer 2,000 and normalizer 10,000 cells) take about
+3,100 um2 of cells after 16% layout growth, or 4,800 um2 of spine at 65%
+density. With the boundary flops of tiles 3 and 4 they need about 19 um of
+width over the 288 um beside those tiles. The table bus and readout chain put
+about 460 wires through each cross-section of the spine. At 30% of the M3
+tracks and half of the M5 and M7 tracks (26.6 tracks per um) they need 17 um.
+We therefore make the spine 20 um wide. Beside the outer tiles its spare area
+takes the bus pipeline registers, repeaters and the clock trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - um
+   * - Die width
+     - 20 spine + 67 tile + 5 for core margins and the tile halo
+     - 92
+   * - Die height
+     - 8 x 134 tiles + 7 x 10 channels = 1,142, plus 18 at the south end
+     - 1,160
+   * - Die area
+     - 92 x 1,160
+     - 106,720 um2
+
+On the west edge of the die, the key and value slices of a tile (288 pins)
+enter over the 144 um opposite it, one pin per 0.5 um. The stream valid, last
+and ready pins sit beside the sequencer. The query and context pins (262) are
+on the east edge in the three middle channels, about 88 a channel, and their
+wires run west through those channels. They can't cross the tiles, because
+above a tile the top has only M7, which is vertical. The AXI4-Lite, clock,
+reset and scan pins are at the south end. The AXI4-Lite slave and the reset
+synchronizers sit there too, so the AXI4-Lite port registers stay together
+beside their pins.
+
+Timing across the tile boundary
+-------------------------------
+
+Every tile input is registered directly behind its pin, every output comes from
+a flop, and the spine registers the other side beside the tile. The tile's
+constraints put 40% of the period (0.4 x 833.3 = 333 ps) outside the tile on
+each side, counted from the mean clock arrival at the tile's registers. The
+tile keeps 833.3 - 333.3 - 25 = 475 ps for its side, less the flop's setup.
+
+Both budgets are generous. A path between the levels is a clock-to-output (80
+to 120 ps for a flop into a few fF in the kit's slow-corner Liberty), a few
+micrometres of wire and a setup, which is well under half of one side's budget.
+The longest such wires are those of the readout. The register that a pair of
+tiles shares sits between the two, so its wires from either tile run up to
+about 140 um and need a repeater, which still fits in 333 ps (estimate). ``scan_en`` is the exception to the rule. It passes no flop and is
+constrained only in the shift mode.
+
+Clocks
+------
+
+``clk`` and ``axil_clk`` enter at the south end. The ``clk`` tree runs north
+along the spine and branches beside each tile. The top's tree reaches each
+tile's ``clk`` pin earlier than the spine flops beside it by the tile's
+insertion delay, taken from the tile's timing view. The flops on both sides of
+the boundary then see the same edge. The key and value capture flops are port
+registers spread over 1,142 um, so the taps are balanced along the trunk to keep
+their arrivals close to the mean.
+
+The ``axil_clk`` tree is small and local to the AXI4-Lite slave. We balance its
+arrival to that of ``clk`` at the registers that it exchanges data with. The two
+clocks share no path inside the unit, so the 5% derate applies to both trees in
+full on those paths. Those paths have a whole ``clk`` period, which leaves
+ample room for the derate. In shift mode both clock ports run at 100 MHz with aligned
+edges, and a lockup latch sits wherever a chain passes from one clock tree to
+another. Flat timing across both levels checks the boundary and the balance.
+
+Power grid and IR drop
+----------------------
+
+A tile has M1 and M2 rails, M5 vertical straps and M6 horizontal straps, and
+its M6 straps are its power pins. The top has M7 vertical straps over the spine
+and the tiles, landing on the tiles' M6, then M8 horizontal and M9 vertical
+straps. M8 and M9 carry power only. The bump array has a 50 um pitch over the
+whole outline with VDD and VSS in a checkerboard. On the estimated die that is
+2 columns by 23 rows, or 23 bumps a rail. The grid scripts take a strap pitch
+for each region, so straps can be added over the lane arrays, and clock buffers
+in the lanes are spread by placement padding.
+
+The IR limit is 3% per rail at 1.25 times power-virus power. Static drop is
+linear in current, so this is 2.4% at power-virus power, which is where
+sign-off measures it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - At virus power
+     - At 1.25 times
+   * - A tile's own grid, from its pins
+     - 0.4%
+     - 0.5%
+   * - The top, from the bumps to the tile pins and the top's cells
+     - 2.0%
+     - 2.5%
+   * - Total
+     - 2.4%
+     - 3.0%
+
+The report for each tile instance adds the top's drop at that instance's pins
+to the instance's drop under its own activity.
+
+The top's share is the harder one. At an estimated 1.6 W/mm2 under the virus
+the die draws 171 mW, about 244 mA at the typical 0.7 V, or 11 mA a VDD
+bump. If each bump feeds the grid at one point, all of that current enters through one via stack
+and spreads out through thin M9. The drop of such spreading grows with the log
+of the ratio of the outer to the inner radius, and a via stack makes the inner
+radius tiny. The design review worked this case at 2.7 to 3% for the top alone
+(Granite-ATU design review, row 4). We therefore feed each bump over its pad
+footprint on wide M8 and M9 straps under it, which makes the inner radius that
+of the pad. The top grid is checked with lumped tile currents before the
+outline is frozen.
