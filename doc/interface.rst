@@ -95,7 +95,7 @@ each stream, apart from filling and draining.
      - The key stream ends before that token, which is dropped. N counts
        complete tokens.
      - ``key_half``
-   * - Value TLAST on a token before N-1
+   * - Value TLAST on a token before N-1, or on beat 0 of token N-1
      - The job's values end there. Scores of later tokens are dropped, and the
        remaining key beats up to the key TLAST are taken and dropped. A value
        TLAST on beat 0 drops that token too.
@@ -186,8 +186,19 @@ writes to them or to read-only bits have no effect.
      - 0x4154_5501
      - Identifies the unit and its register map.
 
-TOKENS, CYCLES and ERROR_TOKEN change together, once a job, when its last value
-beat is taken. The W1C bits and the counts are on the core side and are cleared
+TOKENS, CYCLES and ERROR_TOKEN change together, once a job, when both streams
+of the job have ended (N is not known at the last value beat when the key TLAST
+comes later). CYCLES counts from the edge that takes the first key beat to the
+edge that takes the last value beat, dropped surplus beats included.
+ERROR_TOKEN holds N for ``key_half`` (the index of the dropped token), the
+number of tokens whose values were added for ``value_early``, N for
+``value_late`` (the first surplus token), and 0 when the job had no error. The
+first error by the cycle of detection is recorded; within one cycle
+``key_half`` comes before ``value_early`` and ``value_late``.
+
+Byte strobe 0 must be set for a write to CTRL or STATUS to take effect; the
+other strobes are ignored. A new write address or write data is not taken
+until the previous write's response has been sent. The W1C bits and the counts are on the core side and are cleared
 by ``rst_n``. CTRL is on the AXI4-Lite side and is cleared by ``axil_rst_n``.
 
 Where requests meet
@@ -203,9 +214,10 @@ Where requests meet
        is sent, once both have been taken.
    * - A read and a write of the same register accepted in the same cycle
      - The read returns the value from before the write.
-   * - A write of 1 to a STATUS flag in the same cycle as the event that sets it
-     - The flag stays set. A flag is cleared only by a write that follows its
-       event.
+   * - A write of 1 to a STATUS flag and the event that sets it meet
+     - The write takes effect on the ``axil_clk`` edge that takes the last of
+       its address and data. An event in either of the two ``clk`` cycles that
+       end on that edge keeps its flag set. An earlier event is cleared.
    * - A read of STATUS after the response of a clearing write
      - Sees the flag cleared, unless a new event has set it since. The write
        response waits until the core side has acted on the clear.

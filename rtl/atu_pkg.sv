@@ -25,4 +25,10 @@ package atu_pkg;
   // log2(e) in 1.15 fixed point
   localparam logic [15:0] LOG2E_Q15 = 16'd47274;
 
+  // Top level
+  localparam int TOKEN_BITS      = 17;
+  localparam int READ_LATENCY    = 7;
+  localparam int CTX_FIFO_DEPTH  = 4;
+  localparam logic [31:0] UNIT_ID = 32'h4154_5501;
+
 endpackage

@@ -1,0 +1,413 @@
+// Normalizer. For each head the running sum arrives first: a leading-one
+// shift gives ms, and a radix-2 divider forms r = floor(2^31 / ms) over 17
+// cycles. The head's accumulator words then pass eight multipliers and a
+// BF16 rounding pipeline into a small output FIFO that feeds m_axis_ctx.
+// The sequencer issues a word only when the FIFO has room for it, counted
+// from the request, so the pipeline itself never stalls.
+module atu_normalize
+  import atu_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // request tags from the sequencer
+  input  logic          read_issue,
+  input  logic          read_sum,
+  input  logic          read_last,
+
+  input  logic [255:0]  word,
+
+  output logic          recip_done,
+  output logic          ctx_take,
+
+  output logic [127:0]  m_axis_ctx_tdata,
+  output logic          m_axis_ctx_tlast,
+  output logic          m_axis_ctx_tvalid,
+  input  logic          m_axis_ctx_tready
+);
+
+  // Request tags, delayed to meet their words
+  logic [READ_LATENCY-1:0] tag_valid;
+  logic [READ_LATENCY-1:0] tag_sum;
+  logic [READ_LATENCY-1:0] tag_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[READ_LATENCY-2:0], read_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_sum  <= {tag_sum[READ_LATENCY-2:0], read_sum};
+    tag_last <= {tag_last[READ_LATENCY-2:0], read_last};
+  end
+
+  logic word_is_sum;
+  logic word_is_data;
+  logic word_is_last;
+
+  assign word_is_sum  = tag_valid[READ_LATENCY-1] && tag_sum[READ_LATENCY-1];
+  assign word_is_data = tag_valid[READ_LATENCY-1] && !tag_sum[READ_LATENCY-1];
+  assign word_is_last = tag_last[READ_LATENCY-1];
+
+  // Running sum to ms
+  logic [33:0] sum_in;
+  logic [15:0] sum_shifted;
+  logic [5:0]  sum_zeros;
+
+  assign sum_in = word[33:0];
+
+  always_comb begin
+    logic [33:0] value;
+    value     = sum_in;
+    sum_zeros = '0;
+    if (value[33:2] == '0) begin
+      value        = value << 32;
+      sum_zeros[5] = 1'b1;
+    end
+    if (value[33:18] == '0) begin
+      value        = value << 16;
+      sum_zeros[4] = 1'b1;
+    end
+    if (value[33:26] == '0) begin
+      value        = value << 8;
+      sum_zeros[3] = 1'b1;
+    end
+    if (value[33:30] == '0) begin
+      value        = value << 4;
+      sum_zeros[2] = 1'b1;
+    end
+    if (value[33:32] == '0) begin
+      value        = value << 2;
+      sum_zeros[1] = 1'b1;
+    end
+    if (value[33] == 1'b0) begin
+      value        = value << 1;
+      sum_zeros[0] = 1'b1;
+    end
+    sum_shifted = value[33:18];
+  end
+
+  logic              prep_valid;
+  logic              prep_zero;
+  logic [15:0]       prep_ms;
+  logic [5:0]        prep_zeros;
+  logic [4:0]        prep_exp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prep_valid <= 1'b0;
+    end else begin
+      prep_valid <= word_is_sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_is_sum) begin
+      prep_zero  <= (sum_in == '0);
+      prep_ms    <= sum_shifted;
+      prep_zeros <= sum_zeros;
+      prep_exp   <= word[38:34];
+    end
+  end
+
+  // Divider, one quotient bit a cycle
+  logic        divide_active;
+  logic [4:0]  divide_count;
+  logic [15:0] remainder;
+  logic [16:0] quotient;
+  logic [15:0] divisor;
+  logic [16:0] remainder_doubled;
+  logic        remainder_fits;
+  logic [15:0] remainder_less;
+
+  assign remainder_doubled = {remainder, 1'b0};
+  assign remainder_fits    = (remainder_doubled >= {1'b0, divisor});
+  assign remainder_less    = 16'(remainder_doubled - {1'b0, divisor});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divide_active <= 1'b0;
+      divide_count  <= '0;
+      recip_done    <= 1'b0;
+    end else begin
+      recip_done <= 1'b0;
+      if (prep_valid) begin
+        divide_active <= 1'b1;
+        divide_count  <= '0;
+      end else if (divide_active) begin
+        divide_count <= divide_count + 5'd1;
+        if (divide_count == 5'd16) begin
+          divide_active <= 1'b0;
+          recip_done    <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The numerator 2^31 leaves 2^14 after its first 15 bits, since ms >= 2^15.
+  always_ff @(posedge clk) begin
+    if (prep_valid) begin
+      remainder <= 16'h4000;
+      quotient  <= '0;
+      divisor   <= prep_ms;
+    end else if (divide_active) begin
+      if (remainder_fits) begin
+        remainder <= remainder_less;
+        quotient  <= {quotient[15:0], 1'b1};
+      end else begin
+        remainder <= remainder_doubled[15:0];
+        quotient  <= {quotient[15:0], 1'b0};
+      end
+    end
+  end
+
+  // Head constants: r, E = B - 26 - es with es = 33 - zeros, and sum == 0
+  logic [16:0]       head_recip [8];
+  logic signed [7:0] head_shift;
+  logic              head_zero;
+
+  // One copy of r for each multiplier, to keep the fan-out of each bit at 32.
+  always_ff @(posedge clk) begin
+    if (recip_done) begin
+      for (int i = 0; i < 8; i++) begin
+        head_recip[i] <= quotient;
+      end
+      head_shift <= $signed({3'b000, prep_exp}) - 8'sd59 + $signed({2'b00, prep_zeros});
+      head_zero  <= prep_zero;
+    end
+  end
+
+  // Magnitude
+  logic        mag_valid;
+  logic        mag_last;
+  logic [31:0] magnitude [8];
+  logic [7:0]  mag_negative;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      magnitude[i]    <= word[32*i+31] ? 32'(-word[32*i +: 32]) : word[32*i +: 32];
+      mag_negative[i] <= word[32*i+31];
+    end
+    mag_last <= word_is_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mag_valid <= 1'b0;
+    end else begin
+      mag_valid <= word_is_data;
+    end
+  end
+
+  // Partial products, six bits of r each
+  logic        part_valid;
+  logic        part_last;
+  logic [37:0] part_low [8];
+  logic [37:0] part_middle [8];
+  logic [36:0] part_high [8];
+  logic [7:0]  part_negative;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      part_low[i]    <= magnitude[i] * head_recip[i][5:0];
+      part_middle[i] <= magnitude[i] * head_recip[i][11:6];
+      part_high[i]   <= magnitude[i] * head_recip[i][16:12];
+    end
+    part_negative <= mag_negative;
+    part_last     <= mag_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_valid <= 1'b0;
+    end else begin
+      part_valid <= mag_valid;
+    end
+  end
+
+  // Product |P|, at most 2^47
+  logic        product_valid;
+  logic        product_last;
+  logic [47:0] product [8];
+  logic [7:0]  product_negative;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      product[i] <= 48'(part_low[i]) + 48'({part_middle[i], 6'd0}) + 48'({part_high[i], 12'd0});
+    end
+    product_negative <= part_negative;
+    product_last     <= part_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= part_valid;
+    end
+  end
+
+  // Leading-one shift: bit L of |P| moves to bit 47, which is then implied
+  logic [47:0] normal_value [8];
+  logic [5:0]  normal_zeros [8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [47:0] value;
+      value           = product[i];
+      normal_zeros[i] = '0;
+      if (value[47:16] == '0) begin
+        value              = value << 32;
+        normal_zeros[i][5] = 1'b1;
+      end
+      if (value[47:32] == '0) begin
+        value              = value << 16;
+        normal_zeros[i][4] = 1'b1;
+      end
+      if (value[47:40] == '0) begin
+        value              = value << 8;
+        normal_zeros[i][3] = 1'b1;
+      end
+      if (value[47:44] == '0) begin
+        value              = value << 4;
+        normal_zeros[i][2] = 1'b1;
+      end
+      if (value[47:46] == '0) begin
+        value              = value << 2;
+        normal_zeros[i][1] = 1'b1;
+      end
+      if (value[47] == 1'b0) begin
+        value              = value << 1;
+        normal_zeros[i][0] = 1'b1;
+      end
+      normal_value[i] = value;
+    end
+  end
+
+  logic              shift_valid;
+  logic              shift_last;
+  logic [7:0]        shift_top [8];
+  logic [7:0]        shift_sticky;
+  logic [7:0]        shift_zero;
+  logic [7:0]        shift_negative;
+  logic signed [9:0] shift_exp [8];
+
+  // The biased exponent before rounding is L + E + 127 with L = 47 - zeros.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      shift_top[i]    <= normal_value[i][46:39];
+      shift_sticky[i] <= |normal_value[i][38:0];
+      shift_zero[i]   <= (product[i] == '0) || head_zero;
+      shift_exp[i]    <= 10'sd174 + 10'(head_shift) - $signed({4'b0000, normal_zeros[i]});
+    end
+    shift_negative <= product_negative;
+    shift_last     <= product_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= product_valid;
+    end
+  end
+
+  // Round to nearest even and pack BF16
+  logic [127:0] packed_beat;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic              round_up;
+      logic [7:0]        fraction;
+      logic signed [9:0] exponent;
+      round_up = shift_top[i][0] && (shift_sticky[i] || shift_top[i][1]);
+      fraction = {1'b0, shift_top[i][7:1]} + {7'd0, round_up};
+      exponent = shift_exp[i] + {9'd0, fraction[7]};
+      if (shift_zero[i]) begin
+        packed_beat[16*i +: 16] = 16'h0000;
+      end else if (exponent > 10'sd254) begin
+        packed_beat[16*i +: 16] = {shift_negative[i], 15'h7F7F};
+      end else if (exponent < 10'sd1) begin
+        packed_beat[16*i +: 16] = {shift_negative[i], 15'h0000};
+      end else begin
+        packed_beat[16*i +: 16] = {shift_negative[i], exponent[7:0], fraction[6:0]};
+      end
+    end
+  end
+
+  logic         beat_valid;
+  logic         beat_last;
+  logic [127:0] beat_data;
+
+  always_ff @(posedge clk) begin
+    beat_data <= packed_beat;
+    beat_last <= shift_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= shift_valid;
+    end
+  end
+
+  // Output FIFO behind the port register. TREADY only steers the port
+  // register and the read side, to keep its fan-out small.
+  logic [128:0] fifo_entry [CTX_FIFO_DEPTH];
+  logic [1:0]   fifo_write;
+  logic [1:0]   fifo_read;
+  logic [2:0]   fifo_count;
+  logic         port_load;
+  logic         from_fifo;
+  logic         to_fifo;
+
+  assign ctx_take  = m_axis_ctx_tvalid && m_axis_ctx_tready;
+  assign port_load = !m_axis_ctx_tvalid || m_axis_ctx_tready;
+  assign from_fifo = port_load && (fifo_count != 3'd0);
+  assign to_fifo   = beat_valid && !(port_load && (fifo_count == 3'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_write        <= '0;
+      fifo_read         <= '0;
+      fifo_count        <= '0;
+      m_axis_ctx_tvalid <= 1'b0;
+    end else begin
+      fifo_write        <= fifo_write + {1'b0, to_fifo};
+      fifo_read         <= fifo_read + {1'b0, from_fifo};
+      fifo_count        <= fifo_count + {2'b00, to_fifo} - {2'b00, from_fifo};
+      if (port_load) begin
+        m_axis_ctx_tvalid <= (fifo_count != 3'd0) || beat_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_fifo) begin
+      fifo_entry[fifo_write] <= {beat_last, beat_data};
+    end
+  end
+
+  logic [128:0] port_next;
+
+  assign port_next = (fifo_count != 3'd0) ? fifo_entry[fifo_read] : {beat_last, beat_data};
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      {m_axis_ctx_tlast, m_axis_ctx_tdata} <= port_next;
+    end
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n && to_fifo && !from_fifo) begin
+      assert (fifo_count < 3'(CTX_FIFO_DEPTH))
+        else $error("normalizer: context FIFO overflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,580 @@
+// Job sequencer. It takes the query, starts the job once the tables are in
+// the tiles, and then runs the key and value streams: keys go to the lanes
+// within the lane rate and the score FIFO credit, and a value beat of block b
+// is taken only after every tile has reported block b's scores. When both
+// streams have ended and the tiles are idle it reads the tiles head by head
+// into the normalizer. Every TREADY is a flop whose next value is chosen by
+// the incoming TVALID and TLAST, so the ready outputs never wait a cycle for
+// state to settle.
+module atu_sequencer
+  import atu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  ready_rst_n,
+  input  logic                  enable,
+
+  // query stream
+  input  logic                  s_axis_query_tvalid,
+  output logic                  s_axis_query_tready,
+  output logic                  query_take,
+  input  logic                  tables_done,
+
+  // key stream
+  input  logic                  s_axis_key_tvalid,
+  input  logic                  s_axis_key_tlast,
+  output logic                  s_axis_key_tready,
+
+  // value stream
+  input  logic                  s_axis_value_tvalid,
+  input  logic                  s_axis_value_tlast,
+  output logic                  s_axis_value_tready,
+
+  // tile control
+  output logic                  job_start,
+  output logic                  key_valid,
+  output logic                  key_beat,
+  output logic                  key_end,
+  output logic                  val_valid,
+  output logic                  val_beat,
+  output logic                  val_end,
+  input  logic [HEADS-1:0]      tile_score_ready,
+  input  logic [HEADS-1:0]      tile_busy,
+
+  // readout
+  output logic                  read_issue,
+  output logic [2:0]            read_tile,
+  output logic [3:0]            read_addr,
+  output logic                  read_sum,
+  output logic                  read_last,
+  input  logic                  recip_done,
+  input  logic                  ctx_take,
+  input  logic                  ctx_done,
+
+  // status
+  output logic                  job_busy,
+  output logic                  event_done,
+  output logic                  event_value_early,
+  output logic                  event_value_late,
+  output logic                  event_key_half,
+  output logic                  publish,
+  output logic [TOKEN_BITS-1:0] publish_tokens,
+  output logic [31:0]           publish_cycles,
+  output logic [TOKEN_BITS-1:0] publish_error_token
+);
+
+  localparam int DRAIN_WAIT = 8;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_QUERY,
+    S_START,
+    S_STREAM,
+    S_PUBLISH,
+    S_DRAIN,
+    S_READ,
+    S_FLUSH
+  } job_state_t;
+
+  typedef enum logic [1:0] {
+    V_ACTIVE,
+    V_SURPLUS,
+    V_DONE
+  } value_mode_t;
+
+  typedef enum logic [1:0] {
+    R_SUM,
+    R_WAIT,
+    R_WORD
+  } read_phase_t;
+
+  job_state_t state;
+  logic       start_now;
+  logic       streaming;
+
+  // Tile status, combined in the middle of the spine
+  logic score_ready;
+  logic tiles_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      score_ready <= 1'b0;
+      tiles_busy  <= 1'b0;
+    end else begin
+      score_ready <= &tile_score_ready;
+      tiles_busy  <= |tile_busy;
+    end
+  end
+
+  // Query port
+  logic [6:0] query_count;
+  logic       query_ready_taken;
+  logic       query_ready_idle;
+
+  assign query_take        = s_axis_query_tvalid && s_axis_query_tready;
+  assign query_ready_taken = (query_count[2:0] != 3'd7);
+  assign query_ready_idle  = (state == S_IDLE) ? enable : ((state == S_QUERY) && !query_count[6]);
+
+  // A gap follows every eighth beat, which frees the table bus for the head write.
+  always_ff @(posedge clk) begin
+    s_axis_query_tready <= ready_rst_n && rst_n && (query_take ? query_ready_taken : query_ready_idle);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      query_count <= '0;
+    end else if (state == S_IDLE && !query_take) begin
+      query_count <= '0;
+    end else if (query_take) begin
+      query_count <= query_count + 7'd1;
+    end
+  end
+
+  // Job state
+  logic [1:0]                      start_wait;
+  logic [3:0]                      drain_wait;
+  logic [1:0]                      publish_wait;
+  logic                            key_done;
+  value_mode_t                     value_mode;
+
+  assign start_now = (state == S_START) && (start_wait == 2'd0);
+  assign streaming = (state == S_STREAM);
+
+  logic       read_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= S_IDLE;
+      start_wait   <= '0;
+      drain_wait   <= '0;
+      publish_wait <= '0;
+      job_busy     <= 1'b0;
+      job_start    <= 1'b0;
+      event_done   <= 1'b0;
+    end else begin
+      job_start  <= 1'b0;
+      event_done <= 1'b0;
+      case (state)
+        S_IDLE: begin
+          if (query_take) begin
+            state    <= S_QUERY;
+            job_busy <= 1'b1;
+          end
+        end
+        S_QUERY: begin
+          if (tables_done) begin
+            state      <= S_START;
+            start_wait <= 2'd2;
+          end
+        end
+        S_START: begin
+          if (start_wait == 2'd0) begin
+            state     <= S_STREAM;
+            job_start <= 1'b1;
+          end else begin
+            start_wait <= start_wait - 2'd1;
+          end
+        end
+        S_STREAM: begin
+          if (key_done && value_mode == V_DONE) begin
+            state        <= S_PUBLISH;
+            publish_wait <= 2'd3;
+          end
+        end
+        S_PUBLISH: begin
+          if (publish_wait != 2'd0) begin
+            publish_wait <= publish_wait - 2'd1;
+          end else begin
+            state      <= S_DRAIN;
+            drain_wait <= 4'(DRAIN_WAIT);
+          end
+        end
+        S_DRAIN: begin
+          if (drain_wait != 4'd0) begin
+            drain_wait <= drain_wait - 4'd1;
+          end else if (!tiles_busy) begin
+            state <= S_READ;
+          end
+        end
+        S_READ: begin
+          if (read_done) begin
+            state <= S_FLUSH;
+          end
+        end
+        S_FLUSH: begin
+          if (ctx_done) begin
+            state      <= S_IDLE;
+            job_busy   <= 1'b0;
+            event_done <= 1'b1;
+          end
+        end
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Key stream state
+  logic                  key_take;
+  logic                  key_phase;
+  logic                  key_first_sent;
+  logic                  key_drop;
+  logic [TOKEN_BITS-1:0] key_token;
+  logic [5:0]            outstanding;
+  logic [5:0]            lane_history;
+  logic [2:0]            lane_recent;
+  logic                  lane_ok;
+  logic                  credit_ok;
+  logic                  key_send;
+  logic                  first_ready;
+  logic                  key_ready_taken;
+  logic                  key_ready_idle;
+
+  // The port valids only pick between counts formed from flops.
+  logic [5:0] outstanding_up;
+  logic [5:0] outstanding_down;
+
+  assign outstanding_up   = outstanding + 6'd1;
+  assign outstanding_down = outstanding - 6'd1;
+  assign key_take         = s_axis_key_tvalid && s_axis_key_tready;
+
+  // Beats 0 sent in the last six cycles; with the current cycle that spans
+  // the eight cycles in which a lane is busy.
+  always_comb begin
+    lane_recent = '0;
+    for (int i = 0; i < 6; i++) begin
+      lane_recent = lane_recent + {2'b00, lane_history[i]};
+    end
+  end
+
+  assign lane_ok         = (lane_recent < 3'(TILE_LANES));
+  assign credit_ok       = (outstanding < 6'(FIFO_DEPTH));
+  assign first_ready     = key_drop || (lane_ok && credit_ok);
+  assign key_ready_taken = !s_axis_key_tlast && (!key_phase || first_ready);
+  assign key_ready_idle  = key_phase || first_ready;
+  assign key_send        = key_phase ? key_first_sent : (!key_drop && !s_axis_key_tlast);
+
+  always_ff @(posedge clk) begin
+    s_axis_key_tready <= ready_rst_n && rst_n && (start_now || (streaming && !key_done && (key_take ? key_ready_taken : key_ready_idle)));
+  end
+
+  // Value stream state
+  logic                  value_take;
+  logic                  value_phase;
+  logic [TOKEN_BITS-1:0] value_token;
+  logic [2:0]            blocks_ahead;
+  logic [3:0]            blocks_next;
+  logic                  value_active;
+  logic                  value_surplus;
+  logic                  last_token;
+  logic                  all_valued;
+  logic                  block_end;
+  logic                  value_ready_taken;
+  logic                  value_ready_idle;
+  logic                  value_send;
+  logic                  value_token_done;
+
+  assign value_take       = s_axis_value_tvalid && s_axis_value_tready;
+  assign value_active     = (value_mode == V_ACTIVE);
+  assign value_surplus    = (value_mode == V_SURPLUS);
+  assign last_token       = key_done && (value_token + 1'b1 == key_token);
+  assign all_valued       = key_done && (value_token == key_token);
+  assign block_end        = (value_token[3:0] == 4'hF);
+  assign blocks_next      = {1'b0, blocks_ahead} + {3'b000, score_ready};
+  assign value_send       = value_phase || !s_axis_value_tlast;
+  assign value_token_done = value_take && value_active && value_phase;
+
+  always_comb begin
+    if (value_active) begin
+      if (s_axis_value_tlast) begin
+        value_ready_taken = 1'b0;
+      end else if (!value_phase) begin
+        value_ready_taken = 1'b1;
+      end else if (last_token) begin
+        value_ready_taken = 1'b1;
+      end else if (block_end) begin
+        value_ready_taken = (blocks_next > 4'd1);
+      end else begin
+        value_ready_taken = (blocks_next > 4'd0);
+      end
+      value_ready_idle = all_valued || value_phase || (blocks_next > 4'd0);
+    end else begin
+      value_ready_taken = value_surplus && !s_axis_value_tlast;
+      value_ready_idle  = value_surplus;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s_axis_value_tready <= ready_rst_n && rst_n && streaming && (value_take ? value_ready_taken : value_ready_idle);
+  end
+
+  // Key and value bookkeeping
+  logic                  values_ended;
+  logic                  value_end_active;
+  logic                  value_end_any;
+  logic [TOKEN_BITS-1:0] valued_count;
+  logic                  late_seen;
+  logic                  early_seen;
+  logic                  early_now;
+  logic                  error_seen;
+  logic [TOKEN_BITS-1:0] error_token;
+  logic                  cycles_running;
+  logic [31:0]           cycles_count;
+  logic [31:0]           cycles_total;
+  logic                  half_now;
+  logic                  late_now;
+
+  assign half_now  = key_take && s_axis_key_tlast && !key_phase;
+  assign late_now  = value_take && value_surplus && !late_seen;
+  assign early_now = values_ended && !early_seen && (key_token > valued_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_now) begin
+      key_done       <= 1'b0;
+      key_phase      <= 1'b0;
+      key_first_sent <= 1'b0;
+      key_drop       <= 1'b0;
+      key_token      <= '0;
+      outstanding    <= '0;
+      lane_history   <= '0;
+      value_mode     <= V_ACTIVE;
+      value_phase    <= 1'b0;
+      value_token    <= '0;
+      blocks_ahead   <= '0;
+      values_ended   <= 1'b0;
+      late_seen      <= 1'b0;
+      early_seen     <= 1'b0;
+      error_seen     <= 1'b0;
+      cycles_running <= 1'b0;
+    end else begin
+      // keys
+      lane_history <= {lane_history[4:0], key_take && !key_phase && key_send};
+      if (key_take) begin
+        key_phase <= !key_phase;
+        if (!key_phase) begin
+          key_first_sent <= key_send;
+        end else begin
+          key_token <= key_token + 1'b1;
+        end
+        if (s_axis_key_tlast) begin
+          key_done <= 1'b1;
+        end
+      end
+      case ({key_take && !key_phase && key_send, value_token_done})
+        2'b10: outstanding <= outstanding_up;
+        2'b01: outstanding <= outstanding_down;
+        default: outstanding <= outstanding;
+      endcase
+
+      // values
+      blocks_ahead <= 3'(blocks_next - {3'b000, value_token_done && block_end});
+      if (value_take) begin
+        value_phase <= !value_phase;
+      end
+      if (value_token_done) begin
+        value_token <= value_token + 1'b1;
+      end
+      if (value_end_active) begin
+        values_ended <= 1'b1;
+      end
+      if (value_active) begin
+        if (value_take && s_axis_value_tlast) begin
+          value_mode <= V_DONE;
+          key_drop   <= 1'b1;
+        end else if (value_take && value_phase && last_token) begin
+          value_mode <= V_SURPLUS;
+        end else if (all_valued) begin
+          value_mode <= V_SURPLUS;
+        end
+      end else if (value_surplus && value_take && s_axis_value_tlast) begin
+        value_mode <= V_DONE;
+      end
+
+      // errors, first one wins
+      if (late_now) begin
+        late_seen <= 1'b1;
+      end
+      if (early_now) begin
+        early_seen <= 1'b1;
+      end
+      if (event_key_half || event_value_early || event_value_late) begin
+        error_seen <= 1'b1;
+      end
+
+      // cycle count
+      if (key_take) begin
+        cycles_running <= 1'b1;
+      end
+    end
+  end
+
+  // Values that follow the port a cycle late, to keep the TVALID and TLAST
+  // fan-out small. Once the value stream has ended, value_token holds the
+  // number of tokens whose values were sent.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      value_end_active <= 1'b0;
+      value_end_any    <= 1'b0;
+    end else begin
+      value_end_active <= value_take && value_active && s_axis_value_tlast;
+      value_end_any    <= value_take && s_axis_value_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (value_end_active) begin
+      valued_count <= value_token;
+    end
+    if (!error_seen) begin
+      if (event_key_half) begin
+        error_token <= key_token;
+      end else if (event_value_early) begin
+        error_token <= valued_count;
+      end else if (event_value_late) begin
+        error_token <= value_token;
+      end
+    end
+    if (cycles_running) begin
+      cycles_count <= cycles_count + 32'd1;
+    end else begin
+      cycles_count <= '0;
+    end
+    if (value_end_any) begin
+      cycles_total <= cycles_count;
+    end
+  end
+
+  // Tile control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_valid         <= 1'b0;
+      key_end           <= 1'b0;
+      val_valid         <= 1'b0;
+      val_end           <= 1'b0;
+      event_key_half    <= 1'b0;
+      event_value_early <= 1'b0;
+      event_value_late  <= 1'b0;
+    end else begin
+      key_valid         <= key_take && key_send;
+      key_end           <= key_take && s_axis_key_tlast;
+      val_valid         <= value_take && value_active && value_send;
+      val_end           <= value_active && (value_take ? (s_axis_value_tlast || (value_phase && last_token)) : all_valued);
+      event_key_half    <= half_now;
+      event_value_early <= early_now;
+      event_value_late  <= late_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    key_beat <= key_phase;
+    val_beat <= value_phase;
+  end
+
+  // Counts of the job
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      publish <= 1'b0;
+    end else begin
+      publish <= (state == S_PUBLISH) && (publish_wait == 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((state == S_PUBLISH) && (publish_wait == 2'd0)) begin
+      publish_tokens      <= key_token;
+      publish_cycles      <= cycles_running ? cycles_total : 32'd0;
+      publish_error_token <= error_seen ? error_token : '0;
+    end
+  end
+
+  // Readout requests
+  read_phase_t read_phase;
+  logic [2:0]  read_head;
+  logic [2:0]  read_word;
+  logic [2:0]  reserved;
+  logic        word_issue;
+
+  assign word_issue = (state == S_READ) && (read_phase == R_WORD) && (reserved < 3'(CTX_FIFO_DEPTH));
+  assign read_done  = word_issue && (read_word == 3'd7) && (read_head == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_phase <= R_SUM;
+      read_head  <= '0;
+      read_word  <= '0;
+      reserved   <= '0;
+      read_issue <= 1'b0;
+    end else begin
+      reserved   <= reserved + {2'b00, word_issue} - {2'b00, ctx_take};
+      read_issue <= 1'b0;
+      if (state != S_READ) begin
+        read_phase <= R_SUM;
+        read_head  <= '0;
+        read_word  <= '0;
+      end else begin
+        case (read_phase)
+          R_SUM: begin
+            read_issue <= 1'b1;
+            read_phase <= R_WAIT;
+          end
+          R_WAIT: begin
+            if (recip_done) begin
+              read_phase <= R_WORD;
+              read_word  <= '0;
+            end
+          end
+          default: begin
+            if (word_issue) begin
+              read_issue <= 1'b1;
+              read_word  <= read_word + 3'd1;
+              if (read_word == 3'd7) begin
+                read_phase <= R_SUM;
+                read_head  <= read_head + 3'd1;
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_tile <= read_head;
+    read_addr <= (read_phase == R_SUM) ? 4'd8 : {1'b0, read_word};
+    read_sum  <= (read_phase == R_SUM);
+    read_last <= (read_head == 3'd7) && (read_word == 3'd7);
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert (!s_axis_key_tready && !s_axis_value_tready && !s_axis_query_tready)
+        else $error("sequencer: stream ready high while the core is in reset");
+    end else begin
+      assert (tile_score_ready == '0 || tile_score_ready == '1)
+        else $error("sequencer: tiles disagree on score_ready");
+      assert (outstanding <= 6'(FIFO_DEPTH))
+        else $error("sequencer: more tokens in flight than the score FIFO holds");
+      assert (blocks_next <= 4'd7)
+        else $error("sequencer: block credit overflow");
+      if (value_take && value_active && value_send) begin
+        assert (blocks_ahead != 3'd0)
+          else $error("sequencer: value beat sent before its block's score_ready");
+      end
+      if (key_take && !key_phase && key_send) begin
+        assert (lane_ok)
+          else $error("sequencer: more than LANES tokens in eight cycles");
+      end
+      if (value_active && all_valued) begin
+        assert (!value_take)
+          else $error("sequencer: value beat taken while the value stream changes mode");
+      end
+      if (key_take || value_take) begin
+        assert (streaming)
+          else $error("sequencer: stream beat taken outside a job");
+      end
+    end
+  end
+
+endmodule

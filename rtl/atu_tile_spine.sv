@@ -1,0 +1,95 @@
+// Spine registers beside one tile: control, table write and status pins.
+module atu_tile_spine #(
+  parameter logic [2:0] TILE_INDEX = 3'd0
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // from the sequencer
+  input  logic          job_start_in,
+  input  logic          key_valid_in,
+  input  logic          key_beat_in,
+  input  logic          key_end_in,
+  input  logic          val_valid_in,
+  input  logic          val_beat_in,
+  input  logic          val_end_in,
+  input  logic          rd_sel_in,
+  input  logic [3:0]    rd_addr_in,
+
+  // from the table bus
+  input  logic          bus_we,
+  input  logic          bus_head_we,
+  input  logic [2:0]    bus_head,
+  input  logic [2:0]    bus_pair,
+  input  logic [159:0]  bus_entries,
+  input  logic [13:0]   bus_qsum,
+  input  logic [7:0]    bus_qexp,
+
+  // tile pins
+  output logic          tile_rst_n,
+  output logic          job_start,
+  output logic          key_valid,
+  output logic          key_beat,
+  output logic          key_end,
+  output logic          val_valid,
+  output logic          val_beat,
+  output logic          val_end,
+  output logic          tbl_we,
+  output logic [2:0]    tbl_pair,
+  output logic [159:0]  tbl_entries,
+  output logic          tbl_head_we,
+  output logic [13:0]   tbl_qsum,
+  output logic [7:0]    tbl_qexp,
+  output logic          rd_sel,
+  output logic [3:0]    rd_addr,
+  input  logic          tile_busy,
+  input  logic          tile_score_ready,
+
+  // to the sequencer
+  output logic          busy,
+  output logic          score_ready
+);
+
+  always_ff @(posedge clk) begin
+    tile_rst_n <= rst_n;
+  end
+
+  // Control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_start   <= 1'b0;
+      key_valid   <= 1'b0;
+      key_end     <= 1'b0;
+      val_valid   <= 1'b0;
+      val_end     <= 1'b0;
+      rd_sel      <= 1'b0;
+      tbl_we      <= 1'b0;
+      tbl_head_we <= 1'b0;
+      busy        <= 1'b0;
+      score_ready <= 1'b0;
+    end else begin
+      job_start   <= job_start_in;
+      key_valid   <= key_valid_in;
+      key_end     <= key_end_in;
+      val_valid   <= val_valid_in;
+      val_end     <= val_end_in;
+      rd_sel      <= rd_sel_in;
+      tbl_we      <= bus_we && (bus_head == TILE_INDEX);
+      tbl_head_we <= bus_head_we && (bus_head == TILE_INDEX);
+      busy        <= tile_busy;
+      score_ready <= tile_score_ready;
+    end
+  end
+
+  // Payload
+  always_ff @(posedge clk) begin
+    key_beat    <= key_beat_in;
+    val_beat    <= val_beat_in;
+    rd_addr     <= rd_addr_in;
+    tbl_pair    <= bus_pair;
+    tbl_entries <= bus_entries;
+    tbl_qsum    <= bus_qsum;
+    tbl_qexp    <= bus_qexp;
+  end
+
+endmodule
