@@ -1,0 +1,38 @@
+# Granite-ATU: synthesis, floorplan, scan and placement of the tile and the top.
+# Each level's stages live in flow/stages.mk and rerun only when the content
+# of their inputs or settings changes.
+
+LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/stages.mk
+
+.PHONY: all tile top tile-% top-% check early equiv clean
+
+all: tile top
+
+tile:
+	$(LEVEL_MAKE) LEVEL=atu_tile views picture check
+
+top: tile
+	$(LEVEL_MAKE) LEVEL=atu_top place picture check
+
+tile-%:
+	$(LEVEL_MAKE) LEVEL=atu_tile $*
+
+top-%: tile
+	$(LEVEL_MAKE) LEVEL=atu_top $*
+
+# Floorplan and scan targets of both placed levels
+check: tile
+	$(LEVEL_MAKE) LEVEL=atu_top check
+
+# Constraints and taps of each placed level, against the sign-off limits
+early: all
+	signoff run signoff/atu_tile.toml --early build/atu_tile/3_place.def --out build/signoff_early/atu_tile
+	signoff run signoff/atu_top.toml --early build/atu_top/3_place.def --out build/signoff_early/atu_top
+
+# Equivalence of each level's placed netlist with its RTL
+equiv: all
+	$(LEVEL_MAKE) LEVEL=atu_tile equiv
+	$(LEVEL_MAKE) LEVEL=atu_top equiv
+
+clean:
+	rm -rf build/atu_tile build/atu_top build/signoff_early

@@ -1,0 +1,18 @@
+# Tile power grid: M1 and M2 rails, M5 vertical and M6 horizontal straps.
+# The M6 straps are the tile's power pins, on which the top lands its M7.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name tile -voltage_domains CORE -pins M6
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PDN_M5_PITCH) \
+    -offset $::env(PDN_M5_OFFSET)
+add_pdn_stripe -grid tile -layer M6 -width $::env(PDN_M6_WIDTH) -pitch $::env(PDN_M6_PITCH) \
+    -offset $::env(PDN_M6_OFFSET)
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}

@@ -1,0 +1,72 @@
+# atu_top settings, by stage
+
+# Synthesis
+export SYNTH_SDC = constraints/atu_top.func.sdc
+export SYNTH_UNIT_SIZE = 300
+export SYNTH_BLACKBOX = atu_tile
+
+# Floorplan
+export SPINE_WIDTH = 16.2
+export CHANNEL = 9.9
+export TILE_HALO = 1.08
+export EAST_MARGIN = 2.16
+export CORE_MARGIN = 1.08
+export WEST_PIN_LAYERS = M4 M6
+export EAST_PIN_LAYERS = M4 M6
+export SOUTH_PIN_LAYERS = M5 M7
+export TAP_DISTANCE = 25
+
+# Power grid
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_PITCH = 5.4
+export PDN_M5_OFFSET = 0.3
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_PITCH = 5.4
+export PDN_M6_OFFSET = 0.513
+export PDN_M7_WIDTH = 0.544
+export PDN_M7_PITCH = 5.4
+export PDN_M7_OFFSET = 1.0
+export PDN_M8_WIDTH = 1.6
+export PDN_M8_PITCH = 8.0
+export PDN_M8_OFFSET = 2.0
+export PDN_M9_WIDTH = 1.6
+export PDN_M9_PITCH = 8.0
+export PDN_M9_OFFSET = 2.0
+export BUMP_PITCH = 50
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_EXCLUDE = u_core_reset.* u_axil_reset.*
+export SCAN_PARTITION = columns
+export SCAN_CLOCK_ORDER = clk axil_clk
+export LOCKUP_CELL = DLLx1_ASAP7_75t_L
+
+# Placement
+export PLACE_DENSITY = 0.6
+export SETUP_MARGIN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Floorplan check: utilization of the spine rows, and the widest channel
+export UTIL_MIN = 40
+export UTIL_MAX = 75
+export CHANNEL_LIMIT = 10
+
+# Equivalence
+export EQUIV_CLOCKS = clk axil_clk
+
+# What each stage reads
+FLOORPLAN_SETTINGS := SPINE_WIDTH CHANNEL TILE_HALO EAST_MARGIN CORE_MARGIN \
+    WEST_PIN_LAYERS EAST_PIN_LAYERS SOUTH_PIN_LAYERS TAP_DISTANCE \
+    PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_WIDTH PDN_M6_PITCH PDN_M6_OFFSET \
+    PDN_M7_WIDTH PDN_M7_PITCH PDN_M7_OFFSET PDN_M8_WIDTH PDN_M8_PITCH PDN_M8_OFFSET \
+    PDN_M9_WIDTH PDN_M9_PITCH PDN_M9_OFFSET \
+    SCAN_CHAINS SCAN_EXCLUDE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+GLOBAL_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_PARTITION SCAN_CLOCK_ORDER LOCKUP_CELL
+PLACE_SETTINGS := SETUP_MARGIN
+
+# The tile's placed views
+MACRO_LEFS := build/atu_tile/views/atu_tile.lef
+MACRO_LIBS := build/atu_tile/views/atu_tile.lib

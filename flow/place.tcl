@@ -1,0 +1,17 @@
+# Repair and legal placement, timed with ideal clocks
+
+source flow/load.tcl
+
+# scan_en is held by case analysis in the constraints, but still needs its
+# buffer tree to every scan enable and clock-gate test enable.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -skip_vt_swap -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
+check_placement
+
+save_stage 3_place
+source flow/report.tcl

@@ -1,0 +1,160 @@
+# Scan chains stitched by location, after the first global placement.
+#
+# A level's own scan flops are cut into SCAN_CHAINS groups of equal size,
+# across rows (the tile, whose chains enter and leave on the west edge in
+# their own band) or across columns (the top, whose chains enter and leave at
+# the south end). Each group is walked out along one half and back along the
+# other. At the top, chain c first passes chain c of every tile from north to
+# south, then the top's flops of each clock in SCAN_CLOCK_ORDER. A lockup
+# latch on the launching clock sits wherever the chain passes from one clock
+# tree to another, since each tile has its own tree.
+
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set lockup_master [[ord::get_db] findMaster $::env(LOCKUP_CELL)]
+
+# The port or hierarchy that a clock pin hangs from, through clock gates and buffers
+proc clock_root {iterm} {
+    while 1 {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return none }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return none }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
+        if {$iterm eq "NULL"} { return [$inst getName] }
+    }
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The net on a chain element's output, made if it has none
+proc output_net {from} {
+    set net [$from getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "scan_net_[incr ::scan_nets]"]
+        $from connect $net
+    }
+    return $net
+}
+
+proc link {from to} {
+    set net [output_net $from]
+    if {[$to getNet] ne "NULL"} { $to disconnect }
+    $to connect $net
+}
+
+# A lockup latch on the launching clock; returns its output
+proc lockup {from clock_net chain} {
+    set latch [odb::dbInst_create $::block $::lockup_master "scan_lockup_${chain}_[incr ::lockups]"]
+    link $from [$latch findITerm D]
+    [$latch findITerm CLK] connect $clock_net
+    lassign [centre [$from getInst]] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    return [$latch findITerm Q]
+}
+
+# Order of one group: out along the first half and back along the second
+proc walk {flops axis} {
+    set along [expr {$axis eq "rows" ? 0 : 1}]
+    set across [expr {1 - $along}]
+    set keyed [lmap flop $flops { list [lindex [centre $flop] $across] [lindex [centre $flop] $along] $flop }]
+    set keyed [lsort -integer -index 0 [expr {$axis eq "rows" ? "-decreasing" : "-increasing"}] $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set out [lsort -integer -index 1 -increasing [lrange $keyed 0 [expr {$half - 1}]]]
+    set back [lsort -integer -index 1 -decreasing [lrange $keyed $half end]]
+    lmap item [concat $out $back] { lindex $item 2 }
+}
+
+# Own scan flops by clock, each cut into one group a chain
+set by_clock {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    dict lappend by_clock [clock_root [$inst findITerm CLK]] $inst
+}
+foreach clock [dict keys $by_clock] {
+    if {$clock ni $::env(SCAN_CLOCK_ORDER)} { error "scan flops on clock $clock, which SCAN_CLOCK_ORDER leaves out" }
+}
+set axis $::env(SCAN_PARTITION)
+set groups {}
+foreach clock $::env(SCAN_CLOCK_ORDER) {
+    if {![dict exists $by_clock $clock]} continue
+    set flops [dict get $by_clock $clock]
+    set index [expr {$axis eq "rows" ? 1 : 0}]
+    set order [expr {$axis eq "rows" ? "-decreasing" : "-increasing"}]
+    set sorted [lmap item [lsort -integer -index 0 $order [lmap flop $flops { list [lindex [centre $flop] $index] $flop }]] { lindex $item 1 }]
+    set count [llength $sorted]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $count / $chains}]
+        set last [expr {($chain + 1) * $count / $chains - 1}]
+        dict set groups $clock $chain [walk [lrange $sorted $first $last] $axis]
+    }
+}
+
+# Hardened blocks, north first
+set keyed {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend keyed [list [lindex [centre $inst] 1] $inst] }
+}
+set blocks [lmap item [lsort -integer -index 0 -decreasing $keyed] { lindex $item 1 }]
+
+# Stitch
+set ::scan_nets 0
+set ::lockups 0
+set report [open $::env(OUT)/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set from [$block findBTerm "scan_in\[$chain\]"]
+    set from_clock none
+    set from_clock_net NULL
+    set length 0
+    set elements {}
+    foreach tile $blocks {
+        if {$from_clock ne "none"} {
+            set from [lockup $from $from_clock_net $chain]
+            lappend elements lockup
+        }
+        link $from [$tile findITerm "scan_in\[$chain\]"]
+        set from [$tile findITerm "scan_out\[$chain\]"]
+        set from_clock [$tile getName]
+        set from_clock_net [[$tile findITerm clk] getNet]
+        lappend elements [$tile getName]
+    }
+    foreach clock $::env(SCAN_CLOCK_ORDER) {
+        if {![dict exists $groups $clock $chain]} continue
+        foreach flop [dict get $groups $clock $chain] {
+            set to [$flop findITerm SI]
+            if {$from_clock ne "none" && $from_clock ne $clock} {
+                set from [lockup $from $from_clock_net $chain]
+                lappend elements lockup
+            }
+            link $from $to
+            set from [$flop findITerm QN]
+            set from_clock $clock
+            set from_clock_net [[$flop findITerm CLK] getNet]
+            incr length
+        }
+        lappend elements "$clock:[llength [dict get $groups $clock $chain]]"
+    }
+    link $from [$block findBTerm "scan_out\[$chain\]"]
+    puts $report "chain $chain: $length flops, [join $elements { }]"
+}
+close $report
+
+# Tie cells that held the scan outputs low drive nothing now
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { set used 1 }
+    }
+    if {!$used} { odb::dbInst_destroy $inst }
+}
+global_connect
+puts "scan: [exec cat $::env(OUT)/scan_chains.txt]"
