@@ -233,31 +233,31 @@ module atu_top
   logic [255:0] tile_rd_data [HEADS];
   logic [7:0]   tile_scan_out [HEADS];
 
+  logic               pin_rst_n [HEADS];
+  logic               pin_job_start [HEADS];
+  logic               pin_key_valid [HEADS];
+  logic               pin_key_beat [HEADS];
+  logic               pin_key_end [HEADS];
+  logic [127:0]       pin_key_data [HEADS];
+  logic [15:0]        pin_key_scale [HEADS];
+  logic               pin_val_valid [HEADS];
+  logic               pin_val_beat [HEADS];
+  logic               pin_val_end [HEADS];
+  logic [127:0]       pin_val_data [HEADS];
+  logic [15:0]        pin_val_scale [HEADS];
+  logic               pin_tbl_we [HEADS];
+  logic [2:0]         pin_tbl_pair [HEADS];
+  logic [159:0]       pin_tbl_entries [HEADS];
+  logic               pin_tbl_head_we [HEADS];
+  logic [13:0]        pin_tbl_qsum [HEADS];
+  logic [7:0]         pin_tbl_qexp [HEADS];
+  logic               pin_rd_sel [HEADS];
+  logic [3:0]         pin_rd_addr [HEADS];
+  logic               pin_busy [HEADS];
+  logic               pin_score_ready [HEADS];
+
   for (genvar t = 0; t < HEADS; t++) begin : g_tile
     localparam bit NEAR = (t >= 2) && (t <= 5);
-
-    logic         pin_rst_n;
-    logic         pin_job_start;
-    logic         pin_key_valid;
-    logic         pin_key_beat;
-    logic         pin_key_end;
-    logic [127:0] pin_key_data;
-    logic [15:0]  pin_key_scale;
-    logic         pin_val_valid;
-    logic         pin_val_beat;
-    logic         pin_val_end;
-    logic [127:0] pin_val_data;
-    logic [15:0]  pin_val_scale;
-    logic         pin_tbl_we;
-    logic [2:0]   pin_tbl_pair;
-    logic [159:0] pin_tbl_entries;
-    logic         pin_tbl_head_we;
-    logic [13:0]  pin_tbl_qsum;
-    logic [7:0]   pin_tbl_qexp;
-    logic         pin_rd_sel;
-    logic [3:0]   pin_rd_addr;
-    logic         pin_busy;
-    logic         pin_score_ready;
 
     atu_kv_ingress u_kv_ingress (
       .clk          (clk),
@@ -265,10 +265,10 @@ module atu_top
       .key_scale_in (s_axis_key_tuser[16*t +: 16]),
       .val_data_in  (s_axis_value_tdata[128*t +: 128]),
       .val_scale_in (s_axis_value_tuser[16*t +: 16]),
-      .key_data     (pin_key_data),
-      .key_scale    (pin_key_scale),
-      .val_data     (pin_val_data),
-      .val_scale    (pin_val_scale)
+      .key_data     (pin_key_data[t]),
+      .key_scale    (pin_key_scale[t]),
+      .val_data     (pin_val_data[t]),
+      .val_scale    (pin_val_scale[t])
     );
 
     atu_tile_spine #(
@@ -292,59 +292,271 @@ module atu_top
       .bus_entries      (bus_entries[t/2]),
       .bus_qsum         (bus_qsum[t/2]),
       .bus_qexp         (bus_qexp[t/2]),
-      .tile_rst_n       (pin_rst_n),
-      .job_start        (pin_job_start),
-      .key_valid        (pin_key_valid),
-      .key_beat         (pin_key_beat),
-      .key_end          (pin_key_end),
-      .val_valid        (pin_val_valid),
-      .val_beat         (pin_val_beat),
-      .val_end          (pin_val_end),
-      .tbl_we           (pin_tbl_we),
-      .tbl_pair         (pin_tbl_pair),
-      .tbl_entries      (pin_tbl_entries),
-      .tbl_head_we      (pin_tbl_head_we),
-      .tbl_qsum         (pin_tbl_qsum),
-      .tbl_qexp         (pin_tbl_qexp),
-      .rd_sel           (pin_rd_sel),
-      .rd_addr          (pin_rd_addr),
-      .tile_busy        (pin_busy),
-      .tile_score_ready (pin_score_ready),
+      .tile_rst_n       (pin_rst_n[t]),
+      .job_start        (pin_job_start[t]),
+      .key_valid        (pin_key_valid[t]),
+      .key_beat         (pin_key_beat[t]),
+      .key_end          (pin_key_end[t]),
+      .val_valid        (pin_val_valid[t]),
+      .val_beat         (pin_val_beat[t]),
+      .val_end          (pin_val_end[t]),
+      .tbl_we           (pin_tbl_we[t]),
+      .tbl_pair         (pin_tbl_pair[t]),
+      .tbl_entries      (pin_tbl_entries[t]),
+      .tbl_head_we      (pin_tbl_head_we[t]),
+      .tbl_qsum         (pin_tbl_qsum[t]),
+      .tbl_qexp         (pin_tbl_qexp[t]),
+      .rd_sel           (pin_rd_sel[t]),
+      .rd_addr          (pin_rd_addr[t]),
+      .tile_busy        (pin_busy[t]),
+      .tile_score_ready (pin_score_ready[t]),
       .busy             (tile_busy[t]),
       .score_ready      (tile_score_ready[t])
     );
-
-    // Chains are stitched in layout; the scan inputs are tied off here.
-    atu_tile u_tile (
-      .clk         (clk),
-      .rst_n       (pin_rst_n),
-      .job_start   (pin_job_start),
-      .key_valid   (pin_key_valid),
-      .key_beat    (pin_key_beat),
-      .key_end     (pin_key_end),
-      .key_data    (pin_key_data),
-      .key_scale   (pin_key_scale),
-      .val_valid   (pin_val_valid),
-      .val_beat    (pin_val_beat),
-      .val_end     (pin_val_end),
-      .val_data    (pin_val_data),
-      .val_scale   (pin_val_scale),
-      .tbl_we      (pin_tbl_we),
-      .tbl_pair    (pin_tbl_pair),
-      .tbl_entries (pin_tbl_entries),
-      .tbl_head_we (pin_tbl_head_we),
-      .tbl_qsum    (pin_tbl_qsum),
-      .tbl_qexp    (pin_tbl_qexp),
-      .rd_sel      (pin_rd_sel),
-      .rd_addr     (pin_rd_addr),
-      .rd_data     (tile_rd_data[t]),
-      .busy        (pin_busy),
-      .score_ready (pin_score_ready),
-      .scan_en     (scan_en),
-      .scan_in     (8'd0),
-      .scan_out    (tile_scan_out[t])
-    );
   end
+
+  // Tiles
+  // Chains are stitched in layout; the scan inputs are tied off here.
+  atu_tile u_tile_0 (
+    .clk         (clk),
+    .rst_n       (pin_rst_n[0]),
+    .job_start   (pin_job_start[0]),
+    .key_valid   (pin_key_valid[0]),
+    .key_beat    (pin_key_beat[0]),
+    .key_end     (pin_key_end[0]),
+    .key_data    (pin_key_data[0]),
+    .key_scale   (pin_key_scale[0]),
+    .val_valid   (pin_val_valid[0]),
+    .val_beat    (pin_val_beat[0]),
+    .val_end     (pin_val_end[0]),
+    .val_data    (pin_val_data[0]),
+    .val_scale   (pin_val_scale[0]),
+    .tbl_we      (pin_tbl_we[0]),
+    .tbl_pair    (pin_tbl_pair[0]),
+    .tbl_entries (pin_tbl_entries[0]),
+    .tbl_head_we (pin_tbl_head_we[0]),
+    .tbl_qsum    (pin_tbl_qsum[0]),
+    .tbl_qexp    (pin_tbl_qexp[0]),
+    .rd_sel      (pin_rd_sel[0]),
+    .rd_addr     (pin_rd_addr[0]),
+    .rd_data     (tile_rd_data[0]),
+    .busy        (pin_busy[0]),
+    .score_ready (pin_score_ready[0]),
+    .scan_en     (scan_en),
+    .scan_in     (8'd0),
+    .scan_out    (tile_scan_out[0])
+  );
+
+  atu_tile u_tile_1 (
+    .clk         (clk),
+    .rst_n       (pin_rst_n[1]),
+    .job_start   (pin_job_start[1]),
+    .key_valid   (pin_key_valid[1]),
+    .key_beat    (pin_key_beat[1]),
+    .key_end     (pin_key_end[1]),
+    .key_data    (pin_key_data[1]),
+    .key_scale   (pin_key_scale[1]),
+    .val_valid   (pin_val_valid[1]),
+    .val_beat    (pin_val_beat[1]),
+    .val_end     (pin_val_end[1]),
+    .val_data    (pin_val_data[1]),
+    .val_scale   (pin_val_scale[1]),
+    .tbl_we      (pin_tbl_we[1]),
+    .tbl_pair    (pin_tbl_pair[1]),
+    .tbl_entries (pin_tbl_entries[1]),
+    .tbl_head_we (pin_tbl_head_we[1]),
+    .tbl_qsum    (pin_tbl_qsum[1]),
+    .tbl_qexp    (pin_tbl_qexp[1]),
+    .rd_sel      (pin_rd_sel[1]),
+    .rd_addr     (pin_rd_addr[1]),
+    .rd_data     (tile_rd_data[1]),
+    .busy        (pin_busy[1]),
+    .score_ready (pin_score_ready[1]),
+    .scan_en     (scan_en),
+    .scan_in     (8'd0),
+    .scan_out    (tile_scan_out[1])
+  );
+
+  atu_tile u_tile_2 (
+    .clk         (clk),
+    .rst_n       (pin_rst_n[2]),
+    .job_start   (pin_job_start[2]),
+    .key_valid   (pin_key_valid[2]),
+    .key_beat    (pin_key_beat[2]),
+    .key_end     (pin_key_end[2]),
+    .key_data    (pin_key_data[2]),
+    .key_scale   (pin_key_scale[2]),
+    .val_valid   (pin_val_valid[2]),
+    .val_beat    (pin_val_beat[2]),
+    .val_end     (pin_val_end[2]),
+    .val_data    (pin_val_data[2]),
+    .val_scale   (pin_val_scale[2]),
+    .tbl_we      (pin_tbl_we[2]),
+    .tbl_pair    (pin_tbl_pair[2]),
+    .tbl_entries (pin_tbl_entries[2]),
+    .tbl_head_we (pin_tbl_head_we[2]),
+    .tbl_qsum    (pin_tbl_qsum[2]),
+    .tbl_qexp    (pin_tbl_qexp[2]),
+    .rd_sel      (pin_rd_sel[2]),
+    .rd_addr     (pin_rd_addr[2]),
+    .rd_data     (tile_rd_data[2]),
+    .busy        (pin_busy[2]),
+    .score_ready (pin_score_ready[2]),
+    .scan_en     (scan_en),
+    .scan_in     (8'd0),
+    .scan_out    (tile_scan_out[2])
+  );
+
+  atu_tile u_tile_3 (
+    .clk         (clk),
+    .rst_n       (pin_rst_n[3]),
+    .job_start   (pin_job_start[3]),
+    .key_valid   (pin_key_valid[3]),
+    .key_beat    (pin_key_beat[3]),
+    .key_end     (pin_key_end[3]),
+    .key_data    (pin_key_data[3]),
+    .key_scale   (pin_key_scale[3]),
+    .val_valid   (pin_val_valid[3]),
+    .val_beat    (pin_val_beat[3]),
+    .val_end     (pin_val_end[3]),
+    .val_data    (pin_val_data[3]),
+    .val_scale   (pin_val_scale[3]),
+    .tbl_we      (pin_tbl_we[3]),
+    .tbl_pair    (pin_tbl_pair[3]),
+    .tbl_entries (pin_tbl_entries[3]),
+    .tbl_head_we (pin_tbl_head_we[3]),
+    .tbl_qsum    (pin_tbl_qsum[3]),
+    .tbl_qexp    (pin_tbl_qexp[3]),
+    .rd_sel      (pin_rd_sel[3]),
+    .rd_addr     (pin_rd_addr[3]),
+    .rd_data     (tile_rd_data[3]),
+    .busy        (pin_busy[3]),
+    .score_ready (pin_score_ready[3]),
+    .scan_en     (scan_en),
+    .scan_in     (8'd0),
+    .scan_out    (tile_scan_out[3])
+  );
+
+  atu_tile u_tile_4 (
+    .clk         (clk),
+    .rst_n       (pin_rst_n[4]),
+    .job_start   (pin_job_start[4]),
+    .key_valid   (pin_key_valid[4]),
+    .key_beat    (pin_key_beat[4]),
+    .key_end     (pin_key_end[4]),
+    .key_data    (pin_key_data[4]),
+    .key_scale   (pin_key_scale[4]),
+    .val_valid   (pin_val_valid[4]),
+    .val_beat    (pin_val_beat[4]),
+    .val_end     (pin_val_end[4]),
+    .val_data    (pin_val_data[4]),
+    .val_scale   (pin_val_scale[4]),
+    .tbl_we      (pin_tbl_we[4]),
+    .tbl_pair    (pin_tbl_pair[4]),
+    .tbl_entries (pin_tbl_entries[4]),
+    .tbl_head_we (pin_tbl_head_we[4]),
+    .tbl_qsum    (pin_tbl_qsum[4]),
+    .tbl_qexp    (pin_tbl_qexp[4]),
+    .rd_sel      (pin_rd_sel[4]),
+    .rd_addr     (pin_rd_addr[4]),
+    .rd_data     (tile_rd_data[4]),
+    .busy        (pin_busy[4]),
+    .score_ready (pin_score_ready[4]),
+    .scan_en     (scan_en),
+    .scan_in     (8'd0),
+    .scan_out    (tile_scan_out[4])
+  );
+
+  atu_tile u_tile_5 (
+    .clk         (clk),
+    .rst_n       (pin_rst_n[5]),
+    .job_start   (pin_job_start[5]),
+    .key_valid   (pin_key_valid[5]),
+    .key_beat    (pin_key_beat[5]),
+    .key_end     (pin_key_end[5]),
+    .key_data    (pin_key_data[5]),
+    .key_scale   (pin_key_scale[5]),
+    .val_valid   (pin_val_valid[5]),
+    .val_beat    (pin_val_beat[5]),
+    .val_end     (pin_val_end[5]),
+    .val_data    (pin_val_data[5]),
+    .val_scale   (pin_val_scale[5]),
+    .tbl_we      (pin_tbl_we[5]),
+    .tbl_pair    (pin_tbl_pair[5]),
+    .tbl_entries (pin_tbl_entries[5]),
+    .tbl_head_we (pin_tbl_head_we[5]),
+    .tbl_qsum    (pin_tbl_qsum[5]),
+    .tbl_qexp    (pin_tbl_qexp[5]),
+    .rd_sel      (pin_rd_sel[5]),
+    .rd_addr     (pin_rd_addr[5]),
+    .rd_data     (tile_rd_data[5]),
+    .busy        (pin_busy[5]),
+    .score_ready (pin_score_ready[5]),
+    .scan_en     (scan_en),
+    .scan_in     (8'd0),
+    .scan_out    (tile_scan_out[5])
+  );
+
+  atu_tile u_tile_6 (
+    .clk         (clk),
+    .rst_n       (pin_rst_n[6]),
+    .job_start   (pin_job_start[6]),
+    .key_valid   (pin_key_valid[6]),
+    .key_beat    (pin_key_beat[6]),
+    .key_end     (pin_key_end[6]),
+    .key_data    (pin_key_data[6]),
+    .key_scale   (pin_key_scale[6]),
+    .val_valid   (pin_val_valid[6]),
+    .val_beat    (pin_val_beat[6]),
+    .val_end     (pin_val_end[6]),
+    .val_data    (pin_val_data[6]),
+    .val_scale   (pin_val_scale[6]),
+    .tbl_we      (pin_tbl_we[6]),
+    .tbl_pair    (pin_tbl_pair[6]),
+    .tbl_entries (pin_tbl_entries[6]),
+    .tbl_head_we (pin_tbl_head_we[6]),
+    .tbl_qsum    (pin_tbl_qsum[6]),
+    .tbl_qexp    (pin_tbl_qexp[6]),
+    .rd_sel      (pin_rd_sel[6]),
+    .rd_addr     (pin_rd_addr[6]),
+    .rd_data     (tile_rd_data[6]),
+    .busy        (pin_busy[6]),
+    .score_ready (pin_score_ready[6]),
+    .scan_en     (scan_en),
+    .scan_in     (8'd0),
+    .scan_out    (tile_scan_out[6])
+  );
+
+  atu_tile u_tile_7 (
+    .clk         (clk),
+    .rst_n       (pin_rst_n[7]),
+    .job_start   (pin_job_start[7]),
+    .key_valid   (pin_key_valid[7]),
+    .key_beat    (pin_key_beat[7]),
+    .key_end     (pin_key_end[7]),
+    .key_data    (pin_key_data[7]),
+    .key_scale   (pin_key_scale[7]),
+    .val_valid   (pin_val_valid[7]),
+    .val_beat    (pin_val_beat[7]),
+    .val_end     (pin_val_end[7]),
+    .val_data    (pin_val_data[7]),
+    .val_scale   (pin_val_scale[7]),
+    .tbl_we      (pin_tbl_we[7]),
+    .tbl_pair    (pin_tbl_pair[7]),
+    .tbl_entries (pin_tbl_entries[7]),
+    .tbl_head_we (pin_tbl_head_we[7]),
+    .tbl_qsum    (pin_tbl_qsum[7]),
+    .tbl_qexp    (pin_tbl_qexp[7]),
+    .rd_sel      (pin_rd_sel[7]),
+    .rd_addr     (pin_rd_addr[7]),
+    .rd_data     (tile_rd_data[7]),
+    .busy        (pin_busy[7]),
+    .score_ready (pin_score_ready[7]),
+    .scan_en     (scan_en),
+    .scan_in     (8'd0),
+    .scan_out    (tile_scan_out[7])
+  );
+
 
   // Readout and normalizer
   logic [255:0] readout_word;
