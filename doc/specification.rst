@@ -224,9 +224,12 @@ sum keep their values, and no later correction applies.
 In time, the correction reaches the running sum and all 64 accumulators at
 most 6 cycles after the last score of block ``b`` has been compared, whether or
 not values are flowing. The order above is kept by holding the compare, not the
-correction: the last score of block ``b`` (``b`` >= 1) is compared only once the
-tile has received all of block ``b-1``'s value beats, or the end of the value
-stream. A value beat of block ``b`` enters the accumulators no earlier than the
+correction: the last score of block ``b`` (``b`` >= 1) is compared only once
+beat 0 of value token ``16b`` has reached the tile, or the value stream has
+ended. Holding it until then, rather than until the end of block ``b-1``'s
+values, also settles a value TLAST on beat 0 of token ``16b``: that token is
+dropped, no correction lands, and the accumulators keep block ``b-1``'s
+reference. A value beat of block ``b`` enters the accumulators no earlier than the
 cycle in which that correction lands, and the sequencer admits it only when the
 block's last score will have been compared in time. At full rate the value
 stream of block ``b`` follows that of block ``b-1`` without a gap, so the order
