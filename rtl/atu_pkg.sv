@@ -8,7 +8,7 @@ package atu_pkg;
   localparam int ENTRY_BITS  = 10;
   localparam int BLOCK       = 16;
   localparam int FIFO_DEPTH  = 32;
-  localparam int TILE_LANES  = 4;
+  localparam int TILE_LANES  = 2;
 
   // Number formats
   localparam int SCORE_INT_BITS  = 17;
