@@ -5,7 +5,7 @@ export SYNTH_SDC = constraints/atu_tile.func.sdc
 export SYNTH_UNIT_SIZE = 300
 
 # Floorplan
-export TILE_WIDTH = 71.82
+export TILE_WIDTH = 68.58
 export CORE_MARGIN = 1.08
 export PIN_LAYERS = M4
 export TAP_DISTANCE = 25
