@@ -4,7 +4,7 @@
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/stages.mk
 
-.PHONY: all tile top tile-% top-% check early equiv clean
+.PHONY: all tile top tile-% top-% check early equiv clean ci
 
 all: tile top
 
@@ -36,3 +36,7 @@ equiv: all
 
 clean:
 	rm -rf build/atu_tile build/atu_top build/signoff_early
+
+# Checks of every landing (.ci/run)
+ci:
+	scripts/ci.sh

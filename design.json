@@ -65,7 +65,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/atu_model.py",
-  "macros": [],
+  "macros": [
+    "atu_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/atu_top/config.mk",

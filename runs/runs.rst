@@ -1,0 +1,42 @@
+Runs
+====
+
+One row for each run of the flow that decided something. WNS, TNS and hold
+are at the slow corner (hold at the fast corner once the clock tree is in),
+with 5% derates and the specification's uncertainty. Before the clock tree,
+clocks are ideal. Overflow and DRC count come from global and detailed
+routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2 cells / rows)
+     - Record
+   * - 2725909
+     - atu_tile
+     - placement
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 6,228 / 9,855 (63.2%)
+     - tile_outline
+   * - 54dcdc8
+     - atu_tile
+     - placement
+     - +52.8
+     - 0
+     - -9.4
+     - n/a
+     - n/a
+     - 6,253 / 8,967 (69.7%)
+     - tile_outline

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Checks of every landing: the bench at both levels, the flow at full size as
+# far as it goes, the constraints of each placed level, the floorplan and scan
+# targets, placed slack and the equivalence of each placed netlist.
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench}
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: pass ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures; $name"
+    echo "--- $name: FAIL ($(( $(date +%s) - start )) s)"
+  fi
+}
+
+# Bench on the RTL
+step "function atu_top" signoff run signoff/atu_top.toml --only "$FUNCTION_CHECKS" -j "$THREADS" --out build/ci/function_atu_top
+step "function atu_tile" signoff run signoff/atu_tile.toml --only lock,design,bench -j "$THREADS" --out build/ci/function_atu_tile
+
+# Flow at full size, floorplan and scan check of each level
+step "flow atu_tile" make tile THREADS="$THREADS"
+step "flow atu_top" make top THREADS="$THREADS"
+
+# Constraints and taps of each placed level
+step "early atu_tile" signoff run signoff/atu_tile.toml --early build/atu_tile/3_place.def -j "$THREADS" --out build/ci/early_atu_tile
+step "early atu_top" signoff run signoff/atu_top.toml --early build/atu_top/3_place.def -j "$THREADS" --out build/ci/early_atu_top
+
+# Placed slack against the pending list
+step "placed slack" /usr/bin/python3 scripts/check_slack.py atu_tile atu_top
+
+# Equivalence of the placed netlists with the RTL
+step "equivalence atu_tile" make tile-equiv THREADS="$THREADS"
+step "equivalence atu_top" make top-equiv THREADS="$THREADS"
+
+echo "failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
