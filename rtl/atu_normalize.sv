@@ -1,9 +1,10 @@
 // Normalizer. For each head the running sum arrives first: a leading-one
 // shift gives ms, and a radix-2 divider forms r = floor(2^31 / ms) over 17
-// cycles. The head's accumulator words then pass eight multipliers and a
-// BF16 rounding pipeline into a small output FIFO that feeds m_axis_ctx.
-// The sequencer issues a word only when the FIFO has room for it, counted
-// from the request, so the pipeline itself never stalls.
+// cycles. The head's accumulator words then pass eight multipliers, each a
+// carry-save tree and a final add in two stages, and a BF16 rounding
+// pipeline into a small output FIFO that feeds m_axis_ctx. The sequencer
+// issues a word only when the FIFO has room for it, counted from the
+// request, so the pipeline itself never stalls.
 module atu_normalize
   import atu_pkg::*;
 (
@@ -18,7 +19,8 @@ module atu_normalize
   input  logic [255:0]  word,
 
   output logic          recip_done,
-  output logic          ctx_take,
+  output logic          ctx_taken,
+  output logic          ctx_done,
 
   output logic [127:0]  m_axis_ctx_tdata,
   output logic          m_axis_ctx_tlast,
@@ -26,31 +28,34 @@ module atu_normalize
   input  logic          m_axis_ctx_tready
 );
 
-  // Request tags, delayed to meet their words
-  logic [READ_LATENCY-1:0] tag_valid;
-  logic [READ_LATENCY-1:0] tag_sum;
-  logic [READ_LATENCY-1:0] tag_last;
+  // Request tags, delayed to meet their words, which take one cycle more
+  // than READ_LATENCY for the register in front of the lanes
+  localparam int WORD_LATENCY = READ_LATENCY + 1;
+
+  logic [WORD_LATENCY-1:0] tag_valid;
+  logic [WORD_LATENCY-1:0] tag_sum;
+  logic [WORD_LATENCY-1:0] tag_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[READ_LATENCY-2:0], read_issue};
+      tag_valid <= {tag_valid[WORD_LATENCY-2:0], read_issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_sum  <= {tag_sum[READ_LATENCY-2:0], read_sum};
-    tag_last <= {tag_last[READ_LATENCY-2:0], read_last};
+    tag_sum  <= {tag_sum[WORD_LATENCY-2:0], read_sum};
+    tag_last <= {tag_last[WORD_LATENCY-2:0], read_last};
   end
 
   logic word_is_sum;
   logic word_is_data;
   logic word_is_last;
 
-  assign word_is_sum  = tag_valid[READ_LATENCY-1] && tag_sum[READ_LATENCY-1];
-  assign word_is_data = tag_valid[READ_LATENCY-1] && !tag_sum[READ_LATENCY-1];
-  assign word_is_last = tag_last[READ_LATENCY-1];
+  assign word_is_sum  = tag_valid[WORD_LATENCY-1] && tag_sum[WORD_LATENCY-1];
+  assign word_is_data = tag_valid[WORD_LATENCY-1] && !tag_sum[WORD_LATENCY-1];
+  assign word_is_last = tag_last[WORD_LATENCY-1];
 
   // Running sum to ms
   logic [33:0] sum_in;
@@ -164,10 +169,12 @@ module atu_normalize
     end
   end
 
-  // Head constants: r, E = B - 26 - es with es = 33 - zeros, and sum == 0
-  logic [16:0]       head_recip [8];
-  logic signed [7:0] head_shift;
-  logic              head_zero;
+  // Head constants: r, and the biased exponent before the product's own
+  // leading zeros. With E = B - 26 - es, es = 33 - zeros and L = 47 - its
+  // zeros, L + E + 127 = B + zeros + 115 - (product zeros).
+  logic [16:0] head_recip [8];
+  logic [9:0]  head_bias;
+  logic        head_zero;
 
   // One copy of r for each multiplier, to keep the fan-out of each bit at 32.
   always_ff @(posedge clk) begin
@@ -175,8 +182,8 @@ module atu_normalize
       for (int i = 0; i < 8; i++) begin
         head_recip[i] <= quotient;
       end
-      head_shift <= $signed({3'b000, prep_exp}) - 8'sd59 + $signed({2'b00, prep_zeros});
-      head_zero  <= prep_zero;
+      head_bias <= 10'd115 + {5'd0, prep_exp} + {4'd0, prep_zeros};
+      head_zero <= prep_zero;
     end
   end
 
@@ -202,33 +209,100 @@ module atu_normalize
     end
   end
 
-  // Partial products, six bits of r each
-  logic        part_valid;
-  logic        part_last;
-  logic [37:0] part_low [8];
-  logic [37:0] part_middle [8];
-  logic [36:0] part_high [8];
-  logic [7:0]  part_negative;
+  // Carry-save tree of the 17 rows of |a| * r, reduced 17, 12, 8, 6, 4, 3, 2.
+  // The product is below 2^47, so every row is kept to 48 bits.
+  function automatic logic [95:0] compress(input logic [47:0] a, input logic [47:0] b, input logic [47:0] c);
+    logic [47:0] sum;
+    logic [47:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  logic [47:0] tree_sum [8];
+  logic [47:1] tree_carry [8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [47:0] rows [17];
+      logic [47:0] level1 [12];
+      logic [47:0] level2 [8];
+      logic [47:0] level3 [6];
+      logic [47:0] level4 [4];
+      logic [47:0] level5 [3];
+      logic [47:0] level6 [2];
+      for (int j = 0; j < 17; j++) begin
+        rows[j] = head_recip[i][j] ? (48'(magnitude[i]) << j) : 48'd0;
+      end
+      for (int g = 0; g < 5; g++) begin
+        {level1[2*g+1], level1[2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+      end
+      level1[10] = rows[15];
+      level1[11] = rows[16];
+      for (int g = 0; g < 4; g++) begin
+        {level2[2*g+1], level2[2*g]} = compress(level1[3*g], level1[3*g+1], level1[3*g+2]);
+      end
+      for (int g = 0; g < 2; g++) begin
+        {level3[2*g+1], level3[2*g]} = compress(level2[3*g], level2[3*g+1], level2[3*g+2]);
+      end
+      level3[4] = level2[6];
+      level3[5] = level2[7];
+      for (int g = 0; g < 2; g++) begin
+        {level4[2*g+1], level4[2*g]} = compress(level3[3*g], level3[3*g+1], level3[3*g+2]);
+      end
+      {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+      level5[2] = level4[3];
+      {level6[1], level6[0]} = compress(level5[0], level5[1], level5[2]);
+      tree_sum[i]   = level6[0];
+      tree_carry[i] = level6[1][47:1];
+    end
+  end
+
+  logic        save_valid;
+  logic        save_last;
+  logic [47:0] save_sum [8];
+  logic [47:1] save_carry [8];
+  logic [7:0]  save_negative;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      part_low[i]    <= magnitude[i] * head_recip[i][5:0];
-      part_middle[i] <= magnitude[i] * head_recip[i][11:6];
-      part_high[i]   <= magnitude[i] * head_recip[i][16:12];
+      save_sum[i]   <= tree_sum[i];
+      save_carry[i] <= tree_carry[i];
     end
-    part_negative <= mag_negative;
-    part_last     <= mag_last;
+    save_negative <= mag_negative;
+    save_last     <= mag_last;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_valid <= 1'b0;
+      save_valid <= 1'b0;
     end else begin
-      part_valid <= mag_valid;
+      save_valid <= mag_valid;
     end
   end
 
-  // Product |P|, at most 2^47
+  // Product |P|, at most 2^47. The final add is split into six 8-bit parts,
+  // each formed for both carries in and picked by the carry of the part below,
+  // because the synthesized adders ripple.
+  logic [47:0] product_next [8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [47:0] carry_row;
+      logic        carry_in;
+      carry_row = {save_carry[i], 1'b0};
+      carry_in  = 1'b0;
+      for (int k = 0; k < 6; k++) begin
+        logic [8:0] part;
+        logic [8:0] part_carry;
+        part       = {1'b0, save_sum[i][8*k +: 8]} + {1'b0, carry_row[8*k +: 8]};
+        part_carry = {1'b0, save_sum[i][8*k +: 8]} + {1'b0, carry_row[8*k +: 8]} + 9'd1;
+        product_next[i][8*k +: 8] = carry_in ? part_carry[7:0] : part[7:0];
+        carry_in = carry_in ? part_carry[8] : part[8];
+      end
+    end
+  end
+
   logic        product_valid;
   logic        product_last;
   logic [47:0] product [8];
@@ -236,17 +310,17 @@ module atu_normalize
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      product[i] <= 48'(part_low[i]) + 48'({part_middle[i], 6'd0}) + 48'({part_high[i], 12'd0});
+      product[i] <= product_next[i];
     end
-    product_negative <= part_negative;
-    product_last     <= part_last;
+    product_negative <= save_negative;
+    product_last     <= save_last;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= part_valid;
+      product_valid <= save_valid;
     end
   end
 
@@ -287,21 +361,40 @@ module atu_normalize
     end
   end
 
-  logic              shift_valid;
-  logic              shift_last;
-  logic [7:0]        shift_top [8];
-  logic [7:0]        shift_sticky;
-  logic [7:0]        shift_zero;
-  logic [7:0]        shift_negative;
-  logic signed [9:0] shift_exp [8];
+  // The sticky bit is every bit of |P| below L - 8. We take it from a prefix
+  // OR of the product, beside the shift and not behind it.
+  logic [7:0] normal_sticky;
 
-  // The biased exponent before rounding is L + E + 127 with L = 47 - zeros.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic [47:0] above;
+      logic        seen;
+      seen = 1'b0;
+      for (int b = 47; b >= 0; b--) begin
+        seen     = seen | product[i][b];
+        above[b] = seen;
+      end
+      normal_sticky[i] = 1'b0;
+      for (int b = 0; b < 39; b++) begin
+        normal_sticky[i] = normal_sticky[i] | (product[i][b] & above[b+9]);
+      end
+    end
+  end
+
+  logic       shift_valid;
+  logic       shift_last;
+  logic [7:0] shift_top [8];
+  logic [7:0] shift_sticky;
+  logic [7:0] shift_zero;
+  logic [7:0] shift_negative;
+  logic [5:0] shift_zeros [8];
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       shift_top[i]    <= normal_value[i][46:39];
-      shift_sticky[i] <= |normal_value[i][38:0];
+      shift_sticky[i] <= normal_sticky[i];
       shift_zero[i]   <= (product[i] == '0) || head_zero;
-      shift_exp[i]    <= 10'sd174 + 10'(head_shift) - $signed({4'b0000, normal_zeros[i]});
+      shift_zeros[i]  <= normal_zeros[i];
     end
     shift_negative <= product_negative;
     shift_last     <= product_last;
@@ -325,7 +418,7 @@ module atu_normalize
       logic signed [9:0] exponent;
       round_up = shift_top[i][0] && (shift_sticky[i] || shift_top[i][1]);
       fraction = {1'b0, shift_top[i][7:1]} + {7'd0, round_up};
-      exponent = shift_exp[i] + {9'd0, fraction[7]};
+      exponent = $signed(head_bias - {4'd0, shift_zeros[i]} + {9'd0, fraction[7]});
       if (shift_zero[i]) begin
         packed_beat[16*i +: 16] = 16'h0000;
       end else if (exponent > 10'sd254) begin
@@ -355,8 +448,10 @@ module atu_normalize
     end
   end
 
-  // Output FIFO behind the port register. TREADY only steers the port
-  // register and the read side, to keep its fan-out small.
+  // Output FIFO and port register. Only m_axis_ctx_tvalid and ctx_taken see
+  // TREADY. The port register reloads in the cycle after a transfer, from
+  // flops alone, so a beat is sent at most every other cycle, which is well
+  // above the rate at which the sequencer issues words.
   logic [128:0] fifo_entry [CTX_FIFO_DEPTH];
   logic [1:0]   fifo_write;
   logic [1:0]   fifo_read;
@@ -365,8 +460,7 @@ module atu_normalize
   logic         from_fifo;
   logic         to_fifo;
 
-  assign ctx_take  = m_axis_ctx_tvalid && m_axis_ctx_tready;
-  assign port_load = !m_axis_ctx_tvalid || m_axis_ctx_tready;
+  assign port_load = !m_axis_ctx_tvalid && ((fifo_count != 3'd0) || beat_valid);
   assign from_fifo = port_load && (fifo_count != 3'd0);
   assign to_fifo   = beat_valid && !(port_load && (fifo_count == 3'd0));
 
@@ -376,13 +470,13 @@ module atu_normalize
       fifo_read         <= '0;
       fifo_count        <= '0;
       m_axis_ctx_tvalid <= 1'b0;
+      ctx_taken         <= 1'b0;
     end else begin
       fifo_write        <= fifo_write + {1'b0, to_fifo};
       fifo_read         <= fifo_read + {1'b0, from_fifo};
       fifo_count        <= fifo_count + {2'b00, to_fifo} - {2'b00, from_fifo};
-      if (port_load) begin
-        m_axis_ctx_tvalid <= (fifo_count != 3'd0) || beat_valid;
-      end
+      m_axis_ctx_tvalid <= m_axis_ctx_tvalid ? !m_axis_ctx_tready : port_load;
+      ctx_taken         <= m_axis_ctx_tvalid && m_axis_ctx_tready;
     end
   end
 
@@ -401,6 +495,9 @@ module atu_normalize
       {m_axis_ctx_tlast, m_axis_ctx_tdata} <= port_next;
     end
   end
+
+  // The port register still holds the beat in the cycle after its transfer.
+  assign ctx_done = ctx_taken && m_axis_ctx_tlast;
 
   // Checks
   always_ff @(posedge clk) begin

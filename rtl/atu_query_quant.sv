@@ -1,5 +1,5 @@
 // Query quantizer. Beats of a head are written into a one-head buffer while
-// the head's largest exponent (emax) builds up over two pipeline stages. Once
+// the head's largest exponent (emax) builds up beat by beat. Once
 // the eighth beat is in, the buffer is read back one beat a cycle, and each
 // BF16 element becomes an INT8 q with the head's power-of-two scale. The next
 // head's beat k lands in the buffer no earlier than the read of beat k, so one
@@ -11,7 +11,7 @@ module atu_query_quant
   input  logic          rst_n,
   input  logic          scan_en,
 
-  input  logic          query_take,
+  input  logic          port_valid,
   input  logic [127:0]  query_data,
 
   output logic          quant_valid,
@@ -21,9 +21,9 @@ module atu_query_quant
   output logic [63:0]   quant_q
 );
 
-  // Port register
+  // Port register. It loads every cycle and feeds only the next stage, so
+  // that it can sit by the pins; port_valid is the registered handshake.
   logic [127:0] port_data;
-  logic         port_valid;
   logic [5:0]   port_count;
 
   always_ff @(posedge clk) begin
@@ -32,30 +32,9 @@ module atu_query_quant
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
       port_count <= '0;
-    end else begin
-      port_valid <= query_take;
-      if (port_valid) begin
-        port_count <= port_count + 6'd1;
-      end
-    end
-  end
-
-  // Exponent maximum, first half
-  logic [7:0] port_exp [8];
-  logic [7:0] pair_max [4];
-  logic [7:0] quad_max [2];
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      port_exp[i] = port_data[16*i+7 +: 8];
-    end
-    for (int i = 0; i < 4; i++) begin
-      pair_max[i] = (port_exp[2*i] > port_exp[2*i+1]) ? port_exp[2*i] : port_exp[2*i+1];
-    end
-    for (int i = 0; i < 2; i++) begin
-      quad_max[i] = (pair_max[2*i] > pair_max[2*i+1]) ? pair_max[2*i] : pair_max[2*i+1];
+    end else if (port_valid) begin
+      port_count <= port_count + 6'd1;
     end
   end
 
@@ -63,14 +42,11 @@ module atu_query_quant
   logic         stage_valid;
   logic [2:0]   stage_beat;
   logic [2:0]   stage_head;
-  logic [7:0]   stage_max [2];
 
   always_ff @(posedge clk) begin
-    stage_data   <= port_data;
-    stage_beat   <= port_count[2:0];
-    stage_head   <= port_count[5:3];
-    stage_max[0] <= quad_max[0];
-    stage_max[1] <= quad_max[1];
+    stage_data <= port_data;
+    stage_beat <= port_count[2:0];
+    stage_head <= port_count[5:3];
   end
 
   always_ff @(posedge clk) begin
@@ -81,14 +57,29 @@ module atu_query_quant
     end
   end
 
-  // Exponent maximum, second half
+  // Exponent maximum
+  logic [7:0] stage_exp [8];
+  logic [7:0] pair_max [4];
+  logic [7:0] quad_max [2];
   logic [7:0] beat_max;
   logic [7:0] running_max;
   logic [7:0] merged_max;
   logic [7:0] head_emax;
   logic [2:0] head_index;
 
-  assign beat_max   = (stage_max[0] > stage_max[1]) ? stage_max[0] : stage_max[1];
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      stage_exp[i] = stage_data[16*i+7 +: 8];
+    end
+    for (int i = 0; i < 4; i++) begin
+      pair_max[i] = (stage_exp[2*i] > stage_exp[2*i+1]) ? stage_exp[2*i] : stage_exp[2*i+1];
+    end
+    for (int i = 0; i < 2; i++) begin
+      quad_max[i] = (pair_max[2*i] > pair_max[2*i+1]) ? pair_max[2*i] : pair_max[2*i+1];
+    end
+  end
+
+  assign beat_max   = (quad_max[0] > quad_max[1]) ? quad_max[0] : quad_max[1];
   assign merged_max = (running_max > beat_max) ? running_max : beat_max;
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,8 @@
 // Readout OR chain along the spine. Tiles 0-1 and 6-7 pass one more stage
 // here than tiles 2-5, whose requests take one more stage on the way out,
 // so every tile's word reaches the normalizer the same number of cycles
-// after its request.
+// after its request. The combined word passes one more register on its way
+// to the eight normalizer lanes, which are spread along the spine.
 module atu_readout_chain (
   input  logic         clk,
   input  logic [255:0] tile_data [8],
@@ -13,6 +14,7 @@ module atu_readout_chain (
   logic [255:0] north_near;
   logic [255:0] south_near;
   logic [255:0] south_far;
+  logic [255:0] middle;
 
   // Pin registers
   always_ff @(posedge clk) begin
@@ -29,9 +31,10 @@ module atu_readout_chain (
     south_near <= south_far | pin_data[4] | pin_data[5];
   end
 
-  // Middle
+  // Middle, and on to the lanes
   always_ff @(posedge clk) begin
-    word <= north_near | south_near;
+    middle <= north_near | south_near;
+    word   <= middle;
   end
 
 endmodule

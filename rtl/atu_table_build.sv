@@ -44,16 +44,27 @@ module atu_table_build
   logic [2:0]        sums_pair;
   logic [7:0]        sums_emax;
 
+  // Pair sums first, so that no sum is a chain of more than two adders
+  logic signed [9:0] pair_01 [2];
+  logic signed [9:0] pair_23 [2];
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      pair_01[g] = element[4*g] + element[4*g+1];
+      pair_23[g] = element[4*g+2] + element[4*g+3];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++) begin
       sum_single[g][0] <= element[4*g];
       sum_single[g][1] <= element[4*g+1];
       sum_single[g][2] <= element[4*g+2];
-      sum_01[g]        <= element[4*g] + element[4*g+1];
+      sum_01[g]        <= pair_01[g];
       sum_02[g]        <= element[4*g] + element[4*g+2];
       sum_12[g]        <= element[4*g+1] + element[4*g+2];
-      sum_012[g]       <= element[4*g] + element[4*g+1] + element[4*g+2];
-      sum_all[g]       <= element[4*g] + element[4*g+1] + element[4*g+2] + element[4*g+3];
+      sum_012[g]       <= pair_01[g] + element[4*g+2];
+      sum_all[g]       <= pair_01[g] + pair_23[g];
     end
     sums_head <= quant_head;
     sums_pair <= quant_pair;
@@ -89,15 +100,15 @@ module atu_table_build
     end
   end
 
-  // Element sum Q of the head
-  logic signed [13:0] qsum;
-  logic signed [13:0] qsum_next;
-
-  assign qsum_next = ((sums_pair == 3'd0) ? 14'sd0 : qsum) + 14'(sum_all[0]) + 14'(sum_all[1]);
+  // Element sum Q of the head, one running sum for each group of the pair,
+  // so that each is a two-input add
+  logic signed [13:0] qsum [2];
 
   always_ff @(posedge clk) begin
     if (sums_valid) begin
-      qsum <= qsum_next;
+      for (int g = 0; g < 2; g++) begin
+        qsum[g] <= ((sums_pair == 3'd0) ? 14'sd0 : qsum[g]) + 14'(sum_all[g]);
+      end
     end
   end
 
@@ -135,7 +146,7 @@ module atu_table_build
       source_qexp    <= sums_emax;
     end
     if (head_pending) begin
-      source_qsum <= qsum;
+      source_qsum <= qsum[0] + qsum[1];
     end
   end
 

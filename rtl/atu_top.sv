@@ -87,7 +87,7 @@ module atu_top
 
   // Sequencer
   logic                  enable;
-  logic                  query_take;
+  logic                  query_taken;
   logic                  tables_done;
   logic                  job_start;
   logic                  key_valid;
@@ -99,12 +99,12 @@ module atu_top
   logic [HEADS-1:0]      tile_score_ready;
   logic [HEADS-1:0]      tile_busy;
   logic                  read_issue;
-  logic [2:0]            read_tile;
+  logic [HEADS-1:0]      read_select;
   logic [3:0]            read_addr;
   logic                  read_sum;
   logic                  read_last;
   logic                  recip_done;
-  logic                  ctx_take;
+  logic                  ctx_taken;
   logic                  ctx_done;
   logic                  job_busy;
   logic                  event_done;
@@ -116,8 +116,6 @@ module atu_top
   logic [31:0]           publish_cycles;
   logic [TOKEN_BITS-1:0] publish_error_token;
 
-  assign ctx_done = ctx_take && m_axis_ctx_tlast;
-
   atu_sequencer u_sequencer (
     .clk                 (clk),
     .rst_n               (core_rst_n),
@@ -125,7 +123,7 @@ module atu_top
     .enable              (enable),
     .s_axis_query_tvalid (s_axis_query_tvalid),
     .s_axis_query_tready (s_axis_query_tready),
-    .query_take          (query_take),
+    .query_taken         (query_taken),
     .tables_done         (tables_done),
     .s_axis_key_tvalid   (s_axis_key_tvalid),
     .s_axis_key_tlast    (s_axis_key_tlast),
@@ -143,12 +141,12 @@ module atu_top
     .tile_score_ready    (tile_score_ready),
     .tile_busy           (tile_busy),
     .read_issue          (read_issue),
-    .read_tile           (read_tile),
+    .read_select         (read_select),
     .read_addr           (read_addr),
     .read_sum            (read_sum),
     .read_last           (read_last),
     .recip_done          (recip_done),
-    .ctx_take            (ctx_take),
+    .ctx_taken           (ctx_taken),
     .ctx_done            (ctx_done),
     .job_busy            (job_busy),
     .event_done          (event_done),
@@ -179,7 +177,7 @@ module atu_top
     .clk         (clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
-    .query_take  (query_take),
+    .port_valid  (query_taken),
     .query_data  (s_axis_query_tdata),
     .quant_valid (quant_valid),
     .quant_head  (quant_head),
@@ -207,15 +205,8 @@ module atu_top
   );
 
   // Readout requests; tiles 2 to 5 take one more stage here
-  logic [HEADS-1:0] read_select;
   logic [3:0]       read_addr_near;
   logic [HEADS-1:0] read_select_near;
-
-  always_comb begin
-    for (int t = 0; t < HEADS; t++) begin
-      read_select[t] = read_issue && (read_tile == 3'(t));
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -575,7 +566,8 @@ module atu_top
     .read_last         (read_last),
     .word              (readout_word),
     .recip_done        (recip_done),
-    .ctx_take          (ctx_take),
+    .ctx_taken         (ctx_taken),
+    .ctx_done          (ctx_done),
     .m_axis_ctx_tdata  (m_axis_ctx_tdata),
     .m_axis_ctx_tlast  (m_axis_ctx_tlast),
     .m_axis_ctx_tvalid (m_axis_ctx_tvalid),
