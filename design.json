@@ -58,9 +58,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 10,
     "plusargs": [
-      "+test=sustained"
+      "+test=sustained",
+      "+test=power_virus",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=stream_errors",
+      "+test=stalls +seed=3",
+      "+test=axil",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

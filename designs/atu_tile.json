@@ -31,14 +31,14 @@
     "files": [
       "rtl/atu_reset_sync.sv",
       "rtl/atu_kv_ingress.sv",
+      "rtl/atu_tile_spine.sv",
       "rtl/atu_query_quant.sv",
       "rtl/atu_table_build.sv",
       "rtl/atu_sequencer.sv",
       "rtl/atu_readout_chain.sv",
       "rtl/atu_normalize.sv",
-      "rtl/atu_axil_regs.sv",
       "rtl/atu_status.sv",
-      "rtl/atu_tile_spine.sv",
+      "rtl/atu_axil_regs.sv",
       "rtl/atu_top.sv",
       "tb/atu_tb.sv"
     ],
@@ -47,10 +47,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=sustained"
-    ]
+      "+test=sustained",
+      "+test=power_virus",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=stream_errors",
+      "+test=stalls +seed=3",
+      "+test=axil",
+      "+test=random"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/atu_model.py",

@@ -1,0 +1,413 @@
+Granite-ATU verification plan
+=============================
+
+The unit is checked at its ports by one self-checking testbench (``atu_tb``)
+against a bit-exact reference model written in Python. Both are written from
+the Granite-ATU specification and the Granite-ATU interface alone. The bench
+generates all stimulus itself, so the committed test inputs hold only job
+descriptors and expected results. Every output element is compared bit for bit
+with the model and is also held to an error bound against attention computed
+in double precision on the same quantized inputs.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/atu_model.py``
+     - Reference model, stimulus generator, double-precision attention and the
+       error bound
+   * - ``model/atu_cases.py``
+     - The job lists of the bench runs; writes ``tests/cases/RUN.hex``
+   * - ``tests/cases/*.hex``
+     - Generated expected-result files, one per run
+   * - ``tb/atu_tb.sv``
+     - Testbench, top module ``atu_tb``, DUT instance ``dut``
+
+The expected-result files are regenerated with one command from the project
+root::
+
+   python3 model/atu_cases.py
+
+Reference model
+---------------
+
+The model follows the specification step by step: query quantization to INT8
+with one power-of-two scale per head, the mirrored subset-sum tables and Q,
+the integer key score, the score scale with its rounding and ``sat22``, the
+running maximum and the references ``R_b``, the interpolated weight ``p``, the
+value exponent ``B`` and the weight ``w``, the saturating accumulators with the
+corrections placed as the specification orders them, and the normalizer with
+its BF16 rounding.
+
+Every key is scored twice, once as the direct INT8 by INT4 dot product and once
+by the table and bit-plane method (plane sums of looked-up entries, weights 1,
+2, 4 and -8, ``S = (X - Q) / 2``). The model stops with an assertion when the
+two differ. We checked that this assertion fires when one table entry is
+corrupted.
+
+The stream rules decide which tokens are added. The key stream fixes ``N``
+(complete tokens only), an early value TLAST ends the added tokens there (one
+fewer when it falls on beat 0), and late value beats are ignored. The reference
+``R_b`` of a block is taken over every score of the block, including scores of
+tokens whose values never arrive after an early TLAST, because the sequencer
+takes all keys of a block before any of its values.
+
+Stimulus
+--------
+
+All data comes from xorshift32 generators that the model and the bench run
+identically::
+
+   x ^= x << 13;  x ^= x >> 17;  x ^= x << 5      (32 bits, the new x is the output)
+
+A job has one 32-bit seed. Stream ``k`` (1 query, 2 key, 3 value) starts from
+``seed ^ (k * 0x9E3779B9)`` (1 if that is 0) and discards four outputs. Each
+head has AND and OR masks that shape its numbers, so one generator serves
+realistic data, constants and the edges of every format:
+
+* Query beat ``j`` (head ``j / 8``): eight outputs, element ``i`` is
+  ``(r[15:0] & q_and) | q_or``.
+* Key or value beat: 32 outputs, head by head and word by word, each forming
+  ``TDATA[128h + 32w +: 32] = (r & and) | or`` with the head's nibble mask
+  repeated eight times. Then eight outputs give ``TUSER[16h +: 16] =
+  (r[15:0] & scale_and) | scale_or``. TUSER is generated on beat 1 as well, so
+  the rule that it is ignored there is exercised.
+* Power-virus jobs: the first beat of each stream is random as above, and every
+  later beat is the bitwise inverse of the one before, in TDATA and TUSER. The
+  key scale of head ``h`` on token ``t`` is ``{ks_or[15:10], (t >> 3)[9:0]}``
+  and the value scale is ``vs_or``. The generator picks each head's sign and
+  exponent so that the first score lies in (512, 1024], which makes every
+  block's maximum rise by more than one unit (the generator asserts that every
+  ``R_b - R_(b-1)`` is at least 1).
+
+Bubbles, stalls and context backpressure are drawn by the bench from
+``$urandom`` seeded with ``+seed``. They differ between simulators, and the
+results must not change.
+
+Expected-result files
+~~~~~~~~~~~~~~~~~~~~~
+
+Each file is read with ``$readmemh`` as 48-bit words. Word 0 holds the job count
+in [47:24] and the words per job (548) in [23:0]. Each job then has a 36-word
+descriptor and 512 result words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - ``0xA7E5`` in [47:32], seed in [31:0]
+   * - 1
+     - key beats sent (TLAST on the last) in [47:24], value beats sent in [23:0]
+   * - 2
+     - mode in [47:40] (0 random, 1 power virus), expected STATUS bits in
+       [39:32], heads under the double-precision bound in [31:24], ``N`` in [23:0]
+   * - 3
+     - scenario code in [47:40], expected ERROR_TOKEN in [39:20], tokens added
+       in [19:0]
+   * - 4 to 11
+     - per head: ``q_and``, ``q_or``, key nibble AND and OR, value nibble AND
+       and OR
+   * - 12 to 19
+     - per head: ``ks_and``, ``ks_or``, ``vs_and``
+   * - 20 to 27
+     - per head: ``vs_or`` in [47:32], ``tau`` as FP32 in [31:0]
+   * - 28 to 35
+     - per head: ``rho`` as FP32
+   * - 36 to 547
+     - element ``64h + e``: expected BF16 in [47:32], double-precision result
+       rounded to FP32 in [31:0]
+
+The scenario code tells the bench what to do around the job (a reset, a clear,
+a stall pattern). The codes are listed at the top of ``model/atu_cases.py`` and
+``tb/atu_tb.sv``.
+
+Error bound against double precision
+------------------------------------
+
+For an output element ``j`` of head ``h`` the bench requires
+
+.. code-block:: text
+
+   |out - ref| <= (2^-8 + 2^-12 + rho_h) * |ref| + tau_h
+
+where ``ref`` is ``softmax(S_t * qs * ks_t / 8)`` over the added tokens applied
+to ``v * vs``, in double precision. The model computes ``rho_h`` and ``tau_h``
+for each head from the job's data and stores them in the file. The bound is
+rigorous under the preconditions below, not fitted to measurements.
+
+Derivation
+~~~~~~~~~~
+
+Let ``sigma_t`` be the exact score in base-2 units, ``X`` the largest of them,
+``F`` the last reference used, ``D_t = F - R_b`` the total correction that
+token ``t`` of block ``b`` sees after it is added, and ``S`` the final running
+sum as an integer.
+
+1. Score. ``s_t = sigma_t (1 + kappa) + r_t`` with ``|r_t| <= 2^-11``, and
+   ``kappa = C / (2^15 log2 e) - 1 = -4.9e-6`` from the rounded constant.
+2. Weight. The interpolated table is within a relative ``eta = 5.3e-5`` of
+   ``2^(-x)`` over all 1,024 fractions (evaluated exhaustively), and the final
+   shift truncates by ``phi_t`` in [0, 1). With
+   ``Omega_t = 65536 * 2^(sigma_t - F)`` this gives
+   ``p_t 2^(-D_t) = c Omega_t (1 + lambda'_t) - phi_t 2^(-D_t)``, where
+   ``c = 2^(kappa X)`` is common to all tokens and
+   ``|lambda'_t| <= lambda_t = 2^(|kappa| |sigma_t - X| + 2^-11) (1 + eta) - 1``.
+3. Value weight. ``w_t = p_t mv_t 2^k - psi_t`` with ``psi_t`` in [0, 1), and
+   ``mv_t 2^k = |vs_t| 2^(10 - B)``.
+4. Corrections. Each floor shift of the sum or an accumulator loses less than
+   one unit, and every later nonzero correction at least halves it, so all
+   corrections together lose less than 2 units.
+
+With ``pi_t`` the exact softmax weights, ``y_tj = v_tj vs_t``, and
+
+.. code-block:: text
+
+   Lambda = sum pi_t lambda_t            H_j = sum pi_t lambda_t |y_tj|
+   V      = sum 2^(-D_t) + 2             U_j = sum 2^(-D_t) (|y_tj| + 2^(B-10) |v_tj|) + 2^(B-9)
+   zeta   = (1 + V/S) / (1 - Lambda)
+
+the unrounded output ``A 2^(B-10) / S`` differs from ``ref`` by at most
+``zeta H_j + U_j / S + |ref| (zeta Lambda + V / S)``. The normalizer's
+truncations of ``ms`` and ``r`` add less than 2^-14 relative, the BF16 rounding
+at most 2^-8 relative and the FP32 copy of ``ref`` 2^-24. Hence
+
+.. code-block:: text
+
+   rho_h = 1.01 (zeta Lambda + V / S)
+   tau_h = 1.01 max_j (zeta H_j + U_j / S)
+
+with the factor 1.01 and the 2^-12 term covering the second-order products.
+
+The bound applies to a head when no score is clamped by ``sat22``, no ``w`` is
+clamped at 65,535, no accumulator saturates, no correction exceeds 63, ``S`` is
+positive and ``1 - Lambda - V/S`` is at least 0.5. The model clears the head's
+bit in word 2 otherwise, and the bench then checks that head bit-exactly only.
+The extreme heads of the random run and the heads with wide score ranges fall
+in this class.
+
+Measured tightness
+~~~~~~~~~~~~~~~~~~
+
+``python3 model/atu_model.py --measure 200 --tokens 1000 --seed 11`` runs 200
+random jobs of 1 to 1,000 tokens with realistic heads (1,600 heads, 1,545 under
+the bound) and printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Median
+     - 99% or 90%
+     - Worst
+   * - largest error over the bound
+     -
+     -
+     - 0.568
+   * - error / head's largest ``|ref|``
+     - 2.6e-3
+     - 6.1e-3 (99%)
+     - 1.1e-2
+   * - ``tau_h`` / head's largest ``|ref|``
+     - 1.2e-2
+     - 6.6e-2 (90%)
+     - 0.245
+
+The error is dominated by BF16 rounding and, for long contexts with a peaked
+softmax, by the truncation of ``w`` to about 12 bits. ``tau_h`` is loose for
+such heads because it adds every token's truncation with the same sign.
+
+Bench
+-----
+
+``clk`` runs at ``+period_ns`` (default 0.8333 ns). ``axil_clk`` toggles on every
+rising edge of ``clk``, so its rising edges coincide with every second one.
+Inputs are driven with non-blocking assignments on rising edges and handshakes
+are sampled on the same edges. Resets change between edges. Every run has a
+cycle watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Checks in every run:
+
+* Each of the 512 outputs of a job equals the model's, and lies within the
+  bound where it applies. Context TLAST is on beat 63 only.
+* No context beat beyond the 64th of a job. The context TVALID does not fall
+  and its data does not change while a beat waits.
+* No stream handshake from the fourth ``clk`` edge after ``rst_n`` falls to the
+  second edge after it rises, and no AW, W or AR handshake in the same window
+  of ``axil_clk`` edges around ``axil_rst_n`` (B and R from the fifth edge).
+* After each job: STATUS is polled until done is set and must then hold exactly
+  the expected flags with busy clear, TOKENS equals ``N``, ERROR_TOKEN equals
+  the expected index when a flag is set, and CYCLES equals the bench's count of
+  ``clk`` edges from the first key beat to the last value beat, or one more.
+  The flags are cleared by a W1C write and read back as 0.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Time
+   * - ``+test=sustained``
+     - One job of 2,048 tokens with both streams valid on every cycle and no
+       context backpressure. Reads LANES from CONFIG and prints
+       ``FIGURE lanes``, and prints ``FIGURE cycles_per_token`` (edges from the
+       first key beat to the last value beat, divided by ``N``).
+     - 0.26 s
+   * - ``+test=power_virus``
+     - 4,096 tokens at full rate with inverted bits on every beat and the
+       maximum rising in every block. Prints ``FIGURE virus_start_ns`` (first
+       key beat) and ``FIGURE virus_end_ns`` (last value beat) and fails if
+       the last context beat comes after cycle 20,000.
+     - 0.45 s
+   * - ``+test=reset_core``
+     - ``rst_n`` alone for exactly 8 cycles after query beat 20, after half the
+       key beats, after context beat 30 and after the last value beat, at both
+       ``axil_clk`` phases. The next job is presented during the reset, and
+       TOKENS is read in the first cycle after it. STATUS and TOKENS must read
+       0 and CTRL must keep the enable. Each next job is checked in full.
+     - 0.18 s
+   * - ``+test=reset_axil``
+     - ``axil_rst_n`` alone for exactly 8 ``axil_clk`` cycles in mid-stream, with
+       a write whose address was taken and whose data never comes, and 0 to 3
+       cycles after a job's last context beat, at both phases. The job must
+       complete and match, done must survive, CTRL must read 0 in the first
+       cycle after the reset, and the query port must stay closed for 64 cycles
+       until the enable is written again.
+     - 0.22 s
+   * - ``+test=reset_both``
+     - Both resets together in mid-stream (``rst_n`` released after 8 cycles,
+       ``axil_rst_n`` after 16, or both after 16), and ``rst_n`` asserted 0 to 5
+       ``clk`` cycles after the data of a CTRL write and of a STATUS clear was
+       taken. The write must complete, CTRL must keep the enable, and the next
+       job must match.
+     - 0.6 s
+   * - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+7``
+     - The same from a random start state of every flop (Verilator's random
+       initialization).
+     - stops at 1 ns
+   * - ``+test=stream_errors``
+     - Value TLAST on token 99 of 1,000 keys, on beat 0 of token 40, at the end
+       of block 0 and on beat 0 of token 0; three tokens and one beat of
+       values too many; key TLAST on beat 0 of token 37, of token 16 with
+       values for 17 tokens, and of token 0 with no values. Every error job is
+       followed by a clean job. 10% bubbles on the input streams.
+     - 0.9 s
+   * - ``+test=stalls +seed=3``
+     - Jobs of 1, 16, 17, 100, 250 and 400 tokens with 30% bubbles on all
+       input streams and 30% context backpressure, a value stream that stops
+       for 150 cycles every 97 beats, and 85% context backpressure.
+     - 0.21 s
+   * - ``+test=axil``
+     - ID, CONFIG, unmapped reads, writes to read-only and unmapped addresses,
+       address and data in either order, a read and a write of CTRL presented
+       together, jobs ending with and between ``axil_clk`` edges with done
+       polled and TOKENS read during the end (old or new value only), a
+       clear of done swept from 5 cycles before to 5 after the event, and the
+       enable cleared during a job.
+     - 0.26 s
+   * - ``+test=random``
+     - Eight distinct heads of realistic data, and jobs with an all-zero query
+       head, queries at the largest exponent, keys of -8, subnormal, huge
+       (exponent 31), zero and negative scales, values of -8 at the largest
+       value scale, subnormal query elements, fully random BF16 and FP16
+       fields, and all-zero values. One head pairs the largest query exponent
+       with key scale exponent 31, so the score shifts left past its limit.
+       A job of 9,000 tokens starts two heads at value exponent 1 and then
+       raises it to as much as 31, so their weights clamp at 65,535 and their
+       accumulators saturate. 5% bubbles.
+     - 1.3 s
+
+Times are Verilator's for each run, from a build of the current RTL. The whole
+list took 4.1 s of simulation in ``signoff run signoff/atu_top.toml --only
+design,bench``.
+
+Results
+-------
+
+``signoff run signoff/atu_top.toml --only design,bench`` on the RTL as it stood
+when this plan was written (LANES 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - sustained
+     - pass, ``cycles_per_token`` 4.0239, ``lanes`` 2
+   * - power_virus
+     - pass, busy from 100.9 ns to 13,806 ns, context done on cycle 16,990
+   * - reset_core, reset_axil, reset_both, stalls, axil, random
+     - pass
+   * - reset_both from a random start
+     - fail: the design's own assertion that the stream ready outputs are low
+       while its synchronized reset is low fires at 1 ns, before the
+       synchronizer has acted
+   * - stream_errors
+     - fail: ERROR_TOKEN reads 100 for a value TLAST on token 99 (and 16 for
+       token 15), and the job with a key TLAST on beat 0 of token 0 and no
+       value stream never sends its context
+
+The nine runs without the random start were also run in the four-state
+simulator with the same files and seed 1. Each printed the same result as
+above, but each exits with an error because the design's assertions in the
+sequencer evaluate unknown values on the first three ``clk`` edges.
+
+Each of the bench's own checks was seen to fail once: a flipped bit in an
+expected BF16 value and a reference moved by 10% in a copy of the random run's
+file gave a mismatch and a bound failure, and a copy of the design with the
+query ready forced high during reset tripped the reset-window check.
+
+Readings of the specification
+-----------------------------
+
+Where the documents leave room, the bench takes the plainest reading:
+
+* The weight ``w`` is clamped at 65,535 for every ``k``. For ``k`` from -11 to
+  -1 the shifted ``W`` can exceed 65,535, which would not fit the 17-bit
+  weight, so the clamp is read as applying there too.
+* ERROR_TOKEN is the index of the token that carries the erroneous beat: the
+  token of an early value TLAST, token ``N`` for a key TLAST on beat 0, and
+  token ``N`` for the first surplus value beat. It is checked only in jobs
+  with an error.
+* A job whose key stream ends on beat 0 of token 0 has ``N = 0``, adds no
+  values, sets only ``key_half`` and sends 64 zero beats.
+* A stream beat may still be taken on the first three ``clk`` edges after
+  ``rst_n`` falls, since ready falls within three cycles. The bench reports
+  such beats and presents the next job's beats only from the fourth edge on.
+* The AXI4-Lite responses may still complete on the fourth ``axil_clk`` edge
+  after ``axil_rst_n`` falls, since only ready outputs drop a cycle early.
+* A status flag becomes visible some cycles after its event. The bench polls
+  STATUS for up to 16 reads before it compares the flags.
+* For a clear of done swept across the event, the flag must read 0 when the
+  event came more than one cycle before the write data was taken, and 1 when
+  it came after the write response. Between the two either value passes.
+* A read presented together with a write of CTRL must return the old value if
+  it is taken no later than the write.
+* CYCLES may count the edges between the two beats or include both ends. It is
+  not checked for jobs with surplus value beats.
+
+Not covered
+-----------
+
+* The timing of each correction against its block's last compare and the tile
+  pin rules are internal and cannot be seen at the ports, so the bench does not
+  check them.
+* Contexts longer than 9,000 tokens are not run, so the running sum is never
+  near its 34-bit limit.
+* Partial write strobes, scan shift and ``scan_en`` are not exercised by this
+  bench.
+* Heads that clamp a score, a weight or an accumulator, or whose corrections
+  exceed 63, are checked against the model only, not against double precision.
+* A clear and its event cannot be forced into one ``clk`` cycle from the ports.
+  The sweep covers the window around it.
+* The random start state relies on the build keeping Verilator's default
+  ``--x-initial unique``, so that ``+verilator+rand+reset+2`` takes effect. It
+  did in the sign-off build, where the design's assertion fired from it.
