@@ -227,8 +227,16 @@ Where requests meet
      - Returns all old or all new values of the register read.
    * - Writing enable 0 during a job
      - The job completes and its context is sent. The next query is not taken.
-   * - A stream beat presented during reset, or in the first cycle after
+   * - A stream beat presented while ``rst_n`` is low
+     - May still be taken on the first three ``clk`` edges after ``rst_n``
+       falls, while the reset passes its synchronizer; the logic then resets
+       and drops it. Not taken from the fourth edge on.
+   * - A stream beat or AXI4-Lite request in the first cycle after a reset
+       ends
      - Not taken. READY rises a few cycles after the reset ends.
+   * - The first clock edges after power-up
+     - Every flop starts unknown. The ready outputs are defined from the
+       third edge of their clock with the reset low.
 
 Job ends and the two clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -370,13 +370,10 @@ Readings of the specification
 
 Where the documents leave room, the bench takes the plainest reading:
 
-* The weight ``w`` is clamped at 65,535 for every ``k``. For ``k`` from -11 to
-  -1 the shifted ``W`` can exceed 65,535, which would not fit the 17-bit
-  weight, so the clamp is read as applying there too.
-* ERROR_TOKEN is the index of the token that carries the erroneous beat: the
-  token of an early value TLAST, token ``N`` for a key TLAST on beat 0, and
-  token ``N`` for the first surplus value beat. It is checked only in jobs
-  with an error.
+* ERROR_TOKEN follows the Granite-ATU interface: the number of tokens whose
+  values were added for an early value TLAST, and ``N`` for a key TLAST on
+  beat 0 and for the first surplus value beat. It is checked only in jobs with
+  an error.
 * A job whose key stream ends on beat 0 of token 0 has ``N = 0``, adds no
   values, sets only ``key_half`` and sends 64 zero beats.
 * A stream beat may still be taken on the first three ``clk`` edges after

@@ -311,7 +311,7 @@ def job_outcome(job):
         added = token + 1 if beat else token
         flags |= FLAG_VALUE_EARLY
         if error_token is None:
-            error_token = token
+            error_token = added
     else:
         added = n
         flags |= FLAG_VALUE_LATE
