@@ -40,3 +40,23 @@ routing, which no run has reached yet.
      - n/a
      - 6,253 / 8,967 (69.7%)
      - tile_outline
+   * - f386abc (top RTL), 54dcdc8 (tile)
+     - atu_top
+     - placement
+     - -73.4
+     - -5,468
+     - -5.4
+     - n/a
+     - n/a
+     - 87,762 incl. tiles
+     - top_timing
+   * - 7ff968c
+     - atu_top
+     - placement
+     - +14.9
+     - 0
+     - -5.4
+     - n/a
+     - n/a
+     - 87,762 incl. tiles (87%)
+     - top_timing
