@@ -48,7 +48,7 @@ routing, which no run has reached yet.
      - -5.4
      - n/a
      - n/a
-     - 87,762 incl. tiles
+     - not read
      - top_timing
    * - 7ff968c
      - atu_top
