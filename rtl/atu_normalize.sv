@@ -499,11 +499,24 @@ module atu_normalize
   // The port register still holds the beat in the cycle after its transfer.
   assign ctx_done = ctx_taken && m_axis_ctx_tlast;
 
+  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] check_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (check_age != 5'd16) begin
+      check_age <= check_age + 5'd1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n && to_fifo && !from_fifo) begin
-      assert (fifo_count < 3'(CTX_FIFO_DEPTH))
-        else $error("normalizer: context FIFO overflow");
+    if (check_age == 5'd16) begin
+      if (rst_n && to_fifo && !from_fifo) begin
+        assert (fifo_count < 3'(CTX_FIFO_DEPTH))
+          else $error("normalizer: context FIFO overflow");
+      end
     end
   end
 

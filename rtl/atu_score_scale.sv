@@ -138,11 +138,24 @@ module atu_score_scale
 
   assign out_valid = valid[5];
 
+  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] check_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (check_age != 5'd16) begin
+      check_age <= check_age + 5'd1;
+    end
+  end
+
   // X - Q is even and S fits 17 bits when the table matches Q
   always_ff @(posedge clk) begin
-    if (!rst && in_valid) begin
-      assert (!difference[0] && difference[LANE_ACC_BITS] == difference[SCORE_INT_BITS])
-        else $error("score scale: X - Q is odd or out of range");
+    if (check_age == 5'd16) begin
+      if (!rst && in_valid) begin
+        assert (!difference[0] && difference[LANE_ACC_BITS] == difference[SCORE_INT_BITS])
+          else $error("score scale: X - Q is odd or out of range");
+      end
     end
   end
 

@@ -271,6 +271,7 @@ module atu_sequencer
   logic                  key_phase;
   logic                  key_first_sent;
   logic                  key_drop;
+  logic                  key_none;
   logic [TOKEN_BITS-1:0] key_token;
   logic [5:0]            outstanding;
   logic [4:0]            lane_history;
@@ -307,6 +308,7 @@ module atu_sequencer
   logic       key_first_sent_now;
   logic       key_done_now;
   logic       key_drop_now;
+  logic       key_none_now;
   logic [5:0] outstanding_now;
   logic [2:0] lane_recent_now;
   logic       value_phase_now;
@@ -326,6 +328,7 @@ module atu_sequencer
   assign key_first_sent_now = (key_taken && !key_phase) ? key_valid : key_first_sent;
   assign key_done_now       = key_done || (key_taken && key_taken_last);
   assign key_drop_now       = key_drop || value_end_taken;
+  assign key_none_now       = key_none && !(key_taken && key_phase);
   assign outstanding_now    = outstanding + {5'd0, key_sent_first} - {5'd0, value_token_done};
 
   always_comb begin
@@ -335,6 +338,9 @@ module atu_sequencer
     end
   end
 
+  // A job whose key stream ends before token 0 (N = 0) has an empty value
+  // stream. Its values end with the keys, and no value beat is taken, since
+  // there is no TLAST to wait for.
   always_comb begin
     value_mode_now = value_mode;
     if (value_active) begin
@@ -343,7 +349,7 @@ module atu_sequencer
       end else if (value_token_done && last_token) begin
         value_mode_now = V_SURPLUS;
       end else if (all_valued) begin
-        value_mode_now = V_SURPLUS;
+        value_mode_now = key_none ? V_DONE : V_SURPLUS;
       end
     end else if (value_surplus && value_taken && value_taken_last) begin
       value_mode_now = V_DONE;
@@ -396,7 +402,7 @@ module atu_sequencer
       end else begin
         value_ready_taken = (blocks_next_now > 4'd0);
       end
-      value_ready_idle = all_valued_now || value_phase_now || (blocks_next_now > 4'd0);
+      value_ready_idle = (all_valued_now && !key_none_now) || value_phase_now || (blocks_next_now > 4'd0);
     end else begin
       value_ready_taken = value_surplus_now && !s_axis_value_tlast;
       value_ready_idle  = value_surplus_now;
@@ -453,6 +459,7 @@ module atu_sequencer
       key_phase      <= 1'b0;
       key_first_sent <= 1'b0;
       key_drop       <= 1'b0;
+      key_none       <= 1'b1;
       key_token      <= '0;
       outstanding    <= '0;
       lane_history   <= '0;
@@ -472,6 +479,7 @@ module atu_sequencer
       key_first_sent <= key_first_sent_now;
       key_done       <= key_done_now;
       key_drop       <= key_drop_now;
+      key_none       <= key_none_now;
       outstanding    <= outstanding_now;
       if (key_taken && key_phase) begin
         key_token <= key_token + 1'b1;
@@ -538,6 +546,8 @@ module atu_sequencer
     end
     if (value_end_any) begin
       cycles_total <= cycles_count;
+    end else if (start_now) begin
+      cycles_total <= '0;
     end
   end
 
@@ -633,39 +643,52 @@ module atu_sequencer
     read_last <= (read_head == 3'd7) && (read_word == 3'd7);
   end
 
+  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] check_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (check_age != 5'd16) begin
+      check_age <= check_age + 5'd1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      assert (!s_axis_key_tready && !s_axis_value_tready && !s_axis_query_tready)
-        else $error("sequencer: stream ready high while the core is in reset");
-    end else begin
-      assert (query_idle == (state == S_IDLE) && query_open == (state == S_QUERY))
-        else $error("sequencer: query port flags disagree with the job state");
-      assert (tile_score_ready == '0 || tile_score_ready == '1)
-        else $error("sequencer: tiles disagree on score_ready");
-      assert (outstanding <= 6'(FIFO_DEPTH))
-        else $error("sequencer: more tokens in flight than the score FIFO holds");
-      assert (blocks_next_now <= 4'd7)
-        else $error("sequencer: block credit overflow");
-      if (value_take && value_active_now && (value_phase_now || !s_axis_value_tlast)) begin
-        assert (blocks_ahead_now != 3'd0)
-          else $error("sequencer: value beat sent before its block's score_ready");
-      end
-      if (key_take && !key_phase_now && key_send_now) begin
-        assert (lane_ok_now)
-          else $error("sequencer: more than LANES tokens in eight cycles");
-      end
-      if (value_active && key_done) begin
-        assert (last_token == (value_token + 1'b1 == key_token) && all_valued == (value_token == key_token))
-          else $error("sequencer: outstanding count disagrees with the token counts");
-      end
-      if (value_active_now && all_valued_now) begin
-        assert (!value_take)
-          else $error("sequencer: value beat taken while the value stream changes mode");
-      end
-      if (key_take || value_take) begin
-        assert (streaming)
-          else $error("sequencer: stream beat taken outside a job");
+    if (check_age == 5'd16) begin
+      if (!rst_n) begin
+        assert (!s_axis_key_tready && !s_axis_value_tready && !s_axis_query_tready)
+          else $error("sequencer: stream ready high while the core is in reset");
+      end else begin
+        assert (query_idle == (state == S_IDLE) && query_open == (state == S_QUERY))
+          else $error("sequencer: query port flags disagree with the job state");
+        assert (tile_score_ready == '0 || tile_score_ready == '1)
+          else $error("sequencer: tiles disagree on score_ready");
+        assert (outstanding <= 6'(FIFO_DEPTH))
+          else $error("sequencer: more tokens in flight than the score FIFO holds");
+        assert (blocks_next_now <= 4'd7)
+          else $error("sequencer: block credit overflow");
+        if (value_take && value_active_now && (value_phase_now || !s_axis_value_tlast)) begin
+          assert (blocks_ahead_now != 3'd0)
+            else $error("sequencer: value beat sent before its block's score_ready");
+        end
+        if (key_take && !key_phase_now && key_send_now) begin
+          assert (lane_ok_now)
+            else $error("sequencer: more than LANES tokens in eight cycles");
+        end
+        if (value_active && key_done) begin
+          assert (last_token == (value_token + 1'b1 == key_token) && all_valued == (value_token == key_token))
+            else $error("sequencer: outstanding count disagrees with the token counts");
+        end
+        if (value_active_now && all_valued_now) begin
+          assert (!value_take)
+            else $error("sequencer: value beat taken while the value stream changes mode");
+        end
+        if (key_take || value_take) begin
+          assert (streaming)
+            else $error("sequencer: stream beat taken outside a job");
+        end
       end
     end
   end

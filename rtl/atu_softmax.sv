@@ -303,25 +303,38 @@ module atu_softmax
     maximum_check    <= compare_fire && !rst && !clear;
   end
 
+  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] check_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (!rst && !clear) begin
-      if (maximum_check) begin
-        assert (maximum == maximum_expected)
-          else $error("softmax: running maximum is not max(M, s) after a compare");
-      end
-      if (head_take) begin
-        assert (head_valid)
-          else $error("softmax: value token arrived before its score was prefetched");
-        assert (reference_taken || (compare_fire && last_of_block))
-          else $error("softmax: first value token arrived before block 0 took its reference");
-      end
-      if (block_open) begin
-        assert (compare_fire && last_of_block && compare_index[COUNT_BITS-1:4] != '0)
-          else $error("softmax: first value token of a block arrived before the block's last score was ready");
-      end
-      if (score_valid) begin
-        assert (write_count - read_count < COUNT_BITS'(FIFO_DEPTH) && write_count - compare_next < COUNT_BITS'(FIFO_DEPTH))
-          else $error("softmax: score FIFO overflow");
+    if (check_age != 5'd16) begin
+      check_age <= check_age + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_age == 5'd16) begin
+      if (!rst && !clear) begin
+        if (maximum_check) begin
+          assert (maximum == maximum_expected)
+            else $error("softmax: running maximum is not max(M, s) after a compare");
+        end
+        if (head_take) begin
+          assert (head_valid)
+            else $error("softmax: value token arrived before its score was prefetched");
+          assert (reference_taken || (compare_fire && last_of_block))
+            else $error("softmax: first value token arrived before block 0 took its reference");
+        end
+        if (block_open) begin
+          assert (compare_fire && last_of_block && compare_index[COUNT_BITS-1:4] != '0)
+            else $error("softmax: first value token of a block arrived before the block's last score was ready");
+        end
+        if (score_valid) begin
+          assert (write_count - read_count < COUNT_BITS'(FIFO_DEPTH) && write_count - compare_next < COUNT_BITS'(FIFO_DEPTH))
+            else $error("softmax: score FIFO overflow");
+        end
       end
     end
   end

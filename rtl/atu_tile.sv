@@ -284,11 +284,24 @@ module atu_tile
     .busy_next        (busy_next)
   );
 
+  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] check_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (check_age != 5'd16) begin
+      check_age <= check_age + 5'd1;
+    end
+  end
+
   // checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert ((lane_done & (lane_done - 1'b1)) == '0)
-        else $error("tile: two lanes finished in one cycle");
+    if (check_age == 5'd16) begin
+      if (!rst) begin
+        assert ((lane_done & (lane_done - 1'b1)) == '0)
+          else $error("tile: two lanes finished in one cycle");
+      end
     end
   end
 

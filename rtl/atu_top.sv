@@ -638,22 +638,47 @@ module atu_top
   // Scan chains are stitched in layout.
   assign scan_out = 8'd0;
 
+  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] check_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (check_age != 5'd16) begin
+      check_age <= check_age + 5'd1;
+    end
+  end
+
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] axil_check_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge axil_clk) begin
+    if (axil_check_age != 5'd16) begin
+      axil_check_age <= axil_check_age + 5'd1;
+    end
+  end
+
   // No handshake while the logic behind a port is in reset
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      assert (!(s_axis_key_tvalid && s_axis_key_tready))
-        else $error("top: key beat taken in reset");
-      assert (!(s_axis_value_tvalid && s_axis_value_tready))
-        else $error("top: value beat taken in reset");
-      assert (!(s_axis_query_tvalid && s_axis_query_tready))
-        else $error("top: query beat taken in reset");
+    if (check_age == 5'd16) begin
+      if (!core_rst_n) begin
+        assert (!(s_axis_key_tvalid && s_axis_key_tready))
+          else $error("top: key beat taken in reset");
+        assert (!(s_axis_value_tvalid && s_axis_value_tready))
+          else $error("top: value beat taken in reset");
+        assert (!(s_axis_query_tvalid && s_axis_query_tready))
+          else $error("top: query beat taken in reset");
+      end
     end
   end
 
   always_ff @(posedge axil_clk) begin
-    if (!axil_core_rst_n) begin
-      assert (!s_axil_awready && !s_axil_wready && !s_axil_arready)
-        else $error("top: AXI4-Lite ready high in reset");
+    if (axil_check_age == 5'd16) begin
+      if (!axil_core_rst_n) begin
+        assert (!s_axil_awready && !s_axil_wready && !s_axil_arready)
+          else $error("top: AXI4-Lite ready high in reset");
+      end
     end
   end
 

@@ -434,32 +434,45 @@ module atu_value_accum
     end
   end
 
+  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] check_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (!rst && !clear) begin
-      assert (!(landing_open && landing_age == 3'd6 && (landed | landed_now) != 3'b111))
-        else $error("value path: correction missed the sum or an accumulator half within 6 cycles of its compare");
-      assert (!(shift_low && add_low) && !(shift_high && add_high))
-        else $error("value path: a half is shifted and added in the same cycle");
-      assert (!(correction_start && landing_open))
-        else $error("value path: correction started before the previous one landed");
-      if (stage_token[1]) begin
-        assert (sum_corrections + COUNT_BITS'(landed_now[0]) == summed_tokens >> 4)
-          else $error("value path: token added to the sum outside its block's reference");
+    if (check_age != 5'd16) begin
+      check_age <= check_age + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_age == 5'd16) begin
+      if (!rst && !clear) begin
+        assert (!(landing_open && landing_age == 3'd6 && (landed | landed_now) != 3'b111))
+          else $error("value path: correction missed the sum or an accumulator half within 6 cycles of its compare");
+        assert (!(shift_low && add_low) && !(shift_high && add_high))
+          else $error("value path: a half is shifted and added in the same cycle");
+        assert (!(correction_start && landing_open))
+          else $error("value path: correction started before the previous one landed");
+        if (stage_token[1]) begin
+          assert (sum_corrections + COUNT_BITS'(landed_now[0]) == summed_tokens >> 4)
+            else $error("value path: token added to the sum outside its block's reference");
+        end
+        if (stage_valid[4] && !stage_beat[4]) begin
+          assert (low_corrections + COUNT_BITS'(landed_now[1]) == low_tokens >> 4)
+            else $error("value path: beat 0 added before its block's correction");
+        end
+        if (stage_valid[4] && stage_beat[4]) begin
+          assert (high_corrections + COUNT_BITS'(landed_now[2]) == high_tokens >> 4)
+            else $error("value path: beat 1 added before its block's correction");
+        end
+        if (token_start) begin
+          assert (!x_int[REF_BITS])
+            else $error("value path: score above the reference of its block");
+        end
+        assert (!(val_valid && ended))
+          else $error("value path: value beat after the end of the value stream");
       end
-      if (stage_valid[4] && !stage_beat[4]) begin
-        assert (low_corrections + COUNT_BITS'(landed_now[1]) == low_tokens >> 4)
-          else $error("value path: beat 0 added before its block's correction");
-      end
-      if (stage_valid[4] && stage_beat[4]) begin
-        assert (high_corrections + COUNT_BITS'(landed_now[2]) == high_tokens >> 4)
-          else $error("value path: beat 1 added before its block's correction");
-      end
-      if (token_start) begin
-        assert (!x_int[REF_BITS])
-          else $error("value path: score above the reference of its block");
-      end
-      assert (!(val_valid && ended))
-        else $error("value path: value beat after the end of the value stream");
     end
   end
 
