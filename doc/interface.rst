@@ -192,9 +192,11 @@ comes later). CYCLES counts from the edge that takes the first key beat to the
 edge that takes the last value beat, dropped surplus beats included.
 ERROR_TOKEN holds N for ``key_half`` (the index of the dropped token), the
 number of tokens whose values were added for ``value_early``, N for
-``value_late`` (the first surplus token), and 0 when the job had no error. The
-first error by the cycle of detection is recorded; within one cycle
-``key_half`` comes before ``value_early`` and ``value_late``.
+``value_late`` (the first surplus token), and 0 when the job had no error. When a job
+has two errors, ERROR_TOKEN holds the one detected first, which depends on
+the timing of the two streams; within one cycle ``key_half`` comes before
+``value_early`` and ``value_late``. CYCLES reads 0 for a job that took no
+value beat.
 
 Byte strobe 0 must be set for a write to CTRL or STATUS to take effect; the
 other strobes are ignored. A new write address or write data is not taken

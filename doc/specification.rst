@@ -260,6 +260,10 @@ The sequencer holds back each stream as follows. All other timing is free.
 * Value beats after token ``N-1`` are taken and dropped up to their TLAST.
   Error flag ``value_late`` is set.
 * A key TLAST on beat 0 sets error flag ``key_half``.
+* A job with no complete token (``N`` = 0) takes no value beat. The host
+  sends no value beats for it.
+* For every job with ``N`` >= 1 the host sends a value stream that ends with
+  a TLAST. The unit waits for it.
 
 In every case the context is sent, and the next job starts clean.
 
