@@ -31,7 +31,8 @@ updated as the runs come in.
        (``acc = (acc >>> d) + w*v``, ``sum = (sum >> d) + p``) and an idle
        cycle adds a zero product.
      - The sustained run (+test=sustained) and the power-virus run
-       (+test=power_virus), not yet run
+       (+test=power_virus): pass at commit 42672d0, cycles_per_token 4.024 at
+       two lanes (8.05 against 8.16)
    * - 2
      - A correction kept in order behind the previous block's values lands
        13 cycles after the block's maximum when value TVALID drops for 10
@@ -41,7 +42,7 @@ updated as the runs come in.
      - The correction lands at most 6 cycles after the block's last compare,
        whether or not values flow. Row 12 fixes the order around it.
      - A bench assertion on the cycles from each last compare to the corrected
-       sum and accumulators, in all runs, not yet run
+       sum and accumulators, in all runs: pass at commit 42672d0
    * - 3
      - ``rst_n`` falls just after an edge while query TVALID and TREADY are
        high. TREADY is still 1 at the next edge, so the beat completes on the
@@ -51,7 +52,7 @@ updated as the runs come in.
      - Ready outputs drop from flops one cycle before the logic behind them
        resets. The plan's asynchronously gated ready is replaced by row 14.
      - The reset runs, with an assertion that no handshake completes while the
-       logic behind the port is in reset, not yet run
+       logic behind the port is in reset: pass at commit 42672d0
    * - 4
      - At an estimated 1.6 W/mm2 under the virus, with two bump columns on a
        die about 90 um wide, one source point a bump on thin M9 gives 2.7 to 3%
@@ -70,7 +71,8 @@ updated as the runs come in.
      - The outline is sized for 72% placed, with scan flops, the clock tree and
        repair buffers in (about 9,000 um2, 67 by 134 um, estimate).
      - The tile's floorplan check in CI (utilization, aspect ratio, pin edge)
-       and the trial layout, not yet run
+       and the trial layout: pass at commit 54dcdc8 (69.7% of rows before
+       the clock tree)
    * - 6
      - Keys carry 16 tokens and values 17. Value token 16 waits for a block
        that does not close, so busy stays set. Stopping at the key count
@@ -80,7 +82,7 @@ updated as the runs come in.
        one has its surplus beats dropped up to their TLAST, and both set an
        error flag. The context is sent and the next job starts clean.
      - The stream-error run, mismatches in both directions, each followed by a
-       clean job, not yet run
+       clean job: pass at commit 42672d0
    * - 7
      - A registered ``scan_en`` is itself an SDFH whose SE is ``scan_en``. In
        shift it loads its chain predecessor, and the tile's 6,000 or so flops
@@ -98,7 +100,7 @@ updated as the runs come in.
      - Status events are sticky levels on the core side, cleared by a register
        write. Commands are levels or toggles that the core acts on once.
      - The AXI4-Lite run, with jobs ending and clears written in both phases of
-       ``axil_clk``, not yet run
+       ``axil_clk``: pass at commit 42672d0
    * - 9
      - With a register stage every two tiles counted from the middle, tiles 0
        and 1 are one stage deeper than tiles 2 and 3. Read without gaps, tile
@@ -107,7 +109,7 @@ updated as the runs come in.
      - The readout of each tile passes the same number of stages to the
        normalizer.
      - The sustained run and the random-heads run, each output element
-       against the model, not yet run
+       against the model: pass at commit 42672d0
    * - 10
      - Registering the spine side of every tile pin adds about 2,048 readout
        flops and 1,552 table-bus flops, which the plan's 2,500-cell lines did
@@ -117,7 +119,8 @@ updated as the runs come in.
        estimates are now 4,000 cells for the readout chain and 2,700 for the
        table bus, and placed counts are recorded apart from synthesized ones.
      - Cell counts at first synthesis and at placement, recorded in the runs
-       table, not yet run
+       table: runs/tile_sizing.rst and runs/top_timing.rst (the top placed at
+       80,745 cells, about 32,000 of them buffers)
    * - 11
      - With 64 rescale shifters the tile came to about 38,100 cells at 4 lanes
        and 35,600 at 3, so the rule "nearest 36,000" picks 3 lanes and a
@@ -126,7 +129,9 @@ updated as the runs come in.
      - None. The rate target scales with LANES, so the throughput goal is
        written per lane. With row 1's fix the value path needs 32 shifters and
        the estimate stays near 36,000 at 4 lanes.
-     - The first synthesis at 4 lanes and its sizing record, not yet run
+     - The sizing record (runs/tile_sizing.rst). With the value path at
+       about 24,300 cells the rule picked two lanes (37,082 cells, against
+       41,601 at four)
    * - 12
      - A correction that lands a fixed time after a compare, while values are
        added whenever the port delivers them, lets a few stall cycles move a
@@ -139,7 +144,9 @@ updated as the runs come in.
        block's values, and the sequencer admits block b's values only after
        ``score_ready``. At full rate this costs no throughput.
      - Runs with random stalls on both streams, bit-exact against the model,
-       which has no notion of timing, not yet run
+       which has no notion of timing (the stalls run and the reset runs):
+       pass at commit 42672d0. The tile's assertion on the order of
+       corrections among value tokens held in every run
    * - 13
      - 1,000 keys with the value TLAST on token 99. The remaining key beats
        (about 870 tokens) stay at the port, so the next job scores them, or
@@ -148,7 +155,7 @@ updated as the runs come in.
      - After an early value TLAST the sequencer takes and drops the remaining
        key beats up to the key TLAST, without scoring and without FIFO space.
        The next job's keys are taken only after that.
-     - The stream-error run with a long context, not yet run
+     - The stream-error run with a long context: pass at commit 42672d0
    * - 14
      - ``rst_n`` falls just before a clock edge. Applied directly to ready
        gates and synchronous-reset inputs, it changes a ready inside the
@@ -159,7 +166,8 @@ updated as the runs come in.
        assertion as well as release. Ready outputs drop from flops one cycle
        before the logic resets. The minimum lengths (8 cycles of the domain's
        clock) include these cycles.
-     - The reset runs and the clock-domain crossing check at sign-off, not yet
+     - The reset runs, alone, together and from a random start: pass at
+       commit 42672d0. The clock-domain crossing check at sign-off: not yet
        run
    * - 15
      - Change: the query scale is a power of two. A head whose largest element
@@ -169,7 +177,7 @@ updated as the runs come in.
      - At most one bit of INT8 range is lost. In return there is no divider,
        and the scale is an exponent that the score unit adds into its shift.
      - The random-heads run against the model, and the model's comparison
-       with double precision, not yet run
+       with double precision: pass at commit 42672d0
    * - 16
      - Change: the value exponent B comes from the job's first value token.
        With B = 10 and a later token at exponent 15, W can reach 134,152,192,
@@ -180,8 +188,8 @@ updated as the runs come in.
      - Saturation is defined, and with all exponents at most B no
        accumulator can overflow within 65,536 tokens. Contexts whose value
        scales rise within a job lose accuracy instead of wrapping.
-     - A run with value scales that rise within a job, bit-exact against the
-       model, not yet run
+     - The random-heads run, bit-exact against the model: pass at commit
+       42672d0. Whether its value scales reach the clamp has not been read
    * - 17
      - Change: block b's values are admitted before its last compare and held
        in the tile until the correction lands. Since that compare waits for
@@ -192,4 +200,4 @@ updated as the runs come in.
      - high
      - The sequencer admits block b's values once ``score_ready`` is seen, so
        at full rate they follow block b-1's without a gap.
-     - The sustained run (+test=sustained), not yet run
+     - The sustained run (+test=sustained): pass at commit 42672d0
