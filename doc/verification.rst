@@ -332,8 +332,8 @@ design,bench``.
 Results
 -------
 
-``signoff run signoff/atu_top.toml --only design,bench`` on the RTL as it stood
-when this plan was written (LANES 2):
+``signoff run signoff/atu_top.toml --only design,bench`` at commit 42672d0
+(LANES 2) passes all ten runs:
 
 .. list-table::
    :header-rows: 1
@@ -341,24 +341,45 @@ when this plan was written (LANES 2):
    * - Run
      - Result
    * - sustained
-     - pass, ``cycles_per_token`` 4.0239, ``lanes`` 2
+     - pass, ``cycles_per_token`` 4.0239, ``lanes`` 2 (product 8.05)
    * - power_virus
      - pass, busy from 100.9 ns to 13,806 ns, context done on cycle 16,990
    * - reset_core, reset_axil, reset_both, stalls, axil, random
      - pass
-   * - reset_both from a random start
-     - fail: the design's own assertion that the stream ready outputs are low
-       while its synchronized reset is low fires at 1 ns, before the
-       synchronizer has acted
+   * - reset_both from a random start (Verilator, seed 7)
+     - pass
    * - stream_errors
-     - fail: ERROR_TOKEN reads 100 for a value TLAST on token 99 (and 16 for
-       token 15), and the job with a key TLAST on beat 0 of token 0 and no
-       value stream never sends its context
+     - pass
 
-The nine runs without the random start were also run in the four-state
-simulator with the same files and seed 1. Each printed the same result as
-above, but each exits with an error because the design's assertions in the
-sequencer evaluate unknown values on the first three ``clk`` edges.
+The first run of the bench, at commit e43d9c0, failed two runs: the
+random-start reset run, on a design assertion that judged flops before reset
+had reached them, and the stream-error run, on a job with no token (N = 0)
+whose context never came, and on ERROR_TOKEN, where the model had taken the
+index of the TLAST token instead of the count of tokens added. The model and
+the design were corrected at commits 55649f5 and 42672d0.
+
+The nine runs without the random start also pass in the four-state simulator,
+and the random-start reset run passes there from three seeds, with no design
+assertion firing.
+
+Mutants
+-------
+
+``signoff run signoff/atu_top.toml --only mutants`` at commit 42672d0 took
+489 s on six cores and passed both bars. Two control mutants survived. Both
+were read in the RTL and neither can change an output:
+
+* ``state == S_READ`` stuck at 1 in the sequencer's ``word_issue``: the read
+  phase is forced back to ``R_SUM`` in every cycle outside ``S_READ``, so the
+  other term of ``word_issue`` is already false there. The proof did not
+  finish within its minute.
+* ``drain_wait[3]`` stuck at 0: the drain wait then starts at 0 instead of 8.
+  The tiles' ``busy`` already covers the last value beat by the time the wait
+  would end, because the publish stage before it takes four cycles and the
+  path from the last value beat to ``busy`` at the sequencer is fixed. The
+  wait is margin that no input can remove.
+
+No test was added for them, since none can tell them apart from the design.
 
 Each of the bench's own checks was seen to fail once: a flipped bit in an
 expected BF16 value and a reference moved by 10% in a copy of the random run's
@@ -395,8 +416,8 @@ Not covered
 -----------
 
 * The timing of each correction against its block's last compare and the tile
-  pin rules are internal and cannot be seen at the ports, so the bench does not
-  check them.
+  pin rules are internal and cannot be seen at the ports. The bench does not
+  check them itself; the design's own assertions do, in every run.
 * Contexts longer than 9,000 tokens are not run, so the running sum is never
   near its 34-bit limit.
 * Partial write strobes, scan shift and ``scan_en`` are not exercised by this
