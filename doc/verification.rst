@@ -379,7 +379,16 @@ were read in the RTL and neither can change an output:
   path from the last value beat to ``busy`` at the sequencer is fixed. The
   wait is margin that no input can remove.
 
-No test was added for them, since none can tell them apart from the design.
+At the tile level (``signoff/atu_tile.toml``, the same bench with the tile
+under test) the draw took 150 s and passed both bars. One control mutant
+survived: the reset of ``tbl_head_we`` in the tile's input registers lost.
+Without it the register can hold a stale write enable for one cycle after
+reset, which writes the head's Q and ``emax`` from its input registers. The
+sequencer writes every head again before each job starts, so no job reads
+that write.
+
+No test was added for these three, since none can tell them apart from the
+design at its ports.
 
 Each of the bench's own checks was seen to fail once: a flipped bit in an
 expected BF16 value and a reference moved by 10% in a copy of the random run's

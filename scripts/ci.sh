@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
 passed=0
 failed=0
 failures=""
@@ -28,7 +28,7 @@ step() {
 
 # Bench on the RTL
 step "function atu_top" signoff run signoff/atu_top.toml --only "$FUNCTION_CHECKS" -j "$THREADS" --out build/ci/function_atu_top
-step "function atu_tile" signoff run signoff/atu_tile.toml --only lock,design,bench -j "$THREADS" --out build/ci/function_atu_tile
+step "function atu_tile" signoff run signoff/atu_tile.toml --only "$FUNCTION_CHECKS" -j "$THREADS" --out build/ci/function_atu_tile
 
 # Flow at full size, floorplan and scan check of each level
 step "flow atu_tile" make tile THREADS="$THREADS"
