@@ -1,10 +1,12 @@
-# Granite-ATU: synthesis, floorplan, scan and placement of the tile and the top.
+# Granite-ATU: synthesis, floorplan, scan, placement, clock tree, routing and
+# GDS of the tile and the top.
 # Each level's stages live in flow/stages.mk and rerun only when the content
 # of their inputs or settings changes.
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/stages.mk
+THREADS ?= 8
 
-.PHONY: all tile top tile-% top-% check early equiv clean ci
+.PHONY: all tile top tile-% top-% check early equiv clean ci layout layout-tile layout-top signoff
 
 all: tile top
 
@@ -34,8 +36,23 @@ equiv: all
 	$(LEVEL_MAKE) LEVEL=atu_tile equiv
 	$(LEVEL_MAKE) LEVEL=atu_top equiv
 
+# Clock tree, routing, GDS, final views and pictures of each level. The top
+# reads the tile's final views and GDS.
+layout: layout-tile layout-top
+
+layout-tile:
+	$(LEVEL_MAKE) LEVEL=atu_tile gds final-views final-picture
+
+layout-top: layout-tile tile
+	$(LEVEL_MAKE) LEVEL=atu_top gds final-picture
+
+# Full sign-off of each level, one at a time
+signoff: layout
+	signoff run signoff/atu_tile.toml -j $(THREADS) --out build/signoff/atu_tile
+	signoff run signoff/atu_top.toml -j $(THREADS) --out build/signoff/atu_top
+
 clean:
-	rm -rf build/atu_tile build/atu_top build/signoff_early
+	rm -rf build/atu_tile build/atu_top build/signoff_early build/signoff
 
 # Checks of every landing (.ci/run)
 ci:

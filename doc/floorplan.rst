@@ -131,6 +131,73 @@ reset and scan pins are at the south end. The AXI4-Lite slave and the reset
 synchronizers sit there too, so the AXI4-Lite port registers stay together
 beside their pins.
 
+Central units in the spine
+--------------------------
+
+A first placement with no guide spreads the small central units along the
+whole spine. The quantizer ends near the north end, 450 um from its query pins
+in the middle channels, and the sequencer and status registers at the south
+end, 560 um from the stream handshake pins. Their wire-only paths then change
+by about 100 ps from one placement to the next.
+
+We therefore guide the second global placement of the top. Its script takes
+the sequencer, quantizer, table builder and status registers, with the
+readout chain's ``middle`` register, by instance name and moves them into a
+band around the middle channel, keeping their order along the spine. The
+band is as tall as these cells need at 80% density on top of the spine's
+average load of other cells, which is 197 um beside tiles 3 and 4. Placement
+then goes on from there as usual, so the guide is soft and repair buffers may
+go anywhere.
+
+The normalizer is left out of the guide. Its eight lanes are meant to spread
+along the spine, and the readout chain's ``middle`` register feeds all of
+them. With the normalizer in the band, the readout chain's ``north_near`` and
+``south_near`` registers were pulled 700 um from their ``far`` registers and
+missed setup by up to 190 ps. The table builder follows its bus to all eight
+tiles whatever the start.
+
+We tried a placement region first. The placer keeps every cell that is not a
+member out of a region, so the boundary flops of the middle tiles and the
+repair buffers were pushed to its edges, and one output path grew to 3.4 ns.
+
+The spine is 19.98 um wide (370 sites). At 16.2 um it was 76% full once the
+port buffers were in, over the 75% that the floorplan check allows.
+
+The table gives the median position (north of the die's south edge) of each
+unit after placement, with the positions that hold 90% of its cells, and the
+placed setup slack of the top at the slow corner on estimated wires. Both
+runs are ``make top`` from the same netlist and floorplan, the first with the
+guide switched off (``PLACE_GUIDE=``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - No guide (um)
+     - Guided (um)
+   * - Query quantizer
+     - 1,054 (977 to 1,080)
+     - 813 (698 to 886)
+   * - Sequencer
+     - 23 (12 to 488)
+     - 451 (436 to 529)
+   * - Status registers
+     - 15 (11 to 18)
+     - 364 (157 to 435)
+   * - Table builder
+     - 908 (204 to 1,017)
+     - 678 (313 to 1,099)
+   * - Normalizer (not guided)
+     - 510 (158 to 811)
+     - 480 (119 to 929)
+   * - Setup WNS / TNS at placement
+     - -123.8 ps / -12,009 ps
+     - +23.2 ps / 0 ps
+
+The middle channel lies at 584 um. Without the guide the worst paths were the
+table builder's hop from its near to its far entries, the query inputs into
+the quantizer and the stream handshakes of the sequencer.
+
 Timing across the tile boundary
 -------------------------------
 
@@ -167,6 +234,117 @@ ample room for the derate. In shift mode both clock ports run at 100 MHz with al
 edges, and a lockup latch sits wherever a chain passes from one clock tree to
 another. Flat timing across both levels checks the boundary and the balance.
 
+Tile clock tree and routing
+---------------------------
+
+The tile has one clock tree from its ``clk`` pin, with 7,331 flops and 61
+clock gates as sinks. The flops sit densest in the key lanes, so a stock tree
+there would stack its leaf buffers in a few rows and draw their current from
+a short stretch of rail. The tree is built with leaf clusters of at most 16
+flops within 20 um, so that each leaf buffer stands among its own flops
+across the lane array. Every clock buffer then gets two free sites on either
+side before it is legalized. Clock wires are estimated on M5 and routed on M4
+to M6. The skew that the tree builder may spend on data paths is bounded at
+20 ps, because sign-off wants the port registers within 30 ps of the mean
+arrival.
+
+After the tree the constraints are read again with the tree marked as
+built, so that the port budgets count from the propagated mean arrival. Setup
+is then repaired at the slow corner and hold at both corners, with 6 ps of
+hold margin for the difference between the tile alone and flat timing at the
+top. Global routing uses layer adjustments of 0.5 on M2, 0.3 on M3, 0.2 on
+M4 and 0.15 on M5 and M6, and repairs again on its estimates. Detailed
+routing uses M2 to M6 with M1 for pin access only. Every row is then filled
+with decaps and filler cells.
+
+The figures below come from ``make layout-tile``, the flow's own reports in
+``build/atu_tile/reports``. Slack is at the slow corner for setup and at the
+fast corner for hold, with the 5% derates and the uncertainties of the
+constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - TNS (ps)
+     - Cell area (um2)
+     - Other
+   * - Placement
+     - 55.2
+     - not timed
+     - 0
+     - 6,310
+     - 70.4% of the rows
+   * - Clock tree
+     - 25.5
+     - 7.4
+     - 0
+     - 6,539
+     - 1,457 hold buffers
+   * - Global route
+     - 20.7
+     - 9.3
+     - 0
+     - 6,575
+     - 5 tracks of overflow before the last pass, none after
+   * - Detailed route and fill
+     - 54.4
+     - 3.2
+     - 0
+     - 6,575
+     - 0 router violations
+
+The tree as built has 780 buffers (340 BUFx4, 297 BUFx6f, 39 BUFx8 and 104
+BUFx12f, all LVT) on seven levels, 14,268 um of wire and a latency of 233 to
+246 ps at the slow corner on estimated wires. On the extracted layout the
+latency is 125 to 182 ps at the slow corner and 71 to 99 ps at the fast
+corner, derates included.
+
+The tile's sign-off run (``signoff run signoff/atu_tile.toml``) measured the
+routed tile as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, slow corner
+     - 28.9 ps
+   * - Hold slack, fast corner
+     - 8.2 ps
+   * - Mean clock latency, slow corner
+     - 221 ps (124 ps at the fast corner)
+   * - Clock skew, port skew
+     - 17.5 ps, 6.6 ps
+   * - Largest clock slew
+     - 25.0 ps at the typical corner
+   * - Power at virus activity
+     - 17.9 mW, 2.7 mW of it in the clock tree
+   * - Static IR drop
+     - 0.36% (2.5 mV) against the tile share of 0.4%
+   * - Utilization
+     - 73.3%, 42,904 cells
+
+Top clock tree and routing
+--------------------------
+
+The top reads the tile's final timing views from the clock tree on, so each
+tile's clock pin is a sink with the insertion delay of its view. A first
+``make layout-top`` built the trees but stopped at global routing, and the
+top is not routed yet.
+
+* The ``clk`` tree reached 15,503 sinks with 1,446 buffers and 477 to 692 ps
+  of latency on estimated wires, the spread being the tiles' own insertion
+  delay by design.
+* The ``axil_clk`` tree came out at 94 ps of latency, so it is not balanced
+  to ``clk``. Paths between the two clocks missed setup by 404 ps at the
+  slow corner, and ``clk`` paths by 86 ps.
+* Global routing ended with overflow on 28% of the die. The congestion report
+  shows it in the spine, along the tiles' west edges where every pin of the
+  tile lies, and over the tiles, where only M7 is free.
+
 Power grid and IR drop
 ----------------------
 
@@ -198,6 +376,11 @@ sign-off measures it.
    * - Total
      - 2.4%
      - 3.0%
+
+The sign-off configuration of the top feeds each bump at points 4 um apart
+along the M9 straps of its net that cross a 16 um pad, five points on each of
+two straps. ``scripts/bump_sources.py`` writes these points from the DEF of
+the grid, and fails where a bump meets no strap of its net.
 
 The report for each tile instance adds the top's drop at that instance's pins
 to the instance's drop under its own activity.

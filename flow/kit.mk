@@ -30,3 +30,8 @@ CELLS_BARRED := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF*
 DONT_USE := $(CELLS_BARRED) ICG*
 SYNTH_DONT_USE := $(CELLS_BARRED)
 SYNTH_EFFORT ?= medium
+# Filler cells of every flavour, decaps first, and the cells' layouts for
+# the GDS. A gap takes the flavour of its neighbours' implant.
+FILL_CELLS := $(foreach flavor,L R SL,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(flavor)) \
+    FILLER_ASAP7_75t_$(flavor) FILLERxp5_ASAP7_75t_$(flavor))
+CELL_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)

@@ -3,8 +3,17 @@
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
-foreach lib $::env(LIB_FILES) { read_liberty $lib }
-foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+
+# Stages from the clock tree on time the slow and the fast corner together,
+# so that hold repair sees the fast cells.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+if {[llength $corners] == 1} {
+    foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] { read_liberty $lib }
+} else {
+    define_corners slow fast
+    foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] { read_liberty -corner slow $lib }
+    foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_FAST_LIBS)] { read_liberty -corner fast $lib }
+}
 
 if {$::env(STAGE_INPUT) eq "netlist"} {
     read_verilog $::env(NETLIST)
@@ -13,13 +22,23 @@ if {$::env(STAGE_INPUT) eq "netlist"} {
     read_db $::env(STAGE_INPUT)
 }
 
+# Behind a built tree the port budgets count from the propagated arrivals,
+# which the constraints work out when this flag is set.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
 set_dont_use $::env(DONT_USE)
 if {$::env(STAGE_INPUT) ne "netlist"} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
+
+source tools/layout.tcl
 
 # Stage results
 proc save_stage {name} {

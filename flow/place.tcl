@@ -2,8 +2,11 @@
 
 source flow/load.tcl
 
-# scan_en is held by case analysis in the constraints, but still needs its
-# buffer tree to every scan enable and clock-gate test enable.
+# A buffer at every switching port, so that the other level drives and loads
+# one known cell. scan_en is held by case analysis in the constraints, which
+# keeps it out of buffer_ports, but still needs its buffer tree to every scan
+# enable and clock-gate test enable.
+buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

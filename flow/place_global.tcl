@@ -3,6 +3,9 @@
 source flow/load.tcl
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+if {$::env(PLACE_GUIDE) ne ""} {
+    source $::env(PLACE_GUIDE)
+}
 
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)

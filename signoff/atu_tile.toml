@@ -3,7 +3,8 @@ design = "designs/atu_tile.json"
 
 [files]
 synth = "build/atu_tile/synth/synth.v"
-def = "build/atu_tile/3_place.def"
+def = "build/atu_tile/6_final.def"
+gds = "build/atu_tile/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -6,7 +6,7 @@ export SYNTH_UNIT_SIZE = 300
 export SYNTH_BLACKBOX = atu_tile
 
 # Floorplan
-export SPINE_WIDTH = 16.2
+export SPINE_WIDTH = 19.98
 export CHANNEL = 9.9
 export TILE_HALO = 1.08
 export EAST_MARGIN = 2.16
@@ -15,6 +15,11 @@ export WEST_PIN_LAYERS = M4 M6
 export EAST_PIN_LAYERS = M4 M6
 export SOUTH_PIN_LAYERS = M5 M7
 export TAP_DISTANCE = 25
+
+# Central units, drawn around the middle channel after the first placement
+export PLACE_GUIDE = flow/atu_top/place_guide.tcl
+export CENTRAL_CELLS = u_sequencer.* u_query_quant.* u_table_build.* u_status.* u_readout_chain.middle*
+export CENTRAL_DENSITY = 0.8
 
 # Power grid
 export PDN_M5_WIDTH = 0.12
@@ -45,9 +50,23 @@ export LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export PLACE_DENSITY = 0.6
 export SETUP_MARGIN = 0
 
-# Routing
+# Clock tree. The tiles' clock pins are sinks with the insertion delay of
+# the tile's timing view, so the tree reaches each pin that much earlier than
+# the spine flops beside it.
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_MAX_SKEW = 25
+export CTS_WIRE_LAYER = M5
+export CTS_PADDING = 2
+export MIN_CLOCK_LAYER = M4
+export HOLD_MARGIN = 6
+
+# Routing: signals to M7, M8 and M9 carry power alone
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15
 
 # Floorplan check: utilization of the spine rows, and the widest channel
 export UTIL_MIN = 40
@@ -64,9 +83,15 @@ FLOORPLAN_SETTINGS := SPINE_WIDTH CHANNEL TILE_HALO EAST_MARGIN CORE_MARGIN \
     PDN_M7_WIDTH PDN_M7_PITCH PDN_M7_OFFSET PDN_M8_WIDTH PDN_M8_PITCH PDN_M8_OFFSET \
     PDN_M9_WIDTH PDN_M9_PITCH PDN_M9_OFFSET \
     SCAN_CHAINS SCAN_EXCLUDE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-GLOBAL_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_PARTITION SCAN_CLOCK_ORDER LOCKUP_CELL
+GLOBAL_SETTINGS := PLACE_GUIDE CENTRAL_CELLS CENTRAL_DENSITY PLACE_DENSITY SCAN_CHAINS SCAN_PARTITION SCAN_CLOCK_ORDER LOCKUP_CELL
 PLACE_SETTINGS := SETUP_MARGIN
+CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
+    CTS_WIRE_LAYER CTS_PADDING MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS := ROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 
-# The tile's placed views
+# The tile's placed views up to placement, its final views and GDS after
 MACRO_LEFS := build/atu_tile/views/atu_tile.lef
 MACRO_LIBS := build/atu_tile/views/atu_tile.lib
+LATE_MACRO_LIBS := build/atu_tile/final/atu_tile.lib
+LATE_MACRO_FAST_LIBS := build/atu_tile/final/atu_tile_fast.lib
+STREAM_GDS = build/atu_tile/6_final.gds $(CELL_GDS)
