@@ -57,3 +57,6 @@ clean:
 # Checks of every landing (.ci/run)
 ci:
 	scripts/ci.sh
+
+# Scan shift simulation and control outputs after reset
+include scripts/checks.mk

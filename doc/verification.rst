@@ -395,6 +395,126 @@ expected BF16 value and a reference moved by 10% in a copy of the random run's
 file gave a mismatch and a bound failure, and a copy of the design with the
 query ready forced high during reset tripped the reset-window check.
 
+Scan shift and reset checks
+---------------------------
+
+Two short simulations outside the bench cover what its ports cannot show.
+Both run in the four-state simulator, print a PASS or FAIL line for each
+item, and fail when any line fails or when a log lacks its lines.
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift`` writes the gate netlist of the furthest stage that each
+level has reached (``3_place`` to ``6_final``, skipping a database older
+than the stage before it) into ``build/scan_check`` and simulates shift mode
+on it. The top runs with the tile's netlist in each of ``u_tile_0`` to
+``u_tile_7``. The cells are the PDK's RVT behavioural models, copied under
+the L, R and SL names with their timing sections removed. Flop and latch
+outputs change 10 ps after the clock, so that a flop behind a deeper branch
+of the clock tree, whose buffers have no delay here, cannot capture its
+neighbour's new value. The check is functional. Shift timing, including hold
+across the lockup latches, is left to timing analysis of the shift mode.
+
+Each chain is first traced back from ``scan_out[c]`` through scan flops,
+lockup latches, buffers and inverters to ``scan_in[c]``. Its flop count must
+equal the length in the flow's chain report of the level (at the top, its own
+flops plus chain c of every tile), and it must pass the tiles in the reported
+order. SDFH flops have only QN, so a chain inverts when its flops and
+inverters add up to an odd number.
+
+The simulation holds ``scan_en`` at 1, drives ``clk`` and ``axil_clk`` from
+one 100 MHz source and leaves every functional input at X. All chains shift
+together through four segments, each as long as the longest chain: a walking
+one, alternating bits, xorshift32 random bits and zeros. Bits are driven and
+sampled on the falling edge. From cycle n on, where n is the reported length,
+the output must equal the input of n cycles before, inverted when the chain
+inverts, and must never be unknown.
+
+Results on ``build/atu_tile/6_final.odb`` and ``build/atu_top/4_cts.odb`` at
+commit 77344c3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Tile flops (inverters)
+     - Top flops (inverters)
+     - Top output
+   * - 0
+     - 916 (26)
+     - 9,263 (208)
+     - inverted
+   * - 1
+     - 916 (8)
+     - 9,264 (64)
+     - not inverted
+   * - 2
+     - 917 (0)
+     - 9,271 (0)
+     - inverted
+   * - 3
+     - 916 (4)
+     - 9,264 (32)
+     - not inverted
+   * - 4
+     - 916 (2)
+     - 9,264 (16)
+     - not inverted
+   * - 5
+     - 917 (52)
+     - 9,271 (416)
+     - inverted
+   * - 6
+     - 916 (34)
+     - 9,264 (272)
+     - not inverted
+   * - 7
+     - 917 (12)
+     - 9,272 (96)
+     - inverted
+
+Every top chain passes 9 lockup latches. All 16 chains passed, with each
+walking one out after exactly the chain length. The whole target took 20 to
+29 s, of which the simulations took 1.2 s for the tile and 17.6 s for the top.
+
+We saw the check fail with ``make scan-shift SCAN_BREAK=3:400``. That moves
+the SI pin of flop 400 of tile chain 3 to the SI net of the flop before it
+in a copy of the netlist. The trace then found 915 flops against 916, and the
+simulation printed::
+
+   FAIL atu_tile chain 3: 1373 of 2752 bits wrong (0 unknown), first at cycle 917, walking one out after 915 cycles, 916 flops expected
+   FAIL atu_top chain 3: 4671 of 27824 bits wrong (0 unknown), first at cycle 9264, walking one out after 9256 cycles, 9264 flops expected
+
+Control outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make reset-x`` simulates the RTL of ``atu_top`` from an all-X start, with
+the PDK's model of the clock gate. Both resets are asserted from time 0.
+``rst_n`` is released after 8 ``clk`` cycles and ``axil_rst_n`` after 8
+``axil_clk`` cycles, the minimum lengths in the Granite-ATU specification,
+section "Clocks, resets and modes". The valid and ready inputs and
+``scan_en`` are held at 0, and data, address, TUSER and TLAST inputs stay X.
+From the release of the later reset, 13 outputs are sampled on every falling
+``clk`` edge for 200 cycles and must be 0 or 1 in every sample. They are all
+TREADY, TVALID and TLAST outputs, AWREADY, WREADY, BVALID, BRESP, ARREADY,
+RVALID, RRESP and ``scan_out``. The run also fails if no output was unknown
+before reset. 10 of the 13 were, and the other three are constants.
+
+Its first run, at commit 77344c3, failed on ``m_axis_ctx_tlast``: the flop was
+loaded with the context data only when a beat entered the port register and
+had no reset, so it stayed unknown until the first context beat. It now has a
+reset, and the check passes all 13 outputs.
+
+We saw the check fail on a known fault with
+``make reset-x RESET_X_DROP=s_axil_rvalid``, which removes the reset of
+``s_axil_rvalid`` in a copy of the RTL. ``s_axil_rvalid`` was then unknown in
+all 200 cycles and ``s_axil_arready`` from cycle 8 on.
+
+Not covered by these checks: capture cycles and test patterns, shift timing,
+scan on the RTL, each reset alone and random start states (the bench runs
+those), and the routed top, which the scan check will read once it exists.
+
 Readings of the specification
 -----------------------------
 

@@ -492,7 +492,16 @@ module atu_normalize
 
   always_ff @(posedge clk) begin
     if (port_load) begin
-      {m_axis_ctx_tlast, m_axis_ctx_tdata} <= port_next;
+      m_axis_ctx_tdata <= port_next[127:0];
+    end
+  end
+
+  // TLAST is a control output, so unlike the data it is reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_ctx_tlast <= 1'b0;
+    end else if (port_load) begin
+      m_axis_ctx_tlast <= port_next[128];
     end
   end
 
