@@ -60,3 +60,13 @@ routing, which no run has reached yet.
      - n/a
      - 87,762 incl. tiles (87%)
      - top_timing
+   * - 9073ccc
+     - atu_tile
+     - sign-off (GDS)
+     - +28.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 6,531 / 8,967 (73.3%)
+     - tile_signoff
