@@ -1,13 +1,15 @@
-# Equivalence of the placed netlist with the RTL, by eqcheck.
+# Equivalence of a stage's netlist with the RTL, by eqcheck; the final,
+# routed one unless EQUIV_STAGE names another.
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real build folder with its inputs one folder below.
 
 EQUIV_DIR = $(realpath $(OUT))/equiv
 EQUIV_WALL ?= 1800
+EQUIV_STAGE ?= 6_final
 
-equiv: $(OUT)/3_place.odb tools/equiv_netlist.tcl
+equiv: $(OUT)/$(EQUIV_STAGE).odb tools/equiv_netlist.tcl
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	STAGE_INPUT=$(OUT)/3_place.odb EQUIV_NETLIST=$(EQUIV_DIR)/in/netlist.v \
+	STAGE_INPUT=$(OUT)/$(EQUIV_STAGE).odb EQUIV_NETLIST=$(EQUIV_DIR)/in/netlist.v \
 	    $(LAYOUT_TOOL) -exit tools/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(LIB_FILES),--lib $(lib)) $(foreach box,$(SYNTH_BLACKBOX),--blackbox $(box)) \
 	    --remove-port 'scan_out' --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \

@@ -1,4 +1,4 @@
-# The placed netlist for the equivalence check, compared in functional mode.
+# The netlist of a stage for the equivalence check, compared in functional mode.
 # The RTL drives the scan outputs as constants and ties each tile's scan
 # inputs low, so the copy drops the former and ties the latter; the chains
 # themselves are checked by the scan shift simulation.

@@ -5,3 +5,19 @@
 proc clock_tree_limits {} {
     list -max_skew $::env(CTS_MAX_SKEW)
 }
+
+# laypnr's session effort. High runs more rounds of setup repair and places
+# again around new logic; REPAIR_EFFORT unset keeps the tool's default.
+proc repair_effort {} {
+    if {[info exists ::env(REPAIR_EFFORT)] && $::env(REPAIR_EFFORT) ne ""} {
+        set_effort $::env(REPAIR_EFFORT)
+    }
+}
+
+# laypnr's repair on extracted parasitics of a routed layout: it repairs,
+# routes again and extracts again, and undoes rounds that lose.
+proc routed_timing_repair {} {
+    repair_routed_timing -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+}
