@@ -33,8 +33,8 @@ set_propagated_clock [all_clocks]
 # Setup at the slow corner, then hold at both
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_vt_swap -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -skip_vt_swap -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup {*}$::repair_vt -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold {*}$::repair_vt -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 

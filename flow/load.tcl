@@ -39,6 +39,10 @@ if {$::env(STAGE_INPUT) ne "netlist"} {
 }
 
 source tools/layout.tcl
+repair_effort
+
+# Repair keeps each cell's threshold voltage unless VT_SWAP is set
+set repair_vt [expr {[info exists ::env(VT_SWAP)] && $::env(VT_SWAP) ? {} : {-skip_vt_swap}}]
 
 # Stage results
 proc save_stage {name} {

@@ -12,7 +12,10 @@ repair_design -case_ports
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -skip_vt_swap -setup_margin $::env(SETUP_MARGIN)
+# The placement may aim further than the later stages, for the clock tree's
+# skew and derates that it does not see yet
+set margin [expr {[info exists ::env(PLACE_SETUP_MARGIN)] ? $::env(PLACE_SETUP_MARGIN) : $::env(SETUP_MARGIN)}]
+repair_timing -setup {*}$::repair_vt -setup_margin $margin
 detailed_placement
 check_placement
 

@@ -36,7 +36,7 @@ define signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place views picture check equiv cts grt route final gds final-views final-picture FORCE
+.PHONY: synth floorplan place views picture check equiv cts grt route eco final gds final-views final-picture FORCE
 synth: $(NETLIST)
 floorplan: $(OUT)/1_floorplan.odb
 place: $(OUT)/3_place.odb
@@ -45,6 +45,7 @@ picture: doc/images/$(LEVEL)_placed.png
 cts: $(OUT)/4_cts.odb
 grt: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_2_route.odb
+eco: $(OUT)/5_3_eco.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 final-views: $(OUT)/final/$(LEVEL).lef
@@ -122,12 +123,21 @@ $(OUT)/5_2_route.sig: $(OUT)/5_1_grt.odb $(LATE_LOAD) flow/route_detail.tcl FORC
 $(OUT)/5_2_route.odb: $(OUT)/5_2_route.sig
 	$(call layout,flow/route_detail.tcl,$(OUT)/5_2_route.log,STAGE_INPUT=$(OUT)/5_1_grt.odb $(LATE) CLOCK_TREE_BUILT=1)
 
+# Repair on extracted parasitics, routed again, where a level sets ROUTE_ECO
+$(OUT)/5_3_eco.sig: $(OUT)/5_2_route.odb $(LATE_LOAD) flow/route_eco.tcl FORCE
+	$(call signature,$(filter-out FORCE,$^),$(CTS_SETTINGS) $(ROUTE_SETTINGS))
+
+$(OUT)/5_3_eco.odb: $(OUT)/5_3_eco.sig
+	$(call layout,flow/route_eco.tcl,$(OUT)/5_3_eco.log,STAGE_INPUT=$(OUT)/5_2_route.odb $(LATE) CLOCK_TREE_BUILT=1)
+
+ROUTED := $(OUT)/$(if $(ROUTE_ECO),5_3_eco,5_2_route).odb
+
 # Fillers, final database, netlist and parasitics
-$(OUT)/6_final.sig: $(OUT)/5_2_route.odb $(LATE_LOAD) flow/finish.tcl flow/report.tcl FORCE
+$(OUT)/6_final.sig: $(ROUTED) $(LATE_LOAD) flow/finish.tcl flow/report.tcl FORCE
 	$(call signature,$(filter-out FORCE,$^),FILL_CELLS)
 
 $(OUT)/6_final.odb: $(OUT)/6_final.sig
-	$(call layout,flow/finish.tcl,$(OUT)/6_final.log,STAGE_INPUT=$(OUT)/5_2_route.odb $(LATE) CLOCK_TREE_BUILT=1)
+	$(call layout,flow/finish.tcl,$(OUT)/6_final.log,STAGE_INPUT=$(ROUTED) $(LATE) CLOCK_TREE_BUILT=1)
 
 # GDS by the open tools, with every cell's own layout as an instance
 $(OUT)/6_final.gds: $(OUT)/6_final.odb flow/stream.py $(STREAM_GDS)

@@ -50,5 +50,9 @@ if empty:
     print("stream: no layout for cells " + " ".join(sorted(empty)))
     sys.exit(1)
 
-layout.write(out)
+# No timestamps, so that the same database always gives the same file
+save = pya.SaveLayoutOptions()
+save.set_format_from_filename(out)
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("stream: wrote %s, top cell %s, %d cells" % (out, top.name, layout.cells()))

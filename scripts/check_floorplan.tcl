@@ -134,7 +134,7 @@ foreach bterm [$block getBTerms] {
     } elseif {[regexp {^s_axis_(key|value)_t(data|user)\[(\d+)\]$} $name -> stream field bit]} {
         set tile [expr {$bit / ($field eq "data" ? 128 : 16)}]
         set ok [expr {$edge eq "west" && [within $y [dict get $spans $tile]]}]
-    } elseif {[regexp {^s_axis_(key|value)_t(valid|last|ready)$} $name]} {
+    } elseif {[regexp {^s_axis_(key|value)_t(valid|last|ready)$} $name] || $name eq "clk"} {
         set ok [expr {$edge eq "west" && [within $y [dict get $channels 3]]}]
     } elseif {[regexp {^(s_axis_query|m_axis_ctx)_} $name]} {
         set ok [expr {$edge eq "east" && ([within $y [dict get $channels 2]] || [within $y [dict get $channels 3]] || [within $y [dict get $channels 4]])}]

@@ -1,9 +1,97 @@
-# Top clock trees. clk runs north along the spine from the south pins, and
-# each tile's clock pin is a sink with the insertion delay of its timing view.
-# The small axil_clk tree is brought to the arrival of clk, since the
-# AXI4-Lite slave exchanges data with the core registers on every access.
+# Top clock trees. clk enters at the middle channel and runs both ways along
+# the spine, and each tile's clock pin is a sink with the insertion delay of
+# its timing view.
 
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -apply_ndr none {*}[clock_tree_limits]
+
+# Lockup latches behind a tile
+#
+# The tree balances a lockup latch to the spine's flops, but the tile whose
+# chain it ends clocks its last scan flop through its own insertion delay
+# after its clock pin. The latch takes the net of that tile's clock pin
+# instead, so that it is transparent in the low phase of the tile's own
+# clock and the half-cycle path into the next tile starts from there.
+proc scan_driver {iterm} {
+    while 1 {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return NULL }
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq "NULL"} { return NULL }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} { return $inst }
+        set input [$inst findITerm A]
+        if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL"} { return NULL }
+        set iterm $input
+    }
+}
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(LOCKUP_CELL)} continue
+    set tile [scan_driver [$inst findITerm D]]
+    if {$tile eq "NULL"} continue
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$tile findITerm clk] getNet]
+    incr moved
+}
+puts "lockup latches on the clock net of the tile before them: $moved"
+
+# axil_clk to the arrival of clk
+#
+# The small axil_clk tree comes out far earlier than clk, whose tree spans the
+# spine. Its registers exchange data with core registers on every access, so
+# a chain of buffers at its root delays it to the mean arrival of clk at
+# those core registers, at the slow corner. The two trees share no cell, so
+# both latencies carry the full derate on these paths.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set axil_registers [all_registers -clock axil_clk -cells]
+set partners {}
+foreach cell [concat \
+        [get_fanin -to [get_pins -of_objects $axil_registers -filter "direction == input"] -startpoints_only -only_cells -flat] \
+        [get_fanout -from [get_pins -of_objects $axil_registers -filter "direction == output"] -endpoints_only -only_cells -flat]] {
+    dict set partners [get_full_name $cell] 1
+}
+
+proc mean_arrival {clock instances} {
+    set sum 0.0
+    set count 0
+    dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow] {
+        if {$instances ne "" && ![dict exists $instances [get_full_name [get_cells -of_objects $pin]]]} continue
+        set sum [expr {$sum + $latency}]
+        incr count
+    }
+    expr {$sum / max(1, $count)}
+}
+set core_registers {}
+foreach cell [all_registers -clock clk -cells] { dict set core_registers [get_full_name $cell] 1 }
+set core_partners {}
+foreach name [dict keys $partners] {
+    if {[dict exists $core_registers $name]} { dict set core_partners $name 1 }
+}
+set target [mean_arrival clk $core_partners]
+
+set port_net [[[ord::get_db_block] findBTerm axil_clk] getNet]
+set box [[[ord::get_db_block] findBTerm axil_clk] getBBox]
+set location [list [expr {[$box xMin] / 1000.0}] 2.0]
+set delay_cell [lindex $::env(CTS_BUFFERS) 0]
+set inserted 0
+while {[set arrival [mean_arrival axil_clk {}]] < $target - 10 && $inserted < 64} {
+    insert_buffer -buffer_cell $delay_cell -net [$port_net getName] -location $location \
+        -buffer_name axil_clk_delay -net_name axil_clk_delay
+    foreach iterm [$port_net getITerms] {
+        [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+    }
+    incr inserted
+    estimate_parasitics -placement
+}
+puts [format "axil_clk: %d delay buffers, mean arrival %.0f ps against %.0f ps of clk at %d core registers" \
+    $inserted $arrival $target [dict size $core_partners]]

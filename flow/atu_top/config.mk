@@ -6,7 +6,7 @@ export SYNTH_UNIT_SIZE = 300
 export SYNTH_BLACKBOX = atu_tile
 
 # Floorplan
-export SPINE_WIDTH = 19.98
+export SPINE_WIDTH = 30.024
 export CHANNEL = 9.9
 export TILE_HALO = 1.08
 export EAST_MARGIN = 2.16
@@ -18,7 +18,7 @@ export TAP_DISTANCE = 25
 
 # Central units, drawn around the middle channel after the first placement
 export PLACE_GUIDE = flow/atu_top/place_guide.tcl
-export CENTRAL_CELLS = u_sequencer.* u_query_quant.* u_table_build.* u_status.* u_readout_chain.middle*
+export CENTRAL_CELLS = u_sequencer.* u_query_quant.* u_table_build.* u_status.* u_normalize.*
 export CENTRAL_DENSITY = 0.8
 
 # Power grid
@@ -43,12 +43,19 @@ export BUMP_PITCH = 50
 export SCAN_CHAINS = 8
 export SCAN_EXCLUDE = u_core_reset.* u_axil_reset.*
 export SCAN_PARTITION = columns
-export SCAN_CLOCK_ORDER = clk axil_clk
+export SCAN_CLOCK_ORDER = axil_clk clk
 export LOCKUP_CELL = DLLx1_ASAP7_75t_L
 
 # Placement
 export PLACE_DENSITY = 0.6
+export PLACE_REPAIR_OVERFLOW = 0
+export PLACE_SETUP_MARGIN = 80
 export SETUP_MARGIN = 0
+
+# Repair at every stage. The long nets of the spine need more than the
+# default effort, and threshold swaps stay well inside the SLVT limit.
+export REPAIR_EFFORT = high
+export VT_SWAP = 1
 
 # Clock tree. The tiles' clock pins are sinks with the insertion delay of
 # the tile's timing view, so the tree reaches each pin that much earlier than
@@ -63,13 +70,16 @@ export CTS_PADDING = 2
 export MIN_CLOCK_LAYER = M4
 export HOLD_MARGIN = 6
 
-# Routing: signals to M7, M8 and M9 carry power alone
+# Routing: signals to M7, M8 and M9 carry power alone. The routed layout
+# gets a round of repair on extracted parasitics, since hold at the fast
+# corner moved by up to 55 ps from the global routes to extraction.
+export ROUTE_ECO = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15
 
 # Floorplan check: utilization of the spine rows, and the widest channel
-export UTIL_MIN = 40
+export UTIL_MIN = 30
 export UTIL_MAX = 75
 export CHANNEL_LIMIT = 10
 
@@ -83,9 +93,9 @@ FLOORPLAN_SETTINGS := SPINE_WIDTH CHANNEL TILE_HALO EAST_MARGIN CORE_MARGIN \
     PDN_M7_WIDTH PDN_M7_PITCH PDN_M7_OFFSET PDN_M8_WIDTH PDN_M8_PITCH PDN_M8_OFFSET \
     PDN_M9_WIDTH PDN_M9_PITCH PDN_M9_OFFSET \
     SCAN_CHAINS SCAN_EXCLUDE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-GLOBAL_SETTINGS := PLACE_GUIDE CENTRAL_CELLS CENTRAL_DENSITY PLACE_DENSITY SCAN_CHAINS SCAN_PARTITION SCAN_CLOCK_ORDER LOCKUP_CELL
-PLACE_SETTINGS := SETUP_MARGIN
-CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
+GLOBAL_SETTINGS := REPAIR_EFFORT PLACE_REPAIR_OVERFLOW PLACE_GUIDE CENTRAL_CELLS CENTRAL_DENSITY PLACE_DENSITY SCAN_CHAINS SCAN_PARTITION SCAN_CLOCK_ORDER LOCKUP_CELL
+PLACE_SETTINGS := REPAIR_EFFORT VT_SWAP PLACE_SETUP_MARGIN SETUP_MARGIN
+CTS_SETTINGS := REPAIR_EFFORT VT_SWAP LOCKUP_CELL CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
     CTS_WIRE_LAYER CTS_PADDING MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN
 ROUTE_SETTINGS := ROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
 

@@ -92,34 +92,40 @@ proc spread {names layers edge from to} {
     }
 }
 
-# Key and value slices enter the west edge opposite their tile: the key slice
-# in the north half of the tile's span and the value slice in the south half.
+# Key and value slices enter the west edge level with the tile pins that
+# they feed, so that each bit crosses the spine on one horizontal track.
+set tile_pin_y {}
+foreach mterm [$tile_master getMTerms] {
+    set box [$mterm getBBox]
+    dict set tile_pin_y [$mterm getName] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set layers $::env(WEST_PIN_LAYERS)
 foreach name $tiles {
     set head [head_of $name]
     set bottom [dict get $tile_y $name]
-    set middle [expr {$bottom + $tile_height / 2}]
-    set key {}
-    set value {}
-    for {set bit [expr {128 * $head}]} {$bit < 128 * ($head + 1)} {incr bit} {
-        lappend key "s_axis_key_tdata\[$bit\]"
-        lappend value "s_axis_value_tdata\[$bit\]"
+    set index 0
+    foreach {port pin width} {s_axis_key_tdata key_data 128 s_axis_key_tuser key_scale 16
+                              s_axis_value_tdata val_data 128 s_axis_value_tuser val_scale 16} {
+        for {set bit 0} {$bit < $width} {incr bit} {
+            set y [expr {$bottom + [dict get $tile_pin_y "$pin\[$bit\]"]}]
+            place_pin -pin_name "$port\[[expr {$width * $head + $bit}]\]" \
+                -layer [lindex $layers [expr {[incr index] % [llength $layers]}]] \
+                -location [list 0 $y] -force_to_die_boundary
+        }
     }
-    for {set bit [expr {16 * $head}]} {$bit < 16 * ($head + 1)} {incr bit} {
-        lappend key "s_axis_key_tuser\[$bit\]"
-        lappend value "s_axis_value_tuser\[$bit\]"
-    }
-    spread $value $::env(WEST_PIN_LAYERS) west [expr {$bottom + 0.5}] [expr {$middle - 0.5}]
-    spread $key $::env(WEST_PIN_LAYERS) west [expr {$middle + 0.5}] [expr {$bottom + $tile_height - 0.5}]
 }
 
-# Stream valid, last and ready beside the sequencer, in the middle channel
+# Stream valid, last and ready beside the sequencer, in the middle channel.
+# The core clock enters there too, so that its tree starts halfway along
+# the spine and reaches both ends with half the latency.
 set middle_channel [expr {[dict get $tile_y [lindex $tiles 3]] - $channel}]
-spread [ports_matching {s_axis_key_tvalid s_axis_key_tlast s_axis_key_tready
+spread [ports_matching {s_axis_key_tvalid s_axis_key_tlast s_axis_key_tready clk
                         s_axis_value_tvalid s_axis_value_tlast s_axis_value_tready}] \
     $::env(WEST_PIN_LAYERS) west [expr {$middle_channel + 1}] [expr {$middle_channel + $channel - 1}]
 
-# Query and context on the east edge, in the three middle channels
-set east [ports_matching {s_axis_query_tvalid s_axis_query_tlast s_axis_query_tready s_axis_query_tdata*
+# Query and context on the east edge, in the three middle channels. The
+# handshakes take the middle one, nearest the sequencer and the normalizer.
+set east [ports_matching {s_axis_query_tdata* s_axis_query_tvalid s_axis_query_tlast s_axis_query_tready
                           m_axis_ctx_tvalid m_axis_ctx_tlast m_axis_ctx_tready m_axis_ctx_tdata*}]
 set share [expr {([llength $east] + 2) / 3}]
 foreach above {2 3 4} part {0 1 2} {
@@ -128,8 +134,8 @@ foreach above {2 3 4} part {0 1 2} {
         $::env(EAST_PIN_LAYERS) east [expr {$bottom + 0.5}] [expr {$bottom + $channel - 0.5}]
 }
 
-# Control, clocks, resets and scan at the south end of the spine
-spread [ports_matching {clk rst_n axil_clk axil_rst_n scan_en scan_in* scan_out* s_axil_*}] \
+# Control, AXI4-Lite clock, resets and scan at the south end of the spine
+spread [ports_matching {rst_n axil_clk axil_rst_n scan_en scan_in* scan_out* s_axil_*}] \
     $::env(SOUTH_PIN_LAYERS) south [expr {$margin + 0.5}] [expr {$spine_east - 0.5}]
 
 # Taps and power grid
