@@ -57,8 +57,10 @@ module atu_query_quant
     end
   end
 
-  // Exponent maximum
-  logic [7:0] stage_exp [8];
+  // Exponent maximum. The largest exponent of a beat is taken between the
+  // port register and the stage, so that the stage only merges it into the
+  // running maximum of the head.
+  logic [7:0] port_exp [8];
   logic [7:0] pair_max [4];
   logic [7:0] quad_max [2];
   logic [7:0] beat_max;
@@ -69,17 +71,20 @@ module atu_query_quant
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      stage_exp[i] = stage_data[16*i+7 +: 8];
+      port_exp[i] = port_data[16*i+7 +: 8];
     end
     for (int i = 0; i < 4; i++) begin
-      pair_max[i] = (stage_exp[2*i] > stage_exp[2*i+1]) ? stage_exp[2*i] : stage_exp[2*i+1];
+      pair_max[i] = (port_exp[2*i] > port_exp[2*i+1]) ? port_exp[2*i] : port_exp[2*i+1];
     end
     for (int i = 0; i < 2; i++) begin
       quad_max[i] = (pair_max[2*i] > pair_max[2*i+1]) ? pair_max[2*i] : pair_max[2*i+1];
     end
   end
 
-  assign beat_max   = (quad_max[0] > quad_max[1]) ? quad_max[0] : quad_max[1];
+  always_ff @(posedge clk) begin
+    beat_max <= (quad_max[0] > quad_max[1]) ? quad_max[0] : quad_max[1];
+  end
+
   assign merged_max = (running_max > beat_max) ? running_max : beat_max;
 
   always_ff @(posedge clk) begin
