@@ -69,6 +69,7 @@
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=stream_errors",
       "+test=stalls +seed=3",
+      "+test=key_end_late",
       "+test=axil",
       "+test=random"
     ]

@@ -305,6 +305,13 @@ Runs
        input streams and 30% context backpressure, a value stream that stops
        for 150 cycles every 97 beats, and 85% context backpressure.
      - 0.21 s
+   * - ``+test=key_end_late``
+     - Key TLAST on beat 0 of token ``N``, held back by the bench until the
+       values of every full block have been taken, for ``N`` of 16, 32 and
+       20. The values have one token too many, one beat too many, or end on
+       token ``N-1``. Every such job is followed by a clean job. 10% bubbles
+       on the input streams.
+     - 0.3 s
    * - ``+test=axil``
      - ID, CONFIG, unmapped reads, writes to read-only and unmapped addresses,
        address and data in either order, a read and a write of CTRL presented
@@ -379,6 +386,15 @@ were read in the RTL and neither can change an output:
   path from the last value beat to ``busy`` at the sequencer is fixed. The
   wait is margin that no input can remove.
 
+A later draw, with the ``key_end_late`` run added and the quantizer's
+exponent maximum moved a stage earlier, passed both bars (30 of 30, control
+18 of 20). It kept the ``drain_wait[3]`` survivor and drew a new one in the
+tile under test: ``total_known`` stuck at 0 in ``later_written ||
+total_known`` of the softmax (the compare pointer's load). When that term
+matters, the next score is always still to come, and the pointer loads it
+in the same cycle either way, so the reference timing and every output stay
+the same. This rests on reading the RTL; no proof was run.
+
 At the tile level (``signoff/atu_tile.toml``, the same bench with the tile
 under test) the draw took 150 s and passed both bars. One control mutant
 survived: the reset of ``tbl_head_we`` in the tile's input registers lost.
@@ -387,13 +403,68 @@ reset, which writes the head's Q and ``emax`` from its input registers. The
 sequencer writes every head again before each job starts, so no job reads
 that write.
 
-No test was added for these three, since none can tell them apart from the
+No test was added for these four, since none can tell them apart from the
 design at its ports.
 
 Each of the bench's own checks was seen to fail once: a flipped bit in an
 expected BF16 value and a reference moved by 10% in a copy of the random run's
 file gave a mismatch and a bound failure, and a copy of the design with the
 query ready forced high during reset tripped the reset-window check.
+
+Coverage
+--------
+
+The sign-off command's coverage check builds the bench with line and branch
+coverage and adds up every run. The bar is 90% of lines and 90% of branches at
+each level, where the tile level counts the tile's modules only. No part of
+the RTL is excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``atu_top``
+     - 1,452 of 1,452 (100%)
+     - 667 of 669 (99.7%)
+   * - ``atu_tile``
+     - 582 of 582 (100%)
+     - 355 of 355 (100%)
+
+These come from ``signoff run signoff/atu_top.toml --only
+lock,design,bench,coverage,mutants`` and the same for ``signoff/atu_tile.toml``
+with the eleven runs above, on the RTL of commit fd34bdd.
+
+Before ``key_end_late`` was added, the top reached 666 of the 669 branches on
+the same RTL. The third was the arm in
+which the sequencer finds every sent token valued while the value stream is
+still open and the key stream has just ended on beat 0 of a token, and turns
+the remaining value beats into surplus. The key stream normally runs well ahead
+of the values, so this needs a key end that comes after the values of a full
+block. The run holds it back for that. We saw it catch a copy of the sequencer
+in which that arm ends the value stream instead: the first job stopped with 33
+of its 34 value beats taken, while ``stream_errors``, ``stalls`` and ``random``
+still passed.
+
+Two branches of the sequencer are not reached, and no input can reach them:
+
+* The drain state's wait for the tiles' ``busy`` after the fixed drain wait.
+  ``busy`` follows the last value beat through a pipeline of fixed length,
+  and each correction rides with the first value token of its block, so none
+  lands after the last beat. A probe in a scratch copy of the RTL saw
+  ``busy`` high at the sequencer at most 8 cycles after the stream state
+  ended, in every job of the eleven runs but the random-start one, and the
+  wait ends on the 13th. This is the margin behind the ``drain_wait[3]`` mutant
+  above.
+* The zero arm of ``publish_cycles``. A job reaches the publish state only
+  after its key TLAST has been taken, and the key beat that sets ``key_done``
+  also sets ``cycles_running``, while job start and reset clear both. CYCLES
+  reads 0 for a job that took no value beat because ``cycles_total`` is
+  cleared at job start.
+
+Both are counted as missed rather than excluded, since the bar holds with them
+and an exclusion would have to follow every edit of the sequencer.
 
 Scan shift and reset checks
 ---------------------------

@@ -34,6 +34,7 @@ END_PHASE = 64
 ENABLE_OFF = 66
 LONG_VALUE_STALL = 80
 CTX_BACKPRESSURE = 81
+KEY_END_LATE = 82
 OTHER_PHASE = 128
 
 
@@ -188,6 +189,24 @@ def run_stalls(gen):
     return jobs
 
 
+def run_key_end_late(gen):
+    # (tokens, value beats): the key TLAST comes on beat 0 of token N after
+    # the values of every full block have been taken
+    cases = [
+        (16, 34),   # one value token too many
+        (32, 65),   # one value beat too many, its TLAST on beat 0
+        (16, 32),   # values end on token N-1
+        (20, 40),   # values of the short block wait for the key end
+    ]
+    jobs = []
+    for tokens, value_beats in cases:
+        job = plain_job(gen, tokens, KEY_END_LATE)
+        job.key_beats, job.value_beats = 2 * tokens + 1, value_beats
+        jobs.append(job)
+        jobs.append(plain_job(gen, gen.randint(17, 50)))
+    return jobs
+
+
 def run_axil(gen):
     jobs = [plain_job(gen, 24, END_PHASE), plain_job(gen, 24, END_PHASE | OTHER_PHASE)]
     for k in range(11):
@@ -218,6 +237,7 @@ RUNS = {
     "reset_both": run_reset_both,
     "stream_errors": run_stream_errors,
     "stalls": run_stalls,
+    "key_end_late": run_key_end_late,
     "axil": run_axil,
     "random": run_random,
 }

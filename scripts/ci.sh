@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 passed=0
 failed=0
 failures=""
