@@ -60,3 +60,6 @@ ci:
 
 # Scan shift simulation and control outputs after reset
 include scripts/checks.mk
+
+# Static IR drop: the top grid with lumped tiles, and the drop at each tile instance
+include scripts/ir.mk
