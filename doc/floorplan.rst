@@ -15,9 +15,10 @@ carries about 2,200 key and value wires past its first column. On M4 and M6
 (20.8 and 15.6 tracks per um) that needs 70 to 90 um of spine height at two
 thirds to 85% of the tracks, and about a fifth more die area.
 
-Every area and outline below rests on estimated cell counts and an estimated
-average cell area. The trial layout's measured numbers will replace them, and
-the outline is fixed at RTL freeze.
+The derivations below start from estimated cell counts and an estimated
+average cell area, and each section then gives what the layout measured. The
+outlines are fixed at RTL freeze: the tile is 68.58 by 137.16 um and the top
+die 102.92 by 1,168.74 um.
 
 Tile outline
 ------------
@@ -83,7 +84,11 @@ tracks and 2,093 M6 tracks. Split over M4 and M6, the 764 pins need 382 a
 layer, which is one M4 track in seven and one M6 track in five, leaving room for
 the M6 power straps. M2 (36 nm, 3,722 tracks) is a third layer if pin groups
 must bunch opposite their spine flops. On one layer alone a pin would be needed
-every 175 nm, which is too dense for pin access.
+every 175 nm, which we took to be too dense for pin access.
+
+The tile as built has all 764 pins on M4, on the 137.16 um edge of the
+final outline, one pin per 0.17 um. The router reached every one of them at
+both levels with no violation, so we kept that rather than split them.
 
 Spine and die
 -------------
@@ -102,8 +107,16 @@ density. With the boundary flops of tiles 3 and 4 they need about 19 um of
 width over the 288 um beside those tiles. The table bus and readout chain put
 about 460 wires through each cross-section of the spine. At 30% of the M3
 tracks and half of the M5 and M7 tracks (26.6 tracks per um) they need 17 um.
-We therefore make the spine 20 um wide. Beside the outer tiles its spare area
-takes the bus pipeline registers, repeaters and the clock trunk.
+We first made the spine 20 um wide on that estimate. It was short by half.
+Each pair stage of the readout chain has both its input and its output
+256-bit word crossing the spine between two tiles, and each table-bus stage
+likewise both its input and its two tiles' feeds, so the placed layout has
+900 to 1,250 nets across most cross-sections even with every bus register
+in its place (run record Top global routing). The vertical layers M3, M5 and
+M7 give about 46 tracks per um after the routing adjustments and the power
+straps, or 920 at 20 um. The spine is therefore 30 um wide. Beside the outer
+tiles its spare area takes the bus pipeline registers, repeaters and the
+clock trunk.
 
 .. list-table::
    :header-rows: 1
@@ -112,22 +125,25 @@ takes the bus pipeline registers, repeaters and the clock trunk.
      - Derivation
      - um
    * - Die width
-     - 20 spine + 67 tile + 5 for core margins and the tile halo
-     - 92
+     - 30 spine + 68.6 tile + 4.3 for core margins and the tile halo
+     - 102.9
    * - Die height
-     - 8 x 134 tiles + 7 x 10 channels = 1,142, plus 18 at the south end
-     - 1,160
+     - 8 x 137.2 tiles + 7 x 9.9 channels + 2.2 for core margins
+     - 1,169.4
    * - Die area
-     - 92 x 1,160
-     - 106,720 um2
+     - 102.9 x 1,169.4
+     - 120,356 um2
 
 On the west edge of the die, the key and value slices of a tile (288 pins)
-enter over the 144 um opposite it, one pin per 0.5 um. The stream valid, last
+enter level with the tile pins that they feed, on M4 and M6 in turn. The stream valid, last
 and ready pins sit beside the sequencer. The query and context pins (262) are
 on the east edge in the three middle channels, about 88 a channel, and their
 wires run west through those channels. They can't cross the tiles, because
-above a tile the top has only M7, which is vertical. The AXI4-Lite, clock,
-reset and scan pins are at the south end. The AXI4-Lite slave and the reset
+above a tile the top has only M7, which is vertical. The handshakes of both
+streams take the middle one of the three channels, nearest the sequencer and
+the normalizer. ``clk`` enters on the west edge in the middle channel, beside
+the key and value handshakes. The AXI4-Lite pins, ``axil_clk``, both resets
+and the scan pins are at the south end. The AXI4-Lite slave and the reset
 synchronizers sit there too, so the AXI4-Lite port registers stay together
 beside their pins.
 
@@ -141,27 +157,53 @@ end, 560 um from the stream handshake pins. Their wire-only paths then change
 by about 100 ps from one placement to the next.
 
 We therefore guide the second global placement of the top. Its script takes
-the sequencer, quantizer, table builder and status registers, with the
-readout chain's ``middle`` register, by instance name and moves them into a
-band around the middle channel, keeping their order along the spine. The
-band is as tall as these cells need at 80% density on top of the spine's
-average load of other cells, which is 197 um beside tiles 3 and 4. Placement
+the sequencer, quantizer, table builder, normalizer and status registers by
+instance name and moves them into a band around the middle channel, keeping
+their order along the spine. The band is as tall as these cells need at 80%
+density on top of the spine's average load of other cells, which is 216 um
+on the 30 um spine (197 um on the first spine of 20 um, without the
+normalizer). Placement
 then goes on from there as usual, so the guide is soft and repair buffers may
 go anywhere.
 
-The normalizer is left out of the guide. Its eight lanes are meant to spread
-along the spine, and the readout chain's ``middle`` register feeds all of
-them. With the normalizer in the band, the readout chain's ``north_near`` and
-``south_near`` registers were pulled 700 um from their ``far`` registers and
-missed setup by up to 190 ps. The table builder follows its bus to all eight
-tiles whatever the start.
+The normalizer was first left out of the guide and spread from 100 to 950 um
+along the spine. Its internal nets and the 256-bit word that feeds it then
+crossed most of the spine. It now joins the band. The readout chain's stages
+were pulled up to 700 um from their places by it at that time, which is why
+the guide now also holds the bus registers, as described next.
+
+Bus registers
+-------------
+
+Left to the placer, the registers of the buses smeared along the spine. The
+pin registers of tile 3's table bus sat 260 um north of the tile, and the
+readout chain's ``north_near`` stage spread from 315 to 1,065 um. The
+crossing counts in the run record Top global routing show what that cost. The guide
+therefore holds these registers through the second global placement and
+frees them for scan stitching and repair:
+
+* each key and value register, the tile's table-bus register and the readout
+  pin register at the height of the tile pin that it feeds or reads, capture
+  flops on the west side of the spine and tile-side flops on the east side;
+* each readout stage (``north_far``, ``north_near``, ``south_near``,
+  ``south_far``) centred on the readout pins of the two tiles it serves, and
+  ``middle`` and ``word`` at the middle channel;
+* each table-bus stage (``near`` and ``far`` of both halves) centred on the
+  table pins of its two tiles.
+
+The one-bit request and status flops of each tile stay free. Held beside
+tile 0 they missed setup by up to 98 ps against the sequencer in the middle.
+The key and value pins on the die's west edge now lie level with the tile
+pins that they feed, so each slice crosses the spine on horizontal tracks.
 
 We tried a placement region first. The placer keeps every cell that is not a
 member out of a region, so the boundary flops of the middle tiles and the
 repair buffers were pushed to its edges, and one output path grew to 3.4 ns.
 
-The spine is 19.98 um wide (370 sites). At 16.2 um it was 76% full once the
-port buffers were in, over the 75% that the floorplan check allows.
+The spine is 30.02 um wide (556 sites), and the die 102.92 um. At 19.98 um
+the vertical wires did not fit (see the next section), and at 16.2 um the
+cells alone filled 76% of the rows. At 30 um the rows are 34% full, so the
+floorplan check allows 30 to 75%.
 
 The table gives the median position (north of the die's south edge) of each
 unit after placement, with the positions that hold 90% of its cells, and the
@@ -218,8 +260,11 @@ constrained only in the shift mode.
 Clocks
 ------
 
-``clk`` and ``axil_clk`` enter at the south end. The ``clk`` tree runs north
-along the spine and branches beside each tile. The top's tree reaches each
+``clk`` enters at the middle channel and its tree runs north and south along
+the spine, branching beside each tile. Starting from the middle halves the
+trunk. That matters at the ports, because their budgets count from the mean
+arrival, and the 5% derates on a port path apply to the whole clock latency.
+``axil_clk`` enters at the south end with the AXI4-Lite pins. The top's tree reaches each
 tile's ``clk`` pin earlier than the spine flops beside it by the tile's
 insertion delay, taken from the tile's timing view. The flops on both sides of
 the boundary then see the same edge. The key and value capture flops are port
@@ -227,12 +272,15 @@ registers spread over 1,142 um, so the taps are balanced along the trunk to keep
 their arrivals close to the mean.
 
 The ``axil_clk`` tree is small and local to the AXI4-Lite slave. We balance its
-arrival to that of ``clk`` at the registers that it exchanges data with. The two
+arrival to that of ``clk`` at the registers that it exchanges data with, by a
+chain of buffers at its root, at the slow corner. The two
 clocks share no path inside the unit, so the 5% derate applies to both trees in
 full on those paths. Those paths have a whole ``clk`` period, which leaves
 ample room for the derate. In shift mode both clock ports run at 100 MHz with aligned
 edges, and a lockup latch sits wherever a chain passes from one clock tree to
-another. Flat timing across both levels checks the boundary and the balance.
+another. A latch behind a tile hangs on the net of that tile's clock pin, so
+it is transparent in the low phase of the tile's own clock, which reaches the
+tile's last scan flop one insertion delay after the pin. Flat timing across both levels checks the boundary and the balance.
 
 Tile clock tree and routing
 ---------------------------
@@ -331,19 +379,22 @@ Top clock tree and routing
 --------------------------
 
 The top reads the tile's final timing views from the clock tree on, so each
-tile's clock pin is a sink with the insertion delay of its view. A first
-``make layout-top`` built the trees but stopped at global routing, and the
-top is not routed yet.
+tile's clock pin is a sink with the insertion delay of its view.
 
-* The ``clk`` tree reached 15,503 sinks with 1,446 buffers and 477 to 692 ps
-  of latency on estimated wires, the spread being the tiles' own insertion
-  delay by design.
-* The ``axil_clk`` tree came out at 94 ps of latency, so it is not balanced
-  to ``clk``. Paths between the two clocks missed setup by 404 ps at the
-  slow corner, and ``clk`` paths by 86 ps.
-* Global routing ended with overflow on 28% of the die. The congestion report
-  shows it in the spine, along the tiles' west edges where every pin of the
-  tile lies, and over the tiles, where only M7 is free.
+The ``axil_clk`` tree is small. With ``clk`` still entering at the south it
+came out at 94 ps of latency against 477 to 692 ps for ``clk``, which cost
+404 ps of setup on the paths between the two clocks. After the trees are
+built, the clock script finds the ``clk`` registers that exchange data with
+the ``axil_clk`` registers (81 of them), takes their mean latency at the slow
+corner, and puts a chain of BUFx4 at the ``axil_clk`` root until its
+registers arrive within 10 ps of that mean. With ``clk`` entering at the
+middle that takes 11 buffers.
+
+Global routing first failed with overflow on 28% of the die, in the spine
+and over the tiles next to their west edges. The cause and the fixes are in
+the run record Top global routing, and the timing closure that followed in
+the run record Top timing closure. The top now routes with no violation,
+and its own timing signs off with the tiles taken by their Liberty views.
 
 Power grid and IR drop
 ----------------------

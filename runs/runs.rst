@@ -4,8 +4,8 @@ Runs
 One row for each run of the flow that decided something. WNS, TNS and hold
 are at the slow corner (hold at the fast corner once the clock tree is in),
 with 5% derates and the specification's uncertainty. Before the clock tree,
-clocks are ideal. Overflow and DRC count come from global and detailed
-routing, which no run has reached yet.
+clocks are ideal. Overflow comes from global routing and the DRC count from
+detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +70,33 @@ routing, which no run has reached yet.
      - 0
      - 6,531 / 8,967 (73.3%)
      - tile_signoff
+   * - study on the placement of build/top_route2
+     - atu_top
+     - global route
+     - -79.9
+     - -5,647
+     - +6.3
+     - 35 tracks
+     - n/a
+     - not read
+     - top_routing
+   * - 3f478ed
+     - atu_top
+     - global route
+     - 0.0
+     - 0
+     - +9.3
+     - 10 gcell edges
+     - n/a
+     - 88,098 incl. tiles (75%)
+     - top_closure
+   * - 3f478ed
+     - atu_top
+     - routed, repaired on extraction (sign-off timing)
+     - 0.0
+     - 0
+     - +8.9 (FF)
+     - n/a
+     - 0
+     - 91,461 cells, 75% of the spine rows
+     - top_closure
