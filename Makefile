@@ -31,8 +31,8 @@ early: all
 	signoff run signoff/atu_tile.toml --early build/atu_tile/3_place.def --out build/signoff_early/atu_tile
 	signoff run signoff/atu_top.toml --early build/atu_top/3_place.def --out build/signoff_early/atu_top
 
-# Equivalence of each level's placed netlist with its RTL
-equiv: all
+# Equivalence of each level's routed netlist with its RTL
+equiv: layout
 	$(LEVEL_MAKE) LEVEL=atu_tile equiv
 	$(LEVEL_MAKE) LEVEL=atu_top equiv
 

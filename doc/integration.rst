@@ -100,7 +100,9 @@ Each input is taken as driven by a BUFx2_ASAP7_75t_R, and each output as
 loaded with 5 fF. The key and value pins of each tile's slice sit on the west
 edge opposite that tile, so the chip's SRAM side should route them straight in.
 The query and context pins are on the east edge in the three middle channels,
-and the AXI4-Lite, clock, reset and scan pins are at the south end.
+with the handshakes in the middle one. ``clk`` enters on the west edge in the
+middle channel, between tiles 3 and 4, beside the key and value handshakes.
+The AXI4-Lite, ``axil_clk``, reset and scan pins are at the south end.
 
 Power
 -----

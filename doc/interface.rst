@@ -45,7 +45,7 @@ Ports
      - ``clk``, ``rst_n``, ``axil_clk``, ``axil_rst_n``
      - 1 each
      -
-     - south
+     - ``clk`` west, in the middle channel; the others south
    * - test
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, 8, 8

@@ -104,6 +104,12 @@ foreach inst [$block getInsts] {
 }
 set blocks [lmap item [lsort -integer -index 0 -decreasing $keyed] { lindex $item 1 }]
 
+# Nets that drive the scan outputs before stitching
+set old_outputs {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend old_outputs [[$block findBTerm "scan_out\[$chain\]"] getNet]
+}
+
 # Stitch
 set ::scan_nets 0
 set ::lockups 0
@@ -145,6 +151,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts $report "chain $chain: $length flops, [join $elements { }]"
 }
 close $report
+
+# Buffers that drove the scan outputs from a tie now drive nothing. Left in,
+# each keeps a net under the port's name, which the netlist writes as a
+# second driver of the port. The timing-driven placement removes them where
+# it may change the netlist, so only a level that sets PLACE_REPAIR_OVERFLOW
+# removes them here.
+if {![info exists ::env(PLACE_REPAIR_OVERFLOW)]} { set old_outputs {} }
+foreach net $old_outputs {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads 0
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend buffers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads} continue
+    foreach inst $buffers {
+        if {[string match BUF* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    }
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+}
 
 # Tie cells that held the scan outputs low drive nothing now
 foreach inst [$block getInsts] {

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Checks of every landing: the bench at both levels, the flow at full size as
-# far as it goes, the constraints of each placed level, the floorplan and scan
-# targets, placed slack and the equivalence of each placed netlist.
+# Checks of every landing: the bench, coverage and mutants at both levels, the
+# flow at full size through routing and GDS, the constraints of each placed
+# level, the floorplan and scan targets, placed slack, the equivalence of each
+# routed netlist, the scan shift and the control outputs after reset.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -30,9 +31,9 @@ step() {
 step "function atu_top" signoff run signoff/atu_top.toml --only "$FUNCTION_CHECKS" -j "$THREADS" --out build/ci/function_atu_top
 step "function atu_tile" signoff run signoff/atu_tile.toml --only "$FUNCTION_CHECKS" -j "$THREADS" --out build/ci/function_atu_tile
 
-# Flow at full size, floorplan and scan check of each level
-step "flow atu_tile" make tile THREADS="$THREADS"
-step "flow atu_top" make top THREADS="$THREADS"
+# Flow at full size through routing and GDS, floorplan and scan check of each level
+step "flow atu_tile" make layout-tile tile THREADS="$THREADS"
+step "flow atu_top" make layout-top top THREADS="$THREADS"
 
 # Constraints and taps of each placed level
 step "early atu_tile" signoff run signoff/atu_tile.toml --early build/atu_tile/3_place.def -j "$THREADS" --out build/ci/early_atu_tile
@@ -41,9 +42,13 @@ step "early atu_top" signoff run signoff/atu_top.toml --early build/atu_top/3_pl
 # Placed slack against the pending list
 step "placed slack" /usr/bin/python3 scripts/check_slack.py atu_tile atu_top
 
-# Equivalence of the placed netlists with the RTL
+# Equivalence of the routed netlists with the RTL
 step "equivalence atu_tile" make tile-equiv THREADS="$THREADS"
 step "equivalence atu_top" make top-equiv THREADS="$THREADS"
+
+# Scan shift through every chain of the routed netlists; control outputs after reset
+step "scan shift" make scan-shift THREADS="$THREADS"
+step "reset x" make reset-x THREADS="$THREADS"
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
