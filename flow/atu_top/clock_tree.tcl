@@ -30,14 +30,22 @@ proc scan_driver {iterm} {
         set iterm $input
     }
 }
+# Each such latch also moves next to the buffer that drives that net, so
+# that its clock wire stays short; detailed placement legalizes it below.
 set moved 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $::env(LOCKUP_CELL)} continue
     set tile [scan_driver [$inst findITerm D]]
     if {$tile eq "NULL"} continue
+    set tile_clock [[$tile findITerm clk] getNet]
     set clock_pin [$inst findITerm CLK]
     $clock_pin disconnect
-    $clock_pin connect [[$tile findITerm clk] getNet]
+    $clock_pin connect $tile_clock
+    foreach iterm [$tile_clock getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $inst setLocation {*}[[$iterm getInst] getLocation]
+        }
+    }
     incr moved
 }
 puts "lockup latches on the clock net of the tile before them: $moved"

@@ -50,7 +50,7 @@ export LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export PLACE_DENSITY = 0.6
 export PLACE_REPAIR_OVERFLOW = 0
 export PLACE_SETUP_MARGIN = 80
-export SETUP_MARGIN = 0
+export SETUP_MARGIN = 15
 
 # Repair at every stage. The long nets of the spine need more than the
 # default effort, and threshold swaps stay well inside the SLVT limit.
