@@ -8,6 +8,8 @@ create_clock -name clk -period $period [get_ports clk]
 # The tester drives both clock ports at 100 MHz with aligned edges, so axil_clk
 # stays generated from clk, now at the same period.
 create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 1 [get_ports axil_clk]
+# Its period as a number, since a generated clock reads period 0 until timing is updated
+set axil_period $period
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -67,5 +69,5 @@ set_output_delay {*}$core_side -min 0 [get_ports scan_out[*]]
 # clock, output delays included, and drop hold because the edge may come at
 # any time against the clocks.
 set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay [expr {2 * [get_property [get_clocks axil_clk] period]}] -ignore_clock_latency -from [get_ports axil_rst_n]
+set_max_delay [expr {2 * $axil_period}] -ignore_clock_latency -from [get_ports axil_rst_n]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
