@@ -63,3 +63,6 @@ include scripts/checks.mk
 
 # Static IR drop: the top grid with lumped tiles, and the drop at each tile instance
 include scripts/ir.mk
+
+# Flat timing across the hierarchy, each level alone beside it
+include scripts/flat_timing.mk

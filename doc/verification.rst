@@ -466,6 +466,90 @@ Two branches of the sequencer are not reached, and no input can reach them:
 Both are counted as missed rather than excluded, since the bar holds with them
 and an exclusion would have to follow every edit of the sequencer.
 
+Flat timing across the hierarchy
+--------------------------------
+
+Sign-off times each level alone: the tile on its own layout, and the top with
+every tile instance replaced by the tile's timing view. ``make flat-timing``
+times the top with the tile's own logic in all eight instances, so that paths
+across the tile boundary see the real cells, wires and clock tree on both
+sides, and the paths inside each tile see the clock as the top delivers it.
+
+``scripts/flat_timing.tcl`` runs in the layout tool's timer, one mode and one
+corner a session, with that corner's Liberty files (SS for slow, FF for
+fast). It reads the tile's final netlist and the top's, links ``u_tile_0`` to
+``u_tile_7`` as instances of the tile's netlist, reads the top's SPEF at the
+top and the tile's under each instance (``read_spef -path u_tile_N``), and
+then the mode's constraints with the clock tree marked as built, so the 5%
+derates and the uncertainties are those of sign-off. The same script times
+each level alone for comparison (the top with the tile's Liberty view, and
+the tile with its own constraints), which makes twelve sessions. Each writes
+its reports to ``build/flat_timing/VIEW/MODE_CORNER/``.
+
+Port budgets count from the mean clock arrival at the top's own registers, as
+in the top's sign-off. In a flat session the helper that finds that register
+would take the tiles' registers into the mean, so a flat session takes the
+reference registers that the top's own session of the same mode and corner
+chose, and reads a copy of the constraints with those in place of the helper.
+A first run without this put the reference inside ``u_tile_0`` and read a
+query input 13.6 ps later than sign-off does.
+
+A session fails, with a FAIL line and exit code 1, when an input or Liberty
+file is missing or empty, a module other than a filler, decap or tap cell is
+undefined, the eight tile instances are not all there and linked as expected,
+reading a SPEF gives any warning, a driver with a load has no parasitics or
+only part of them, or a report holds no timed path. The summary
+(``build/flat_timing/summary.txt``) fails when a session failed or a flat
+session has negative setup or hold slack. We saw these fail: a missing top
+SPEF, the tile's SPEF given as the top's (3,004 warnings), a top SPEF read
+against an older netlist, a tile SPEF with the parasitics of 50 nets removed,
+and a tile netlist without ``atu_tile`` (the last three in OpenSTA, before the
+script moved to the layout tool's timer).
+
+The figures below are from ``make flat-timing`` (33 s) on the final netlists
+and SPEF files of both levels at commit 00447c1. Slack is in ps; "in" and
+"out" are the worst paths through a tile input or output pin, clock pins
+left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS flat / top alone / tile alone
+     - Hold WNS flat / top alone / tile alone
+     - Setup in, out (flat)
+     - Hold in, out (flat)
+   * - func, slow
+     - 0.0 / 0.0 / 23.1
+     - 17.8 / 27.5 / 17.8
+     - 75.5, 0.0
+     - 121.0, 69.5
+   * - func, fast
+     - 176.5 / 176.7 / 317.7
+     - 7.7 / 9.8 / 7.7
+     - 233.0, 176.5
+     - 47.1, 30.6
+   * - shift, slow
+     - 4,315.1 / 4,315.4 / 5,639.7
+     - 17.8 / 27.5 / 17.8
+     - 4,315.1, 4,569.4
+     - 121.0, 69.5
+   * - shift, fast
+     - 4,759.9 / 4,760.0 / 5,817.7
+     - 7.7 / 9.8 / 7.7
+     - 4,816.4, 4,759.9
+     - 47.1, 30.6
+
+Every TNS is 0. The setup WNS of 0.0 ps at func slow is a lockup latch that
+borrows time, in the top alone as well. The worst slack inside any tile is
+the tile's own (23.0 ps setup, 7.7 ps hold at FF), so the tile's views and its
+clock pin's place in the top's tree hold up when the tile is timed in place,
+and boundary paths agree with the top alone within 0.5 ps.
+
+Flat timing here does not judge slew, capacitance or fanout limits, clock
+slew or port skew, and does not time the typical corner. The timer counts the
+coupling capacitance in the SPEF files as capacitance to ground.
+
 Scan shift and reset checks
 ---------------------------
 

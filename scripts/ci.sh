@@ -2,7 +2,8 @@
 # Checks of every landing: the bench, coverage and mutants at both levels, the
 # flow at full size through routing and GDS, the constraints of each placed
 # level, the floorplan and scan targets, placed slack, the equivalence of each
-# routed netlist, the scan shift and the control outputs after reset.
+# routed netlist, flat timing, the scan shift and the control outputs after
+# reset.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -45,6 +46,9 @@ step "placed slack" /usr/bin/python3 scripts/check_slack.py atu_tile atu_top
 # Equivalence of the routed netlists with the RTL
 step "equivalence atu_tile" make tile-equiv THREADS="$THREADS"
 step "equivalence atu_top" make top-equiv THREADS="$THREADS"
+
+# Flat timing across the hierarchy, each level alone beside it
+step "flat timing" make flat-timing THREADS="$THREADS"
 
 # Scan shift through every chain of the routed netlists; control outputs after reset
 step "scan shift" make scan-shift THREADS="$THREADS"
