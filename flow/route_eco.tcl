@@ -3,6 +3,10 @@
 source flow/load.tcl
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The scan enable is held low by case analysis, so the timer sees no slew on
+# its buffer tree, which sign-off measures all the same. Lifted for this
+# repair, the tree's nets are mended like any others'.
+unset_case_analysis [get_ports scan_en]
 routed_timing_repair
 check_placement
 
