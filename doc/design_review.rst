@@ -61,8 +61,8 @@ updated as the runs come in.
      - Each bump is fed over its pad footprint on wide M8 and M9 straps. The
        split is 0.4% for a tile and 2.0% for the top, and the top grid is
        checked with lumped tile currents before the outline is frozen.
-     - Sign-off's IR check at both levels: pass (tile 0.36%, top 1.35% at
-       virus power, commit 00447c1); the report per tile instance: worst sum
+     - Sign-off's IR check at both levels: pass (tile 0.36%, top 0.98% at
+       virus power, commit 140d033); the report per tile instance: worst sum
        1.54% at 1.25 times virus power; the top grid with lumped tiles before
        the freeze: 1.78% at most (run record Top power grid with lumped
        tiles)
@@ -94,7 +94,7 @@ updated as the runs come in.
      - ``scan_en`` passes no flop. It runs from its port through a buffer tree
        in each level.
      - The scan shift simulation through every chain on the final netlists:
-       pass at commit 00447c1 (8 tile chains and 8 top chains)
+       pass at commit 140d033 in CI (8 tile chains and 8 top chains)
    * - 8
      - A one-cycle done or error pulse that ends on a ``clk`` edge that is not
        an ``axil_clk`` edge is not seen, and software polling for done waits
@@ -171,7 +171,7 @@ updated as the runs come in.
        clock) include these cycles.
      - The reset runs, alone, together and from a random start: pass at
        commit 42672d0. The clock-domain crossing check at sign-off: pass at
-       both levels (tile at commit 3f478ed, top at commit 00447c1)
+       both levels (tile at commit 45bb496, top at commit 140d033)
    * - 15
      - Change: the query scale is a power of two. A head whose largest element
        has mantissa 128 maps it to 64 instead of 127, and mantissa 255 maps to

@@ -393,8 +393,8 @@ middle that takes 11 buffers.
 Global routing first failed with overflow on 28% of the die, in the spine
 and over the tiles next to their west edges. The cause and the fixes are in
 the run record Top global routing, and the timing closure that followed in
-the run record Top timing closure. The top now routes with no violation,
-and its own timing signs off with the tiles taken by their Liberty views.
+the run record Top timing closure. The top now routes with no violation
+and signs off (run record Top sign-off).
 
 Power grid and IR drop
 ----------------------

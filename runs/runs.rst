@@ -100,3 +100,13 @@ detailed routing.
      - 0
      - 91,461 cells, 75% of the spine rows
      - top_closure
+   * - 140d033
+     - atu_top
+     - sign-off (GDS), SIGNOFF PASS
+     - 0.0 (latch)
+     - 0
+     - +9.2 (FF)
+     - n/a
+     - 0
+     - 88,933 cells, 12,254 um2 in the spine rows
+     - top_signoff

@@ -14,7 +14,11 @@ commit 9073ccc took 13 minutes and ended::
     PASS  ir           2 of 2 items passed, 792 s
     SIGNOFF PASS atu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
-The figures are in ``runs/signoff.csv``.
+The figures are in ``runs/signoff.csv``. The tile's layout has not changed
+since. The whole run was repeated at commit 45bb496, with the bench's
+``key_end_late`` run added, and again gave SIGNOFF PASS with the same
+figures in 27 minutes (record 18 of 18 items); that run is the one the top's
+levels check reads.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,55 @@
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit fd34bdd, after the first full pass
+of both levels through routing, GDS and sign-off. The outlines are fixed with
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+     - Pins
+   * - ``atu_tile``
+     - 68.58 x 137.16
+     - 9,406
+     - 764 signal pins on M4 along the west edge, supply pins on M6
+   * - ``atu_top``
+     - 102.92 x 1,168.74
+     - 120,291
+     - 2,699 ports: key and value on the west edge level with their tiles,
+       query and context in the three middle channels of the east edge,
+       ``clk`` in the middle channel of the west edge, the rest at the south
+       end
+
+The last RTL changes before the freeze, each with the run that asked for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 9073ccc
+     - ``m_axis_ctx_tlast`` is reset
+     - the four-state reset check found it unknown after reset
+   * - fd34bdd
+     - the quantizer takes each beat's largest exponent a stage earlier
+     - the top's global routing missed setup by 80 ps on that path (run
+       record Top timing closure)
+
+The first full sign-off of the top asked for no RTL change. Its failures were
+in the layout (two drivers on each scan output, lockup latches with slow
+clock edges) and in the sign-off configuration (the resets' crossings, unread
+AXI4-Lite bits, the chain links through the tiles, the normalizer's recoded
+registers), and were mended there (run record Top sign-off).
+
+Noticed at the freeze and left alone, since none changes an output: the zero
+arm of ``publish_cycles`` and the drain state's wait for ``busy`` in the
+sequencer cannot be reached (Verification plan, Coverage), and four mutants
+survive that no port can show (Verification plan, Mutants).
+
+From here an RTL change needs a reason from a report, a review or a failing
+test, written in its commit message.
