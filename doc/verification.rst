@@ -487,10 +487,10 @@ the tile with its own constraints), which makes twelve sessions. Each writes
 its reports to ``build/flat_timing/VIEW/MODE_CORNER/``.
 
 Port budgets count from the mean clock arrival at the top's own registers, as
-in the top's sign-off. In a flat session the helper that finds that register
+in the top's sign-off. In a flat session the constraints' procedure that finds that register
 would take the tiles' registers into the mean, so a flat session takes the
 reference registers that the top's own session of the same mode and corner
-chose, and reads a copy of the constraints with those in place of the helper.
+chose, and reads a copy of the constraints with those in place of that procedure.
 A first run without this put the reference inside ``u_tile_0`` and read a
 query input 13.6 ps later than sign-off does.
 
