@@ -1,5 +1,4 @@
-# Filler cells, final database and netlist, then extraction and timing at
-# both corners
+# Filler cells, final database and netlist, then extraction
 
 source flow/load.tcl
 
@@ -16,6 +15,3 @@ write_sdc $::env(OUT)/6_final.sdc
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUT)/6_final.spef
-set parasitics extracted
-set reports $::env(OUT)/reports/6_final
-source flow/report.tcl

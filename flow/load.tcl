@@ -22,6 +22,17 @@ if {$::env(STAGE_INPUT) eq "netlist"} {
     read_db $::env(STAGE_INPUT)
 }
 
+# Extracted parasitics go to every corner before the constraints are read,
+# since the port budgets below count from the clock arrivals that they give.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    if {[llength $corners] == 1} {
+        read_spef $::env(SPEF)
+    } else {
+        foreach corner $corners { read_spef -corner $corner $::env(SPEF) }
+    }
+    set ::parasitics extracted
+}
+
 # Behind a built tree the port budgets count from the propagated arrivals,
 # which the constraints work out when this flag is set.
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {

@@ -133,11 +133,12 @@ $(OUT)/5_3_eco.odb: $(OUT)/5_3_eco.sig
 ROUTED := $(OUT)/$(if $(ROUTE_ECO),5_3_eco,5_2_route).odb
 
 # Fillers, final database, netlist and parasitics
-$(OUT)/6_final.sig: $(ROUTED) $(LATE_LOAD) flow/finish.tcl flow/report.tcl FORCE
+$(OUT)/6_final.sig: $(ROUTED) $(LATE_LOAD) flow/finish.tcl flow/final_report.tcl flow/report.tcl FORCE
 	$(call signature,$(filter-out FORCE,$^),FILL_CELLS)
 
 $(OUT)/6_final.odb: $(OUT)/6_final.sig
 	$(call layout,flow/finish.tcl,$(OUT)/6_final.log,STAGE_INPUT=$(ROUTED) $(LATE) CLOCK_TREE_BUILT=1)
+	$(call layout,flow/final_report.tcl,$(OUT)/6_final_report.log,STAGE_INPUT=$@ SPEF=$(OUT)/6_final.spef $(LATE) CLOCK_TREE_BUILT=1)
 
 # GDS by the open tools, with every cell's own layout as an instance
 $(OUT)/6_final.gds: $(OUT)/6_final.odb flow/stream.py $(STREAM_GDS)

@@ -3,9 +3,7 @@
 # timing model would otherwise count into every arc.
 
 source flow/load.tcl
-if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
-} else {
+if {![info exists ::parasitics]} {
     estimate_parasitics -placement
 }
 
