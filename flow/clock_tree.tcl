@@ -34,7 +34,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup {*}$::repair_vt -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold {*}$::repair_vt -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 check_placement
 

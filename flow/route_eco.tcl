@@ -7,6 +7,9 @@ set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 # its buffer tree, which sign-off measures all the same. Lifted for this
 # repair, the tree's nets are mended like any others'.
 unset_case_analysis [get_ports scan_en]
+if {[file exists flow/$::env(TOP)/route_eco.tcl]} {
+    source flow/$::env(TOP)/route_eco.tcl
+}
 routed_timing_repair
 check_placement
 

@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 set parasitics global_routing
 global_route -start_incremental
 repair_timing -setup {*}$::repair_vt -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold {*}$::repair_vt -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

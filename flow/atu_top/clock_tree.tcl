@@ -55,44 +55,24 @@ puts "lockup latches on the clock net of the tile before them: $moved"
 # The small axil_clk tree comes out far earlier than clk, whose tree spans the
 # spine. Its registers exchange data with core registers on every access, so
 # a chain of buffers at its root delays it to the mean arrival of clk at
-# those core registers, at the slow corner. The two trees share no cell, so
-# both latencies carry the full derate on these paths.
+# those core registers, at the slow corner, on placement estimates. The two
+# trees share no cell, so both latencies carry the full derate on these
+# paths. The routed layout's repair stage sets the chain's length again on
+# extracted parasitics (flow/atu_top/route_eco.tcl).
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set axil_registers [all_registers -clock axil_clk -cells]
-set partners {}
-foreach cell [concat \
-        [get_fanin -to [get_pins -of_objects $axil_registers -filter "direction == input"] -startpoints_only -only_cells -flat] \
-        [get_fanout -from [get_pins -of_objects $axil_registers -filter "direction == output"] -endpoints_only -only_cells -flat]] {
-    dict set partners [get_full_name $cell] 1
-}
-
-proc mean_arrival {clock instances} {
-    set sum 0.0
-    set count 0
-    dict for {pin latency} [dict get [::clock_arrival::sinks $clock] slow] {
-        if {$instances ne "" && ![dict exists $instances [get_full_name [get_cells -of_objects $pin]]]} continue
-        set sum [expr {$sum + $latency}]
-        incr count
-    }
-    expr {$sum / max(1, $count)}
-}
-set core_registers {}
-foreach cell [all_registers -clock clk -cells] { dict set core_registers [get_full_name $cell] 1 }
-set core_partners {}
-foreach name [dict keys $partners] {
-    if {[dict exists $core_registers $name]} { dict set core_partners $name 1 }
-}
-set target [mean_arrival clk $core_partners]
+source flow/atu_top/clock_alignment.tcl
+set core_partners [axil_core_partners]
+set target [mean_arrival clk slow $core_partners]
 
 set port_net [[[ord::get_db_block] findBTerm axil_clk] getNet]
 set box [[[ord::get_db_block] findBTerm axil_clk] getBBox]
 set location [list [expr {[$box xMin] / 1000.0}] 2.0]
 set delay_cell [lindex $::env(CTS_BUFFERS) 0]
 set inserted 0
-while {[set arrival [mean_arrival axil_clk {}]] < $target - 10 && $inserted < 64} {
+while {[set arrival [mean_arrival axil_clk slow]] < $target - 10 && $inserted < 64} {
     insert_buffer -buffer_cell $delay_cell -net [$port_net getName] -location $location \
         -buffer_name axil_clk_delay -net_name axil_clk_delay
     foreach iterm [$port_net getITerms] {
