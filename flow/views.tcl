@@ -15,3 +15,14 @@ if {$corner eq "slow"} {
 } else {
     write_timing_model -library_name $::env(TOP) $views/$::env(TOP)_$corner.lib
 }
+
+# Mean clock arrival at the block's registers, which the top aligns its
+# registers to
+if {[info exists ::clock_tree_built]} {
+    set arrivals [lindex [::clock_arrival::sinks clk] 1]
+    set insertion [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set file [open $views/$::env(TOP)_$corner.insertion w]
+    puts $file [format %.2f $insertion]
+    close $file
+    puts [format "mean clock arrival at %d registers: %.1f ps" [dict size $arrivals] $insertion]
+}

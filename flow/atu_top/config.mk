@@ -108,4 +108,5 @@ MACRO_LEFS := build/atu_tile/views/atu_tile.lef
 MACRO_LIBS := build/atu_tile/views/atu_tile.lib
 LATE_MACRO_LIBS := build/atu_tile/final/atu_tile.lib
 LATE_MACRO_FAST_LIBS := build/atu_tile/final/atu_tile_fast.lib
+export TILE_INSERTION_FILES = slow build/atu_tile/final/atu_tile_slow.insertion fast build/atu_tile/final/atu_tile_fast.insertion
 STREAM_GDS = build/atu_tile/6_final.gds $(CELL_GDS)
