@@ -46,10 +46,10 @@ layout-tile:
 layout-top: layout-tile tile
 	$(LEVEL_MAKE) LEVEL=atu_top gds final-picture
 
-# Full sign-off of each level, one at a time
+# Release run: sign-off of each level, one at a time, then the project's
+# own checks on the signed databases, with one summary
 signoff: layout
-	signoff run signoff/atu_tile.toml -j $(THREADS) --out build/signoff/atu_tile
-	signoff run signoff/atu_top.toml -j $(THREADS) --out build/signoff/atu_top
+	$(MAKE) --no-print-directory release
 
 clean:
 	rm -rf build/atu_tile build/atu_top build/signoff_early build/signoff
@@ -66,3 +66,6 @@ include scripts/ir.mk
 
 # Flat timing across the hierarchy, each level alone beside it
 include scripts/flat_timing.mk
+
+# Sign-off and every check above, with a summary in build/release
+include scripts/release.mk

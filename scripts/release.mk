@@ -1,0 +1,130 @@
+# Release run on the final databases: sign-off of each level, then the
+# project's own checks, each run to the end, and one summary
+
+release_default_goal := $(.DEFAULT_GOAL)
+
+include tools/tools.mk
+include flow/kit.mk
+
+RELEASE_DIR := build/release
+TARGETS_DIR := build/targets
+
+# SIGNOFF_RUN= (empty) reuses the reports already in build/signoff, to try
+# the checks without the hour that sign-off takes
+SIGNOFF_RUN ?= yes
+SIGNOFF_LEVELS := atu_tile atu_top
+
+RELEASE_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-atu_tile check-atu_top \
+    scan-shift reset-x flat-timing ir-tiles targets
+
+# $(call release_step,NAME,COMMAND): the command's output goes to NAME.log and
+# its exit code to NAME.status, and the release goes on whatever it returns
+define release_step
+	@echo "release: $(1)"
+	@{ $(2); } > $(RELEASE_DIR)/$(1).log 2>&1; echo $$? > $(RELEASE_DIR)/$(1).status
+	@grep -E '^(PASS|FAIL|SIGNOFF) |^[a-z_-]+: ([0-9]+ passed|PASS|FAIL)' $(RELEASE_DIR)/$(1).log | tail -4 || true
+
+endef
+
+# Sign-off, or the word skipped where SIGNOFF_RUN is empty. The old report
+# goes first, so that a run which stops early leaves none to be read.
+signoff_command = $(if $(SIGNOFF_RUN),rm -f build/signoff/$(1)/report.json && \
+    signoff run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(1),echo skipped)
+
+# Each level's own make, kept from remaking its placed database: the checks
+# must look at the databases that sign-off read
+check_command = $(MAKE) --no-print-directory -f flow/stages.mk LEVEL=$(1) -o build/$(1)/3_place.odb check
+
+# Flat timing reads one parasitics file a level for both corners. Sign-off
+# extracts the same parasitics for each of its corners, so its SS file serves.
+RELEASE_FLAT_SPEF_atu_tile := build/signoff/atu_tile/parasitics/SS.spef
+RELEASE_FLAT_SPEF_atu_top := build/signoff/atu_top/parasitics/SS.spef
+
+.PHONY: release release-checks targets
+
+release:
+	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	$(foreach level,$(SIGNOFF_LEVELS),$(call release_step,signoff-$(level),$(call signoff_command,$(level))))
+	@$(MAKE) --no-print-directory release-checks
+
+# Project checks on the final databases. Their outputs go below the release
+# folder, away from those of a developer's own runs.
+release-checks:
+	@mkdir -p $(RELEASE_DIR)
+	@rm -f $(foreach step,$(filter-out signoff-%,$(RELEASE_STEPS)),$(RELEASE_DIR)/$(step).status)
+	$(call release_step,check-atu_tile,$(call check_command,atu_tile))
+	$(call release_step,check-atu_top,$(call check_command,atu_top))
+	$(call release_step,scan-shift,$(MAKE) --no-print-directory scan-shift CHECK_DIR=$(RELEASE_DIR)/scan_check \
+	    TILE_DB=build/atu_tile/6_final.odb TOP_DB=build/atu_top/6_final.odb)
+	$(call release_step,reset-x,$(MAKE) --no-print-directory reset-x CHECK_DIR=$(RELEASE_DIR)/scan_check)
+	$(call release_step,flat-timing,$(MAKE) --no-print-directory -j 2 flat-timing FLAT_TIMING_DIR=$(RELEASE_DIR)/flat_timing \
+	    FLAT_TIMING_TOP_SPEF=$(RELEASE_FLAT_SPEF_atu_top) FLAT_TIMING_TILE_SPEF=$(RELEASE_FLAT_SPEF_atu_tile))
+	$(call release_step,ir-tiles,$(MAKE) --no-print-directory ir-tiles IR_TABLE=$(RELEASE_DIR)/ir_tiles.rst)
+	$(call release_step,targets,$(MAKE) --no-print-directory targets)
+	@python3 scripts/release_summary.py --dir $(RELEASE_DIR) --steps $(RELEASE_STEPS) \
+	    $(foreach level,$(SIGNOFF_LEVELS),--signoff $(level)=build/signoff/$(level)) \
+	    --output $(RELEASE_DIR)/summary.txt
+
+# Targets of the specification that sign-off doesn't measure. The tile's
+# final utilization may stray 2 points from 72%, about three steps of its
+# outline grid. The insertion delay that the top assumed for the tile may
+# differ from the tile's own on sign-off's parasitics by the hold uncertainty
+# (8 ps). Two groups of registers that exchange data (axil_clk against clk,
+# a tile's registers against the top's) are aligned to within the skew that
+# the tree builder may leave between two registers of one tree (25 ps). Their
+# delay buffers move a gap by 24.6 ps at SS and 14.2 ps at FF, so a closer
+# bound could not be met at both corners.
+UTILIZATION_TARGET ?= 72
+UTILIZATION_TOLERANCE ?= 2
+SLVT_LIMIT ?= 32
+CHANNEL_MAX ?= 10
+INSERTION_TOLERANCE ?= 8
+ALIGNMENT_TOLERANCE ?= 25
+TARGETS_THREADS ?= 4
+TARGETS_TILE_DB ?= build/atu_tile/6_final.odb
+TARGETS_TOP_DB ?= build/atu_top/6_final.odb
+TARGETS_TILE_SPEF_SS ?= build/signoff/atu_tile/parasitics/SS.spef
+TARGETS_TILE_SPEF_FF ?= build/signoff/atu_tile/parasitics/FF.spef
+TARGETS_TOP_SPEF_SS ?= build/signoff/atu_top/parasitics/SS.spef
+TARGETS_TOP_SPEF_FF ?= build/signoff/atu_top/parasitics/FF.spef
+TARGETS_LIBS_SS = $(LIB_FILES)
+TARGETS_LIBS_FF = $(FAST_LIB_FILES)
+TARGETS_VIEW_SS ?= build/atu_tile/final/atu_tile.lib
+TARGETS_VIEW_FF ?= build/atu_tile/final/atu_tile_fast.lib
+TARGETS_INSERTION_SS ?= build/atu_tile/final/atu_tile_slow.insertion
+TARGETS_INSERTION_FF ?= build/atu_tile/final/atu_tile_fast.insertion
+
+TARGETS_ENV = THREADS=$(TARGETS_THREADS) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
+    UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) SLVT_LIMIT=$(SLVT_LIMIT) CHANNEL_MAX=$(CHANNEL_MAX) \
+    INSERTION_TOLERANCE=$(INSERTION_TOLERANCE) ALIGNMENT_TOLERANCE=$(ALIGNMENT_TOLERANCE)
+
+# $(call targets_session,LOG,ENVIRONMENT): make goes on after a failed
+# session, whose log then holds its FAIL line
+define targets_session
+	-$(call layout,scripts/targets.tcl,$(TARGETS_DIR)/$(1).log,$(TARGETS_ENV) $(2))
+
+endef
+
+TILE_FIGURE = $$(sed -n 's/^figure $(1) //p' $(TARGETS_DIR)/area_atu_tile.log)
+
+# Cells and channels of each level, the tile's insertion delay and the
+# alignment of axil_clk at the top, one corner a session. The tile's own
+# constraints leave out the driving cells here, as its timing view does.
+targets:
+	@rm -rf $(TARGETS_DIR) && mkdir -p $(TARGETS_DIR)
+	grep -v '^set_driving_cell' constraints/atu_tile.func.sdc > $(TARGETS_DIR)/atu_tile.view.sdc
+	$(call targets_session,area_atu_tile,TARGET=area LEVEL=atu_tile DB=$(TARGETS_TILE_DB))
+	$(call targets_session,area_atu_top,TARGET=area LEVEL=atu_top DB=$(TARGETS_TOP_DB) \
+	    TILE_CELLS=$(call TILE_FIGURE,cells) TILE_SLVT_CELLS=$(call TILE_FIGURE,slvt_cells))
+	$(foreach corner,SS FF,$(call targets_session,insertion_$(corner),TARGET=insertion CORNER=$(corner) LEVEL=atu_tile \
+	    DB=$(TARGETS_TILE_DB) SPEF=$(TARGETS_TILE_SPEF_$(corner)) SDC=$(TARGETS_DIR)/atu_tile.view.sdc \
+	    LIB_FILES="$(TARGETS_LIBS_$(corner))" MACRO_LIBS= VIEW_LIB=$(TARGETS_VIEW_$(corner)) TREE_SIGNATURE=build/atu_top/4_cts.sig \
+	    INSERTION_FILE=$(TARGETS_INSERTION_$(corner)) ROUTED_SIGNATURE=build/atu_top/5_3_eco.sig))
+	$(foreach corner,SS FF,$(call targets_session,clocks_$(corner),TARGET=clocks CORNER=$(corner) LEVEL=atu_top \
+	    DB=$(TARGETS_TOP_DB) SPEF=$(TARGETS_TOP_SPEF_$(corner)) SDC=constraints/atu_top.func.sdc \
+	    LIB_FILES="$(TARGETS_LIBS_$(corner))" MACRO_LIBS=$(TARGETS_VIEW_$(corner)) \
+	    TILE_INSERTION=$$(sed -n 's/^figure insertion_ps //p' $(TARGETS_DIR)/insertion_$(corner).log)))
+	@python3 scripts/check_lines.py --name targets --passes 15 \
+	    $(foreach session,area_atu_tile area_atu_top insertion_SS insertion_FF clocks_SS clocks_FF,$(TARGETS_DIR)/$(session).log)
+
+.DEFAULT_GOAL := $(release_default_goal)
