@@ -237,6 +237,19 @@ if {[catch {
                 [format "axil_clk %.1f ps at %d registers, clk %.1f ps at %d partners, offset %+.1f ps, allowed %s" \
                 $axil_mean [dict size $axil] $core_mean [dict size $core] $offset $::env(ALIGNMENT_TOLERANCE)]
 
+            # Setup between edge-triggered registers alone, apart from the
+            # lockup latches whose borrowing sets the top's worst slack, and
+            # hold; figures for the records, not checks
+            set paths [find_timing_paths -path_delay max -from [all_registers -edge_triggered -clock_pins] \
+                -to [all_registers -edge_triggered -data_pins] -group_path_count 1]
+            if {[llength $paths]} {
+                puts [format "figure setup_flop_to_flop_ps %.1f" [expr {[tcl::mathfunc::min {*}[lmap path $paths { $path slack }]] * 1e12}]]
+            }
+            set paths [find_timing_paths -path_delay min -group_path_count 1]
+            if {[llength $paths]} {
+                puts [format "figure hold_ps %.1f" [expr {[tcl::mathfunc::min {*}[lmap path $paths { $path slack }]] * 1e12}]]
+            }
+
             # Insertion delay that the tree left for each tile: the mean
             # arrival at the top's registers that exchange data with the
             # tile, less the arrival at its clock pin
