@@ -69,3 +69,6 @@ include scripts/flat_timing.mk
 
 # Sign-off and every check above, with a summary in build/release
 include scripts/release.mk
+
+# Hand-off views of both levels, their read-back and a close view of the routed top
+include scripts/handoff.mk

@@ -396,6 +396,16 @@ the run record Top global routing, and the timing closure that followed in
 the run record Top timing closure. The top now routes with no violation
 and signs off (run record Top sign-off).
 
+.. figure:: images/atu_tile_routed.png
+   :width: 40%
+
+   The routed tile (``make layout-tile``).
+
+.. figure:: images/atu_top_detail.png
+   :width: 40%
+
+   Spine cells of the routed top and the key wires that cross it to tile 0's pins (x 20 to 36 um, y 1,140 to 1,156 um, M7 to M9 hidden, ``make handoff-picture``).
+
 Power grid and IR drop
 ----------------------
 

@@ -4,73 +4,159 @@ Granite-ATU integration notes
 Granite-ATU, the decode attention unit of the NPU, is delivered as one
 hardened block, ``atu_top``, which contains eight instances of the hardened
 tile ``atu_tile`` (``u_tile_0`` to ``u_tile_7``). The chip sees only
-``atu_top``. Its ports, registers and stream rules are given in Granite-ATU
-interface, and its floorplan in Granite-ATU floorplan, clocking and power
-grid.
+``atu_top``. Its ports and registers are given in Granite-ATU interface, its
+clocks, resets and modes in the Granite-ATU specification, section "Clocks,
+resets and modes", and its outline, pin sides and grid in Granite-ATU
+floorplan, clocking and power grid. This note gives what the chip must do
+around the block and what it gets.
 
-Clocks
-------
+Views and corners
+-----------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``, one
+folder a level, from each level's final database. ``build/handoff/MANIFEST.rst``
+lists every file with its size, SHA-256 and the stage that made it, and
+marks the files that are the same as those that sign-off read. The chip needs
+the ``atu_top`` folder. The tile's views serve flat timing of the block.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Functional mode
-     - Shift mode
-     - Logic
-   * - ``clk``
-     - 1.2 GHz (833.3 ps)
-     - 100 MHz
-     - Tiles and all top datapath
-   * - ``axil_clk``
-     - 600 MHz (1,666.6 ps), divided from ``clk``
-     - 100 MHz
-     - AXI4-Lite slave and registers
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``atu_top.gds``
+     - The whole block, with the tile's layout in each instance
+   * - Abstract
+     - ``atu_top.lef``
+     - Outline of 102.924 by 1,168.74 um, 2,701 pins, obstructions on M1 to M9
+       over the whole outline
+   * - Timing
+     - ``atu_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - One timing model a corner, each written in a session of its own
+   * - Netlist
+     - ``atu_top.v``, ``atu_top.physical.v``
+     - Routed netlist with the scan chains stitched, without and with fillers,
+       decaps, taps and supply connections
+   * - Parasitics
+     - ``atu_top.spef``
+     - One extraction of the routed layout, which serves every corner
+   * - Constraints
+     - ``atu_top.func.sdc``, ``atu_top.shift.sdc``, ``atu_top.final.sdc``
+     - The block's constraints of each mode, and those that the flow wrote after
+       routing
+   * - Database
+     - ``atu_top.odb``
+     - The final database, for OpenROAD-based tools
+   * - Grid
+     - ``grid/``
+     - The grid script and its settings, a DEF of the supply pins and special
+       nets, and the bump feed points
 
-``axil_clk`` is divided from ``clk`` outside the block, and each of its rising
-edges must coincide with every second rising edge of ``clk`` at the pins. The
-block's constraints declare it as generated from ``clk``, so the paths between
-the two clocks are timed as synchronous paths with no synchronizer. The chip
-must therefore balance its divider so that the two pins see aligned edges. In
-shift mode both ports are driven at 100 MHz with aligned edges.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Libraries
+     - Used for
+   * - SS
+     - ASAP7 SS, 0.63 V, 100 C
+     - Setup, and the insertion delay that the chip balances against
+   * - TT
+     - ASAP7 TT, 0.70 V, 25 C
+     - Power and IR drop
+   * - FF
+     - ASAP7 FF, 0.77 V, 0 C
+     - Hold
+
+The abstract has the signal pins on M4 to M7 (1,287 on M4, 63 on M5, 1,286 on
+M6 and 65 on M7) and VDD and VSS on M8 and M9. Its obstructions cover the
+whole outline on every metal layer, so the chip routes no wire over the block.
+
+Each arc of the timing models comes twice: the early copy is the group with
+an ``sdf_cond``, the late copy the group without. The clock-to-output arcs
+leave out on-chip variation, so the chip's own 5% derate must apply to them
+as to any cell. The setup and hold arcs at the inputs already hold the
+block's 5% derates, and no arc holds clock uncertainty. The capacitance of an
+output pin is the port's own wire inside the block, and the load index of its
+arcs counts it. The models give the clock insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+Clocks
+------
+
+The chip's clock tree must reach the block's ``clk`` pin earlier than its own
+flops by the block's insertion delay, as the top does for its tiles. The
+top's sign-off run measured the mean arrival at the block's ``clk``
+registers as 516 ps at SS, 396 ps at TT and 328 ps at FF. Inside the block, a chain of buffers at the
+root of ``axil_clk`` balances its registers to those of ``clk`` (Granite-ATU
+floorplan, section Clocks), so the chip feeds both pins with the same latency.
+
+``axil_clk`` must come from a divider of ``clk`` whose rising edges coincide
+with every second rising edge of ``clk`` at the pins. The constraints declare
+it as generated from the ``clk`` pin with no offset, so any difference
+between the two pins adds directly to the paths between the clocks. In the
+top's sign-off run (run record Top sign-off) the worst endpoint paths between
+the clocks leave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``axil_clk`` at its pin
+     - Path that loses
+     - Slack in sign-off
+   * - Later than ``clk``
+     - ``clk`` to ``axil_clk``, hold (``u_status`` to ``u_axil_regs.s_axil_rdata``)
+     - 88 ps at FF
+   * - Earlier than ``clk``
+     - ``axil_clk`` to ``clk``, hold (``u_axil_regs.clear_request`` to ``u_status.clear_ack``)
+     - 53 ps at FF
+   * - Earlier than ``clk``
+     - ``clk`` to ``axil_clk``, setup (``u_status.clear_ack`` to ``u_axil_regs.enable``)
+     - 148 ps at SS
+
+These are taken from the worst path at each endpoint, so a path between the
+clocks that is not the worst at its endpoint is not counted. The chip should
+therefore keep the two pins well inside 53 ps of each other at every corner.
+In shift mode the tester drives both pins at 100 MHz with aligned edges.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``axil_rst_n`` resets the AXI4-Lite side. Both
-are active low and asynchronous at the pins. Inside, each passes two
-synchronizer flops in its clock domain on assertion as well as release, so
-the clocks must run while a reset is asserted. The synchronized reset first
-drops the ready outputs of its domain from flops, and one cycle later resets
-the logic behind them, so no transfer completes on the edge where that logic
-resets.
+``rst_n`` and ``axil_rst_n`` are active low and may be asserted and released
+at any time, alone or together, because each passes a two-flop synchronizer
+inside. The chip must keep each reset's clock running while the reset is
+asserted, and hold it for at least the minimum length that the specification
+gives in section "Clocks, resets and modes". At the functional clocks that is:
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Minimum length
+     - Clock that must run
+     - Minimum length at 1.2 GHz and 600 MHz
    * - ``rst_n``
-     - 8 ``clk`` cycles (6.7 ns)
+     - ``clk``
+     - 6.7 ns
    * - ``axil_rst_n``
-     - 8 ``axil_clk`` cycles (13.3 ns)
+     - ``axil_clk``
+     - 13.3 ns
 
-The resets can be asserted alone or together, in any order. What each does
-alone is given in the Granite-ATU specification, section "Clocks, resets and
-modes". A beat offered during a reset, or in the first cycle after it ends, is
-not taken, and READY rises a few cycles later. After scan shift, both resets
-must be asserted for their minimum lengths before the block is used.
+The block bounds each reset's paths from its pin to two periods of its own
+clock and does not time hold on them, so the chip needs only a reset free of
+glitches. No port takes a transfer while the logic behind it is in reset or
+in the first cycle after it (Granite-ATU interface, section Ports). After
+scan shift, both resets must be asserted for their minimum lengths before the
+block is used.
 
 Port timing
 -----------
 
-The budgets below are the delays outside the block, in functional mode. They
-count from the mean clock arrival at the block's port registers, and the block
-keeps the rest of the period, which includes the 25 ps setup uncertainty. The
-minimum delay outside is 0 ps on all ports, so inputs may change right after
-the edge. The chip's clock tree should reach the block's clock pins earlier
-than the chip's flops by the block's insertion delay, which the Liberty view
-gives, as the top does for its tiles.
+The budgets outside the block are the specification's input and output
+delays. They count from the mean clock arrival at the block's port registers,
+and the block keeps the rest of the period, less the 25 ps setup
+uncertainty. The minimum delay outside is 0 ps on every port.
 
 .. list-table::
    :header-rows: 1
@@ -95,73 +181,202 @@ gives, as the top does for its tiles.
      - ``axil_clk``
      - 830 ps
      - 837 ps
+   * - ``scan_out`` (functional mode)
+     - south
+     - ``clk``
+     - 333 ps
+     - 500 ps
 
-Each input is taken as driven by a BUFx2_ASAP7_75t_R, and each output as
-loaded with 5 fF. The key and value pins of each tile's slice sit on the west
-edge opposite that tile, so the chip's SRAM side should route them straight in.
-The query and context pins are on the east edge in the three middle channels,
-with the handshakes in the middle one. ``clk`` enters on the west edge in the
-middle channel, between tiles 3 and 4, beside the key and value handshakes.
-The AXI4-Lite, ``axil_clk``, reset and scan pins are at the south end.
+Each input is taken as driven by a BUFx2_ASAP7_75t_R and each output as loaded
+with 5 fF. In functional mode the chip must hold ``scan_en`` and every
+``scan_in`` low.
+
+At the pins, measured from the edge at ``clk`` or ``axil_clk``, the timing
+models give the following for the worst port of each interface, with the
+derates in and no uncertainty. The figures are from ``make handoff-check``
+(run record Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup at SS
+     - Hold at FF
+     - Clock to output, latest at SS
+     - Clock to output, earliest at FF
+   * - Key and value inputs
+     - -118 ps
+     - 260 ps
+     -
+     -
+   * - Query input, context TREADY
+     - -94 ps
+     - 261 ps
+     -
+     -
+   * - Context output
+     -
+     -
+     - 877 ps
+     - 350 ps
+   * - Stream TREADY outputs
+     -
+     -
+     - 768 ps
+     - 358 ps
+   * - AXI4-Lite
+     - 50 ps
+     - 236 ps
+     - 977 ps
+     - 327 ps
+   * - ``scan_out`` (functional mode)
+     -
+     -
+     - 784 ps
+     - 373 ps
+
+These figures include the block's own insertion delay. A context output,
+for example, changes 877 ps after the edge at the ``clk`` pin at SS. With the
+chip's tree reaching that pin 516 ps before its own flops, the output changes
+361 ps after the chip's edge, which leaves 833.3 - 361 - 25 = 447 ps outside,
+more than the 330 ps budget. In the same way a key input needs 260 ps of hold
+after the edge at the pin at FF. With the pin fed 328 ps early, that hold
+ends 68 ps before the chip's own edge, so data that the chip's flops launch
+on that edge meets it.
+
+The models were written by the layout tool from the flow's extraction. At
+the ports its timing under sign-off's own constraints differs from
+sign-off's report by up to 27 ps at the inputs and 74 ps at the outputs (run
+record Hand-off views). The budgets above are what the block is signed off
+against, and the models' figures are estimates until that is resolved.
 
 Power
 -----
 
-The block has one supply domain, VDD and VSS. M8 and M9 carry power only, and
-no signal of the block is above M7. The chip's bump array must cover the whole
-outline at a 50 um pitch with VDD and VSS in a checkerboard, each bump landing
-on the block's M9 straps over its pad footprint. On the estimated 92 by 1,160 um
-outline this is 2 columns by 23 rows. The IR limits of both levels assume this
-pattern, so another one must be rechecked.
+The block has one supply domain, VDD and VSS, with no power switch. M8 and M9
+carry power only, and no signal of the block is above M7. The block's
+sign-off assumes a bump array over the whole outline at a 50 um pitch with
+VDD and VSS in a checkerboard: 2 columns at x = 26.46 and 76.46 um by 23 rows
+from y = 34.37 to 1,134.37 um, with VDD at (26.46, 34.37) and the nets
+alternating along rows and columns, 23 bumps a net. Each bump lands on the
+block's M9 straps over a 16 um pad, and sign-off feeds it at 10 points along
+two M9 straps of its net (``grid/bump_sources.toml``, which the hand-off
+checks equal to the sign-off configuration). Another bump pattern must be
+checked again for IR drop.
+
+The statement of work limits static IR drop to 3% per rail at 1.25 times
+power-virus power, in every tile instance and in the top. The sign-off limits
+share that out, at virus power, as 0.4% for a tile's own grid and 2.0% for
+the top from the bumps to the tile pins and its own cells, which is 2.4% or
+3% at 1.25 times. The block takes its whole 3% from the bump feed points
+down, so the chip's grid must hold every bump at the nominal supply: drop in
+the package, the bumps and the chip's own grid above M9 is outside the
+block's budget and must be budgeted by the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at virus activity
+     - Value
+   * - Power of the block (top's sign-off run)
+     - 190 mW, about 270 mA at 0.7 V, 11.8 mA a VDD bump
+   * - Drop in the top (sign-off, against 2.0%)
+     - 0.98% (6.9 mV)
+   * - Drop in a tile's own grid (sign-off, against 0.4%)
+     - 0.36% (2.5 mV)
+   * - Worst tile instance, top and tile added, at 1.25 times
+       (``make ir-tiles`` on the two sign-off runs)
+     - 1.54% (10.8 mV, ``u_tile_7`` VDD), against 3%
+
+The power-virus stimulus is the testbench run ``+test=power_virus``
+(Granite-ATU verification plan), which the hand-off carries with its expected
+results.
 
 Scan
 ----
 
-Scan uses ASAP7's SDFH flops. They have only a QN output, so each flop in a
-chain inverts. A bit shifted through a chain of n flops comes out inverted when
-n is odd, and the pattern generator must use each chain's length, which the
-stitched netlist gives.
+The block has eight scan chains, which shift at 100 MHz with ``scan_en`` at
+1. Chain c enters at ``scan_in[c]`` at the south end, passes chain c of
+``u_tile_0`` to ``u_tile_7`` from north to south, then the top's own
+``axil_clk`` flops and its ``clk`` flops, and leaves at ``scan_out[c]`` at the
+south end. A lockup latch (DLLx1, on the launching clock) sits after each
+tile and between the top's two clocks, 9 on each chain. Reset synchronizer
+flops are not scanned. The lengths below are the chain reports of the
+delivered layout (``scan_chains.txt`` of each level).
 
 .. list-table::
    :header-rows: 1
 
-   * - Pins
-     - Use
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - Eight chains. Chain c runs from ``scan_in[c]`` through chain c of
-       ``u_tile_0`` to ``u_tile_7`` in that order, then through the top's own
-       flops to ``scan_out[c]``.
-   * - ``scan_en``
-     - Not registered. It reaches all scan enables and the clock gates'
-       test enables through a buffer tree in each level. It must be 0 in
-       functional mode and is timed only in shift mode.
+   * - Chain
+     - Tile chain (flops)
+     - Top's own (``axil_clk`` + ``clk``)
+     - Whole chain (flops)
+   * - 0
+     - 916
+     - 8 + 1,928
+     - 9,264
+   * - 1
+     - 916
+     - 8 + 1,929
+     - 9,265
+   * - 2
+     - 917
+     - 8 + 1,928
+     - 9,272
+   * - 3
+     - 916
+     - 8 + 1,929
+     - 9,265
+   * - 4
+     - 916
+     - 8 + 1,929
+     - 9,265
+   * - 5
+     - 917
+     - 8 + 1,928
+     - 9,272
+   * - 6
+     - 916
+     - 8 + 1,929
+     - 9,265
+   * - 7
+     - 917
+     - 8 + 1,929
+     - 9,273
 
-A lockup latch sits wherever a chain passes from one clock tree to another.
-Reset synchronizer flops are not scanned. At about 6,100 flops a tile and
-10,000 in the top (estimates), a chain holds about 7,300 flops, which takes
-73 us to load at 100 MHz.
+The longest chain takes 92.7 us to load at 100 MHz. The flops are SDFH
+cells, which have only a QN output, so a chain inverts when its flops and
+inverters add up to an odd number. The pattern generator must take each
+chain's length and polarity from the stitched netlist (``atu_top.v``). In
+shift mode the constraints keep the functional port delays and give
+``scan_in`` and ``scan_out`` 40% of the shift period outside.
 
-Hand-off views
+``scan_en`` is not registered. It reaches every scan enable and the clock
+gates' test enables through a buffer tree in each level. Both modes hold it
+constant in the constraints, so its own paths are not timed, and the tester
+must change it only while both clocks are stopped.
+
+Not signed off
 --------------
 
-The Makefile builds the following views of each level from its routed database.
-The chip needs those of ``atu_top``. The tile's views serve flat timing of the
-block.
+.. note::
 
-.. list-table::
-   :header-rows: 1
+   This section is kept by the block owner until the release run.
 
-   * - View
-     - Contents
-   * - GDS
-     - Layout. The top's has the eight tiles merged in.
-   * - LEF
-     - Outline, signal pins, VDD and VSS pins, and routing obstructions
-   * - Liberty
-     - Timing view at the slow and fast corners
-   * - Netlist
-     - Gate-level Verilog after routing, with the scan chains stitched
-   * - SPEF
-     - Parasitics extracted from the routed layout
-   * - SDC
-     - Constraints for the func and shift modes
+Both levels have signed off, each at its own commit: the tile at 45bb496 and
+the top at 140d033, as the README's table of targets and results says. A
+single release run of ``make signoff`` from one checkout, which signs both
+off together, has not yet been made. The hand-off was built from the
+databases that the two sign-off runs read, and its manifest lists any file
+that differs from them.
+
+Open for the hand-off itself:
+
+* The IR report of each tile instance (``make ir-tiles``) is not yet in it,
+  only the table of all instances.
+* The timing models differ from sign-off at the ports (see Port timing), and
+  ``make handoff-check`` fails on that.
+* The scan shift simulation of the Granite-ATU verification plan ran on an
+  earlier layout of the top (``4_cts`` at commit 77344c3), where it traced
+  9,263 flops on chain 0 against the 9,264 of the delivered chain report. It
+  has not been run on the delivered layout.
