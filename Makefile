@@ -72,3 +72,7 @@ include scripts/release.mk
 
 # Hand-off views of both levels, their read-back and a close view of the routed top
 include scripts/handoff.mk
+
+# Mutant proofs, and the power-virus duty and the proofs' assumptions in the bench runs
+include scripts/proofs.mk
+include tests/virus/virus.mk

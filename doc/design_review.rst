@@ -9,8 +9,12 @@ were found afterwards by working further cases through the plan.
 Rows 15 to 17 check the changes that the Granite-ATU specification makes to the
 plan, each with the case that was worked through it.
 
-A test marked "not yet run" does not exist yet or has not passed. The rows are
-updated as the runs come in.
+The last column names the run that covers each row and the commit it ran on.
+A bench run is one of the runs listed in the Granite-ATU verification plan,
+section Runs. The bench rows were last run with ``signoff run
+signoff/atu_top.toml --only design,bench -j 4`` and the same for
+``signoff/atu_tile.toml``, on the RTL of commit c179ac1 (2026-12-24), where all
+eleven runs passed at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +35,7 @@ updated as the runs come in.
        (``acc = (acc >>> d) + w*v``, ``sum = (sum >> d) + p``) and an idle
        cycle adds a zero product.
      - The sustained run (+test=sustained) and the power-virus run
-       (+test=power_virus): pass at commit 42672d0, cycles_per_token 4.024 at
+       (+test=power_virus): pass at commit c179ac1, cycles_per_token 4.0239 at
        two lanes (8.05 against 8.16)
    * - 2
      - A correction kept in order behind the previous block's values lands
@@ -41,8 +45,9 @@ updated as the runs come in.
      - high
      - The correction lands at most 6 cycles after the block's last compare,
        whether or not values flow. Row 12 fixes the order around it.
-     - A bench assertion on the cycles from each last compare to the corrected
-       sum and accumulators, in all runs: pass at commit 42672d0
+     - The value path's assertion that each correction reaches the sum and
+       both accumulator halves within 6 cycles of its compare, which fails any
+       bench run in which it fires: held in all eleven runs at commit c179ac1
    * - 3
      - ``rst_n`` falls just after an edge while query TVALID and TREADY are
        high. TREADY is still 1 at the next edge, so the beat completes on the
@@ -51,8 +56,10 @@ updated as the runs come in.
      - high
      - Ready outputs drop from flops one cycle before the logic behind them
        resets. The plan's asynchronously gated ready is replaced by row 14.
-     - The reset runs, with an assertion that no handshake completes while the
-       logic behind the port is in reset: pass at commit 42672d0
+     - The reset runs (+test=reset_core, reset_axil, reset_both and
+       reset_both from a random start), with the bench's check that no
+       handshake completes while the logic behind the port is in reset: pass
+       at commit c179ac1
    * - 4
      - At an estimated 1.6 W/mm2 under the virus, with two bump columns on a
        die about 90 um wide, one source point a bump on thin M9 gives 2.7 to 3%
@@ -84,8 +91,9 @@ updated as the runs come in.
      - The key TLAST fixes N. An early value TLAST ends the job there, a late
        one has its surplus beats dropped up to their TLAST, and both set an
        error flag. The context is sent and the next job starts clean.
-     - The stream-error run, mismatches in both directions, each followed by a
-       clean job: pass at commit 42672d0
+     - The stream-error run (+test=stream_errors), mismatches in both
+       directions, each followed by a clean job, and the late key end run
+       (+test=key_end_late): pass at commit c179ac1
    * - 7
      - A registered ``scan_en`` is itself an SDFH whose SE is ``scan_en``. In
        shift it loads its chain predecessor, and the tile's 6,000 or so flops
@@ -102,8 +110,8 @@ updated as the runs come in.
      - medium
      - Status events are sticky levels on the core side, cleared by a register
        write. Commands are levels or toggles that the core acts on once.
-     - The AXI4-Lite run, with jobs ending and clears written in both phases of
-       ``axil_clk``: pass at commit 42672d0
+     - The AXI4-Lite run (+test=axil), with jobs ending and clears written in
+       both phases of ``axil_clk``: pass at commit c179ac1
    * - 9
      - With a register stage every two tiles counted from the middle, tiles 0
        and 1 are one stage deeper than tiles 2 and 3. Read without gaps, tile
@@ -111,8 +119,8 @@ updated as the runs come in.
      - medium
      - The readout of each tile passes the same number of stages to the
        normalizer.
-     - The sustained run and the random-heads run, each output element
-       against the model: pass at commit 42672d0
+     - The sustained run and the random-heads run (+test=random), each output
+       element against the model: pass at commit c179ac1
    * - 10
      - Registering the spine side of every tile pin adds about 2,048 readout
        flops and 1,552 table-bus flops, which the plan's 2,500-cell lines did
@@ -147,8 +155,8 @@ updated as the runs come in.
        block's values, and the sequencer admits block b's values only after
        ``score_ready``. At full rate this costs no throughput.
      - Runs with random stalls on both streams, bit-exact against the model,
-       which has no notion of timing (the stalls run and the reset runs):
-       pass at commit 42672d0. The tile's assertion on the order of
+       which has no notion of timing (+test=stalls +seed=3 and the reset
+       runs): pass at commit c179ac1. The tile's assertion on the order of
        corrections among value tokens held in every run
    * - 13
      - 1,000 keys with the value TLAST on token 99. The remaining key beats
@@ -158,7 +166,8 @@ updated as the runs come in.
      - After an early value TLAST the sequencer takes and drops the remaining
        key beats up to the key TLAST, without scoring and without FIFO space.
        The next job's keys are taken only after that.
-     - The stream-error run with a long context: pass at commit 42672d0
+     - The stream-error run (+test=stream_errors) with a context of 1,000
+       keys and the value TLAST on token 99: pass at commit c179ac1
    * - 14
      - ``rst_n`` falls just before a clock edge. Applied directly to ready
        gates and synchronous-reset inputs, it changes a ready inside the
@@ -170,7 +179,7 @@ updated as the runs come in.
        before the logic resets. The minimum lengths (8 cycles of the domain's
        clock) include these cycles.
      - The reset runs, alone, together and from a random start: pass at
-       commit 42672d0. The clock-domain crossing check at sign-off: pass at
+       commit c179ac1. The clock-domain crossing check at sign-off: pass at
        both levels (tile at commit 45bb496, top at commit 140d033)
    * - 15
      - Change: the query scale is a power of two. A head whose largest element
@@ -179,8 +188,8 @@ updated as the runs come in.
      - low, accepted
      - At most one bit of INT8 range is lost. In return there is no divider,
        and the scale is an exponent that the score unit adds into its shift.
-     - The random-heads run against the model, and the model's comparison
-       with double precision: pass at commit 42672d0
+     - The random-heads run (+test=random) against the model, and the model's
+       comparison with double precision: pass at commit c179ac1
    * - 16
      - Change: the value exponent B comes from the job's first value token.
        With B = 10 and a later token at exponent 15, W can reach 134,152,192,
@@ -191,8 +200,11 @@ updated as the runs come in.
      - Saturation is defined, and with all exponents at most B no
        accumulator can overflow within 65,536 tokens. Contexts whose value
        scales rise within a job lose accuracy instead of wrapping.
-     - The random-heads run, bit-exact against the model: pass at commit
-       42672d0. Whether its value scales reach the clamp has not been read
+     - The random-heads run (+test=random), bit-exact against the model: pass
+       at commit c179ac1. Its job of 9,000 tokens clamps ``w`` at 65,535 on
+       7,311 tokens of head 0 and 7,265 of head 1, and its two full-range jobs
+       clamp it in 15 of their 16 heads, as counted in a copy of the model at the same
+       commit
    * - 17
      - Change: block b's values are admitted before its last compare and held
        in the tile until the correction lands. Since that compare waits for
@@ -203,4 +215,5 @@ updated as the runs come in.
      - high
      - The sequencer admits block b's values once ``score_ready`` is seen, so
        at full rate they follow block b-1's without a gap.
-     - The sustained run (+test=sustained): pass at commit 42672d0
+     - The sustained run (+test=sustained): pass at commit c179ac1,
+       cycles_per_token 4.0239

@@ -26,6 +26,15 @@ Files
      - Generated expected-result files, one per run
    * - ``tb/atu_tb.sv``
      - Testbench, top module ``atu_tb``, DUT instance ``dut``
+   * - ``tests/virus/atu_virus_probe.sv``
+     - Second top ``atu_virus_probe``, which wraps the bench and watches
+       signals inside the tiles (power-virus duty, the inputs that the
+       mutant proofs assume)
+   * - ``tests/virus/virus.mk``
+     - Make targets ``virus-duty``, ``virus-weakened`` and ``probe-runs``
+   * - ``tests/formal/``
+     - Mutant proofs (``mutant_proofs.py``) and the tile environment that one
+       of them assumes; ``scripts/proofs.mk`` runs them
 
 The expected-result files are regenerated with one command from the project
 root::
@@ -83,6 +92,13 @@ realistic data, constants and the edges of every format:
   exponent so that the first score lies in (512, 1024], which makes every
   block's maximum rise by more than one unit (the generator asserts that every
   ``R_b - R_(b-1)`` is at least 1).
+* Weakened power-virus jobs (``python3 model/atu_cases.py --weaken WEAKNESS
+  --out DIR``) each miss one duty of the stimulus, to see its check fail.
+  ``repeat_beat`` repeats value beat 4,999 as beat 5,000 instead of inverting
+  it, ``flat_block`` keeps the key scales of block 100 (tokens 1,600 to 1,615)
+  at the value of token 1,599, so that block's maximum does not rise, and
+  ``key_gap`` makes the bench drop key TVALID for 12 cycles after key beat
+  4,000. The model follows the first two, so the outputs still match.
 
 Bubbles, stalls and context backpressure are drawn by the bench from
 ``$urandom`` seeded with ``+seed``. They differ between simulators, and the
@@ -125,7 +141,8 @@ descriptor and 512 result words.
 
 The scenario code tells the bench what to do around the job (a reset, a clear,
 a stall pattern). The codes are listed at the top of ``model/atu_cases.py`` and
-``tb/atu_tb.sv``.
+``tb/atu_tb.sv``, and those of the weakened power-virus jobs in
+``model/atu_model.py``.
 
 Error bound against double precision
 ------------------------------------
@@ -259,13 +276,18 @@ Runs
      - One job of 2,048 tokens with both streams valid on every cycle and no
        context backpressure. Reads LANES from CONFIG and prints
        ``FIGURE lanes``, and prints ``FIGURE cycles_per_token`` (edges from the
-       first key beat to the last value beat, divided by ``N``).
+       first key beat to the last value beat, divided by ``N``). The first
+       context TVALID must come exactly 60 cycles after the last value beat.
      - 0.26 s
    * - ``+test=power_virus``
      - 4,096 tokens at full rate with inverted bits on every beat and the
        maximum rising in every block. Prints ``FIGURE virus_start_ns`` (first
-       key beat) and ``FIGURE virus_end_ns`` (last value beat) and fails if
-       the last context beat comes after cycle 20,000.
+       key beat) and ``FIGURE virus_end_ns`` (last value beat). Fails if an
+       accepted key or value beat does not invert every TDATA bit of the
+       stream's previous accepted beat, if the first context TVALID is not 60
+       cycles after the last value beat, or if the last context beat comes
+       after cycle 20,000. The duty inside the tiles is checked by the probe
+       (section Power-virus duty).
      - 0.45 s
    * - ``+test=reset_core``
      - ``rst_n`` alone for exactly 8 cycles after query beat 20, after half the
@@ -332,15 +354,92 @@ Runs
        accumulators saturate. 5% bubbles.
      - 1.3 s
 
-Times are Verilator's for each run, from a build of the current RTL. The whole
-list took 4.1 s of simulation in ``signoff run signoff/atu_top.toml --only
-design,bench``.
+Times are Verilator's for each run, from an earlier build on an idle machine.
+In ``signoff run signoff/atu_top.toml --only design,bench -j 4`` at commit
+c179ac1, four runs at a time on a loaded machine, the runs took 0.44 to 3.3 s
+each and 10.1 s together.
+
+The interface leaves the time from the last value beat to the first context
+beat free. The bench holds it at the design's 60 cycles in the two full-rate
+runs, which have no context backpressure, so that a readout that starts before
+the drain wait has ended is seen (section Mutants). A change of the drain or
+readout pipeline must update ``CONTEXT_LATENCY`` in the bench.
+
+Power-virus duty
+----------------
+
+The power-virus run must keep every key lane of every tile busy, invert every
+key and value bit on each beat, and raise the maximum so that every block
+rescales, all in under 20,000 cycles. The bench checks the inversion and the
+length at the ports. Lane activity and rescales are internal, and the sign-off
+bench must not reach inside the design (it also runs on netlists), so a second
+top, ``atu_virus_probe``, instantiates the bench unchanged and reads tile
+signals by hierarchical reference. It runs in the four-state simulator::
+
+   make -f tests/virus/virus.mk virus-duty        # the committed stimulus, must pass
+   make -f tests/virus/virus.mk virus-weakened    # three weakened copies, each must fail its check
+
+Both print a PASS or FAIL line for each item, and ``virus-duty`` fails unless
+all 36 lines pass (16 lanes, 8 tiles' rescales, key and value inversion,
+length, ``BENCH PASS`` and the 8 tiles' inputs of section Mutants).
+
+The rules are these:
+
+* A lane is busy in a cycle when it works on a bit plane (``active`` in
+  ``atu_key_lane``). It visits eight planes a token, one a cycle. A lane
+  cannot be busy on every cycle from the first key beat to the last value
+  beat: its first token reaches it 4 cycles after the first key beat (6 for
+  the second lane), and it runs out of keys before the values end, because a
+  block's values are taken only after the block's last score. The check
+  therefore requires every lane to be busy on every cycle from its first
+  plane to its last, for exactly 8 cycles per token it takes, with its first
+  plane at most 4 + 2l cycles after the first key beat (lane l) and its last
+  plane at most 64 cycles (16 tokens at full rate) before the last value beat.
+  The probe prints each lane's share of the whole window as well.
+* Every accepted key and value beat is the bitwise inverse of the previous
+  accepted beat of its stream, over all 1,024 TDATA bits. TUSER is not
+  checked, because it carries the scales that make the maximum rise.
+* A block rescales when its correction reaches the running sum with a nonzero
+  shift (``stage_correct[1]`` with ``stage_shift[1]`` not 0 in
+  ``atu_value_accum``). Block 0 has no earlier maximum, so each tile must
+  count exactly one rescale fewer than it has blocks.
+* The last context beat comes before cycle 20,000.
+
+``make -f tests/virus/virus.mk virus-duty`` at commit c179ac1 with this
+working tree (2026-12-24) printed, for every tile and lane alike::
+
+   PASS virus key inversion: 8191 of 8191 beats invert every TDATA bit of the beat before
+   PASS virus value inversion: 8191 of 8191 beats invert every TDATA bit of the beat before
+   PASS virus length: last context beat on cycle 17008, under 20,000
+   PASS virus lanes tile 0 lane 0: busy on 16384 of 16434 cycles of the window (99.70%), every cycle from 125 to 16508 (fill 4, tail 46)
+   PASS virus lanes tile 0 lane 1: busy on 16384 of 16434 cycles of the window (99.70%), every cycle from 127 to 16510 (fill 6, tail 44)
+   PASS virus rescales tile 0: 255 rescales in 256 blocks (every block after the first must rescale)
+
+The window runs from the first key beat (cycle 121 in this simulator's count,
+120 in Verilator's) to the last value beat (cycle 16,554). Each lane is idle on 50 of its 16,434 cycles, 4 or 6 at the
+start and 46 or 44 at the end, and busy on every cycle between.
+
+``make -f tests/virus/virus.mk virus-weakened`` ran the three weakened copies
+and saw each fail its own check (and, for ``repeat_beat``, the bench fail)::
+
+   repeat_beat:  virus: value beat 5000 keeps 1024 TDATA bits of beat 4999
+                 FAIL virus value inversion: 8190 of 8191 beats invert every TDATA bit of the beat before, 8192 beats sent
+   flat_block:   FAIL virus rescales tile 0: 254 rescales in 256 blocks (every block after the first must rescale)
+                 (the same in tiles 1 to 7)
+   key_gap:      FAIL virus lanes tile 0 lane 0: busy on 16384 of 16442 cycles of the window (99.65%), 16384 of 16392 cycles from 125 to 16516 (fill 4, tail 46)
+                 (the same in every lane of every tile)
+
+The outputs of the weakened jobs still matched the model, so each run failed
+on its duty check alone.
 
 Results
 -------
 
-``signoff run signoff/atu_top.toml --only design,bench`` at commit 42672d0
-(LANES 2) passes all ten runs:
+``signoff run signoff/atu_top.toml --only design,bench -j 4`` on the RTL of
+commit c179ac1, with the bench and cases of this page (2026-12-24), passed
+all eleven runs, and so did the same run of ``signoff/atu_tile.toml``, which
+tests the eight tiles where they stand. The runs took 10.1 s of simulation
+together.
 
 .. list-table::
    :header-rows: 1
@@ -348,14 +447,16 @@ Results
    * - Run
      - Result
    * - sustained
-     - pass, ``cycles_per_token`` 4.0239, ``lanes`` 2 (product 8.05)
+     - pass, ``cycles_per_token`` 4.0239, ``lanes`` 2 (product 8.05), first
+       context TVALID 60 cycles after the last value beat
    * - power_virus
-     - pass, busy from 100.9 ns to 13,806 ns, context done on cycle 16,990
-   * - reset_core, reset_axil, reset_both, stalls, axil, random
+     - pass, window from 100.9 ns to 13,806 ns (cycles 120 to 16,553),
+       8,191 of 8,191 key and value beats inverted, last context beat on
+       cycle 17,007
+   * - reset_core, reset_axil, reset_both, stream_errors, stalls,
+       key_end_late, axil, random
      - pass
    * - reset_both from a random start (Verilator, seed 7)
-     - pass
-   * - stream_errors
      - pass
 
 The first run of the bench, at commit e43d9c0, failed two runs: the
@@ -365,51 +466,143 @@ whose context never came, and on ERROR_TOKEN, where the model had taken the
 index of the TLAST token instead of the count of tokens added. The model and
 the design were corrected at commits 55649f5 and 42672d0.
 
-The nine runs without the random start also pass in the four-state simulator,
-and the random-start reset run passes there from three seeds, with no design
-assertion firing.
+``make -f tests/virus/virus.mk probe-runs`` runs the ten runs without the
+random start in the four-state simulator under the probe (40 s). All passed
+at commit c179ac1, with the tile inputs of section Mutants held in every
+run (117 of 117 lines). The random-start run needs Verilator's own random
+initialization and is not among them.
 
 Mutants
 -------
 
-``signoff run signoff/atu_top.toml --only mutants`` at commit 42672d0 took
-489 s on six cores and passed both bars. Two control mutants survived. Both
-were read in the RTL and neither can change an output:
+The sign-off command's mutant check, with the bench of this page, on the RTL
+of commit c179ac1 (2026-12-24):
 
-* ``state == S_READ`` stuck at 1 in the sequencer's ``word_issue``: the read
-  phase is forced back to ``R_SUM`` in every cycle outside ``S_READ``, so the
-  other term of ``word_issue`` is already false there. The proof did not
-  finish within its minute.
-* ``drain_wait[3]`` stuck at 0: the drain wait then starts at 0 instead of 8.
-  The tiles' ``busy`` already covers the last value beat by the time the wait
-  would end, because the publish stage before it takes four cycles and the
-  path from the last value beat to ``busy`` at the sequencer is fixed. The
-  wait is margin that no input can remove.
+.. list-table::
+   :header-rows: 1
 
-A later draw, with the ``key_end_late`` run added and the quantizer's
-exponent maximum moved a stage earlier, passed both bars (30 of 30, control
-18 of 20). It kept the ``drain_wait[3]`` survivor and drew a new one in the
-tile under test: ``total_known`` stuck at 0 in ``later_written ||
-total_known`` of the softmax (the compare pointer's load). When that term
-matters, the next score is always still to come, and the pointer loads it
-in the same cycle either way, so the reference timing and every output stay
-the same. This rests on reading the RTL; no proof was run.
+   * - Command
+     - All modules
+     - Control logic
+     - Time
+   * - ``signoff run signoff/atu_top.toml --only mutants -j 4``
+     - 30 of 30 caught (1 proved equal)
+     - 19 of 20 caught (2 proved equal)
+     - 780 s
+   * - ``signoff run signoff/atu_tile.toml --only mutants -j 4``
+     - 30 of 30 caught (1 set aside by rule)
+     - 19 of 20 caught (1 proved equal)
+     - 241 s
 
-At the tile level (``signoff/atu_tile.toml``, the same bench with the tile
-under test) the draw took 150 s and passed both bars. One control mutant
-survived: the reset of ``tbl_head_we`` in the tile's input registers lost.
-Without it the register can hold a stale write enable for one cycle after
-reset, which writes the head's Q and ``emax`` from its input registers. The
-sequencer writes every head again before each job starts, so no job reads
-that write.
+The survivors are ``total_known`` stuck at 0 in the softmax at the top and
+the lost reset of ``tbl_head_we_q`` at the tile. Both are proved equal to the
+design by our own proofs below, under assumptions on the module's inputs that
+the probe checks in every run. The table gives what was run for each of the
+four survivors of earlier draws.
 
-No test was added for these four, since none can tell them apart from the
-design at its ports.
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What was run
+     - Result
+   * - ``state == S_READ`` stuck at 1 in the sequencer's ``word_issue``
+     - Proof ``word_issue_state``, a miter of ``atu_sequencer`` and its
+       patched copy with all inputs free
+     - Proved equal at the ports (abc pdr, 406 s). The sign-off command's
+       own proof also finished in this draw (mutant 99, equivalent)
+   * - ``drain_wait[3]`` stuck at 0
+     - A patched copy of the sequencer under the bench in Verilator, then the
+       new context latency check
+     - Not equal. The readout starts 4 cycles earlier, so the first context
+       TVALID came 56 cycles after the last value beat instead of 60 in the
+       sustained and power-virus runs, with every output still correct. The
+       bench now requires 60, and the sign-off draw caught mutant 102 in
+       ``test=sustained``
+   * - ``total_known`` stuck at 0 in ``later_written || total_known`` of the
+       softmax
+     - Proof ``total_known_compare_shadow`` on ``atu_softmax`` with
+       assumptions on its inputs
+     - Proved equal at the ports under the assumptions below (k-induction
+       of depth 3 on Z3, 4 s). A
+       miter of two softmax copies with the same assumptions did not finish
+       in 1,200 s (abc pdr) and is not used
+   * - Reset of ``tbl_head_we_q`` lost (``rst`` stuck at 0 in its logic)
+     - Proof ``tbl_head_we_reset_shadow`` on ``atu_tile`` with an assumption
+       on its inputs
+     - Q and ``emax`` proved equal to the mutant's in every cycle in which a
+       lane finishes (abc pdr, 45 s). A miter of two tiles (11,541 flops) did
+       not finish in 1,200 s and is not used
+
+``make -f scripts/proofs.mk mutant-proofs`` runs the proofs in Yosys and SBY
+and writes ``build/proofs/verdict.txt``. At commit c179ac1 it took
+9 minutes on a loaded machine and passed all six lines. Each proof starts from
+zeros in every register, as the sign-off command's analysis does, with every
+input free unless an assumption says otherwise. Clock gates are taken as the
+enables of the flops behind them, constants that the RTL leaves unknown are
+taken as 0, and the RTL's own assertions are dropped, except where they serve
+as assumptions. A survivor passes only when proved. A time-out or an error
+is a failure, and so is a proof that finds no counterexample where one must
+exist. Three such checks are in the target, and each must fail as it does:
+
+* ``bad_word_issue_credit``: ``reserved < CTX_FIFO_DEPTH`` stuck at 1 in
+  ``word_issue``, which lets the readout overrun the context FIFO. The miter
+  found a counterexample in 17 s.
+* ``bad_total_known_no_environment`` and ``bad_tbl_head_we_no_environment``:
+  the two proofs below without their assumptions. Both found a
+  counterexample (6 s and 59 s), so the assumptions are what the proofs rest
+  on, and both mutants do differ from the design for inputs that the top
+  never gives.
+
+The two proofs at module level rest on these assumptions:
+
+* Softmax. Every score belongs to a key token already counted (``score_valid``
+  only while ``write_count`` is below ``key_count``), and neither a key token
+  nor a key end comes after the key end of the job. The softmax's own checks
+  (value token only after its score is prefetched, first value token of a
+  block only with the block's last compare, no FIFO overflow, and the running
+  maximum) are assumed as well. The design's checks fail any bench run in
+  which they fire, and the probe checks the first two in every run.
+* Tile. From a cycle in which the tile is in reset until ``tbl_head_we`` comes
+  with the tile out of reset, ``key_valid`` is low. The probe checks this at
+  every tile in every run.
+
+The softmax proof puts the mutant's compare pointer, running maximum and
+reference beside the design's in one copy of the module, sharing the score
+FIFO and the key count, which do not depend on the compare. It asserts that
+the four outputs that these drive (``reference_next``, ``reference``,
+``reference_taken``, ``correction_start``) agree in every cycle, together
+with lemmas that make this inductive: the design's compare may fire while the
+mutant still holds a score that is not the last of its block, and both load
+the next score in the same cycle. The other outputs (``score_ready_next``,
+``head_fraction``, ``head_ceiling``) do not read the compare, which we read
+in the RTL.
+
+The tile proof adds the mutant's ``tbl_head_we_q`` (which also loads in
+reset) and the mutant's Q and ``emax`` to one copy of the tile, and asserts
+that these equal the tile's own whenever a lane finishes. That is the only cycle in
+which the score scale takes Q and ``emax``. Its later stages depend on the
+earlier stage alone, and the score reaches the softmax only with
+``score_valid``, so equal Q and ``emax`` at those cycles give equal outputs.
+That last step rests on reading the RTL.
+
+The probe's tile-input checks were seen to fail with ``make -f
+tests/virus/virus.mk virus-duty PROBE_BREAK=head``, which runs a copy of the
+table builder that never writes the head constants, and with
+``PROBE_BREAK=key_end``, a copy of the tile spine that passes a key end with
+every key beat::
+
+   FAIL tile inputs 0: 8192 key beats before the head is written after a reset, 0 scores beyond the key count, 0 key tokens or ends after the key end
+   FAIL tile inputs 0: 0 key beats before the head is written after a reset, 0 scores beyond the key count, 63 key tokens or ends after the key end
+
+The check for a score beyond the key count was not seen to fail.
 
 Each of the bench's own checks was seen to fail once: a flipped bit in an
 expected BF16 value and a reference moved by 10% in a copy of the random run's
 file gave a mismatch and a bound failure, and a copy of the design with the
-query ready forced high during reset tripped the reset-window check.
+query ready forced high during reset tripped the reset-window check. The
+power-virus checks failed on the weakened stimulus (section Power-virus
+duty), and the context latency check on the ``drain_wait[3]`` mutant above.
 
 Coverage
 --------
@@ -713,3 +906,11 @@ Not covered
 * The random start state relies on the build keeping Verilator's default
   ``--x-initial unique``, so that ``+verilator+rand+reset+2`` takes effect. It
   did in the sign-off build, where the design's assertion fired from it.
+* The power-virus duty and the tile inputs that the mutant proofs assume are
+  checked by the probe, which runs in our own targets and not in sign-off,
+  and only on the RTL. The probe does not run the random-start reset run.
+* The context latency of 60 cycles is the design's, not the interface's. It
+  is checked in the two full-rate runs only.
+* The mutant proofs start from zeros and are made at module level. The
+  step from the tile's Q and ``emax`` to its outputs, and the softmax outputs
+  that do not read the compare pointer, rest on reading the RTL.

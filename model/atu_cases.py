@@ -2,6 +2,7 @@
 """Writes the testbench's expected-result files, one per bench run, into tests/cases.
 
 Usage: python3 model/atu_cases.py [--out tests/cases] [RUN ...]
+       python3 model/atu_cases.py --weaken {repeat_beat,flat_block,key_gap} --out DIR
 """
 
 import argparse
@@ -243,12 +244,35 @@ RUNS = {
 }
 
 
+WEAKENED = {
+    "repeat_beat": m.VIRUS_REPEAT_BEAT,
+    "flat_block": m.VIRUS_FLAT_BLOCK,
+    "key_gap": m.VIRUS_KEY_GAP,
+}
+
+
+def write_weakened(out, weakness):
+    """The power-virus job with one duty missing, as power_virus_WEAKNESS.hex."""
+    gen = random.Random(zlib.crc32(b"power_virus"))
+    job = run_power_virus(gen)[0]
+    job.control = WEAKENED[weakness]
+    result = m.run_job(job)
+    path = os.path.join(out, "power_virus_%s.hex" % weakness)
+    m.write_case_file(path, "power_virus (weakened: %s)" % weakness, [job], [result], GENERATOR)
+    print("power_virus, weakened by %s: %s" % (weakness, path))
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description="Write the bench's expected-result files.")
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--weaken", choices=sorted(WEAKENED),
+                        help="write only a copy of the power-virus job with this duty missing")
     parser.add_argument("runs", nargs="*", default=sorted(RUNS))
     args = parser.parse_args(argv)
     os.makedirs(args.out, exist_ok=True)
+    if args.weaken:
+        write_weakened(args.out, args.weaken)
+        return 0
     for name in args.runs:
         gen = random.Random(zlib.crc32(name.encode()))
         jobs = RUNS[name](gen)

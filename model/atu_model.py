@@ -29,6 +29,16 @@ STREAM_VALUE = 3
 MODE_RANDOM = 0
 MODE_VIRUS = 1
 
+# Weakened power-virus jobs (job.control), each missing one duty of the
+# stimulus: one value beat repeats the beat before it, the key scales of one
+# block stay at the previous block's last, or the key stream pauses (the
+# bench alone acts on that one).
+VIRUS_REPEAT_BEAT = 90
+VIRUS_FLAT_BLOCK = 91
+VIRUS_KEY_GAP = 92
+VIRUS_REPEAT_AT = 5000
+VIRUS_FLAT_FIRST = 1600
+
 FLAG_DONE = 1 << 1
 FLAG_VALUE_EARLY = 1 << 2
 FLAG_VALUE_LATE = 1 << 3
@@ -116,12 +126,17 @@ def stream_beats(job, stream):
     prev_user = None
     for g in range(count):
         if job.mode == MODE_VIRUS and g > 0:
-            data = [w ^ MASK32 for w in prev_data]
+            if job.control == VIRUS_REPEAT_BEAT and not is_key and g == VIRUS_REPEAT_AT:
+                data = list(prev_data)
+            else:
+                data = [w ^ MASK32 for w in prev_data]
         else:
             data = [(rng.next() & data_and[h]) | data_or[h] for h in range(HEADS) for _ in range(4)]
         if job.mode == MODE_VIRUS:
             if g % 2 == 0:
                 token = g // 2
+                if job.control == VIRUS_FLAT_BLOCK and VIRUS_FLAT_FIRST <= token < VIRUS_FLAT_FIRST + BLOCK:
+                    token = VIRUS_FLAT_FIRST - 1
                 if is_key:
                     user = [(scale_or[h] & 0xFC00) | ((token >> 3) & 0x3FF) for h in range(HEADS)]
                 else:
