@@ -83,3 +83,33 @@ while {[set arrival [mean_arrival axil_clk slow]] < $target - 10 && $inserted < 
 }
 puts [format "axil_clk: %d delay buffers, mean arrival %.0f ps against %.0f ps of clk at %d core registers" \
     $inserted $arrival $target [dict size $core_partners]]
+
+# Tiles to the top's registers
+#
+# The tree builder gives each tile's clock pin the insertion delay of the
+# tile's view, which is the latest register's, about 18 ps more than the mean
+# that the tile's port budgets count from, so every tile would come early.
+# Delay buffers ahead of the clock pin (and of the lockup latches on its net)
+# bring each tile's mean to that of the top's registers that exchange data
+# with it, at both corners alike, before hold repair sees the tile.
+set insertion [tile_insertion]
+set steps {}
+foreach corner [dict keys [::clock_arrival::sinks clk]] {
+    set step 0.0
+    set chain [get_cells axil_clk_delay*]
+    foreach cell $chain {
+        set step [expr {$step + [pin_arrival [get_pins -of_objects $cell -filter "direction == output"] $corner] \
+            - [pin_arrival [get_pins -of_objects $cell -filter "direction == input"] $corner]}]
+    }
+    dict set steps $corner [expr {$step / max(1, [llength $chain])}]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set gaps [tile_gaps $name [dict keys $steps] $insertion]
+    lassign [best_count $gaps $steps 0] count worst
+    if {$count > 0} { add_tile_delay $name $count [lindex $::env(CTS_BUFFERS) 0] }
+    puts [format "%s: %s, %d delay buffers, worst gap expected %.1f ps" $name \
+        [join [lmap {corner gap} $gaps { format "%+.1f ps at %s" $gap $corner }] ", "] $count $worst]
+}
+estimate_parasitics -placement
