@@ -3,7 +3,7 @@
 # flow at full size through routing and GDS, the constraints of each placed
 # level, the floorplan and scan targets, placed slack, the equivalence of each
 # routed netlist, flat timing, the scan shift and the control outputs after
-# reset.
+# reset, the power-virus duty and the mutant proofs.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -53,6 +53,10 @@ step "flat timing" make flat-timing THREADS="$THREADS"
 # Scan shift through every chain of the routed netlists; control outputs after reset
 step "scan shift" make scan-shift THREADS="$THREADS"
 step "reset x" make reset-x THREADS="$THREADS"
+
+# Power-virus duty in the bench's probe, and the proofs of the mutants that survive
+step "virus duty" make virus-duty THREADS="$THREADS"
+step "mutant proofs" make mutant-proofs
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
