@@ -428,3 +428,29 @@ The sequencer keeps to these rules at the tile pins:
 * Tables are written only between jobs, before ``job_start``.
 * After a job's ``val_end`` the sequencer waits until ``busy`` is low before
   it reads the tile.
+
+IR-drop hot spots
+-----------------
+
+The static IR limit and its shares between the tile and the top are given in
+Granite-ATU floorplan, section Power grid and IR drop. A hot spot is a local
+excess of drop over a level's own grid. It is judged from the sign-off run's
+voltages at the supply pins, at power-virus activity, for each level and rail.
+
+A window is a square of 5.4 um, stepped by 2.7 um over the level's cell area.
+Its drop is the mean drop at the supply pins of the cells in it, and a window
+with fewer than 20 supply pins does not count. A hot spot is a window whose
+drop is at least 2.5 times the median window drop of that level and rail.
+Windows of a hot spot that touch or overlap count as one.
+
+The window is one strap pitch of the tile's M5 and M6 straps and of the top's
+M7, which is about the area that one added strap or one moved buffer
+relieves. A smaller window mostly measures single cells at the ends of their
+own rail stubs. The median stands for the level's regular drop, which at the
+top includes the rise between bumps. On the routed top that rise stays below
+2.4 times the median, so 2.5 times flags local causes only.
+
+Every hot spot is cleared before sign-off, and its drop before and after is
+kept in the run records. Clearing hot spots lowers the median itself, so the
+runs after a fix are judged against the threshold in millivolts of the run
+that found the hot spots.

@@ -1,0 +1,271 @@
+IR hot spots at power-virus activity
+====================================
+
+We looked for IR hot spots in both levels with the definition of the
+specification, section IR-drop hot spots: 5.4 um windows whose mean drop is at
+least 2.5 times the median window drop of the level and rail.
+``scripts/ir_map.py`` reads the voltage file of each net from a sign-off IR
+run, draws the drop map and lists each hot spot with the cells under it, taken
+from the DEF of the layout that the run read. With ``--at`` it measures the
+hot spots of an earlier run again and keeps that run's threshold.
+
+The runs before the fix are the whole sign-off runs of the tile and the top
+that ``runs/signoff.csv`` records (run records Tile sign-off and Top
+sign-off). Every drop below is at power-virus power and in percent of 0.7 V,
+as sign-off reports it. The tile's share of the limit is 0.4% and the top's
+2.0% at that power.
+
+Hot spots
+---------
+
+The tile had seven hot spots in three places. The top had none. Its worst
+windows were 5.90 mV on VDD and 6.00 mV on VSS, 2.24 and 2.23 times the median
+of 2.63 and 2.70 mV, against a threshold of 2.5 times. The end tiles see
+6.09 mV (``u_tile_0``) and 6.11 mV (``u_tile_7``) on VDD at their pins against
+4.96 to 5.36 mV at the other tiles, which is the end of the bump array and
+well inside the top's share. We left the top's grid as it was.
+
+The tile's thresholds were 1.084 mV on VDD (median 0.434 mV) and 1.047 mV on
+VSS (median 0.419 mV). Window is the mean of the worst window, worst is the
+worst supply pin in the hot spot. Both are given before and after the fix,
+the after figures in the same box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hot spot
+     - Rail
+     - Box (um)
+     - Window (mV, %)
+     - Worst pin (mV, %)
+     - Under it
+     - Fix
+   * - T1
+     - VDD
+     - x 32.4 to 37.8, y 37.8 to 43.2
+     - 1.098 (0.157) to 1.007 (0.144)
+     - 1.882 (0.269) to 2.253 (0.322)
+     - 145 cells, 39 flops, the eight clock gates of the value accumulator
+       groups, 7 BUFx12f roots of their trees, the BUFx12f leaf
+       ``clkbuf_leaf_1_clk`` and 3 BUFx4 leaves
+     - large clock buffers spread
+   * - T5
+     - VSS
+     - same as T1
+     - 1.049 (0.150) to 0.965 (0.138)
+     - 1.474 (0.211) to 1.452 (0.207)
+     - as T1
+     - large clock buffers spread
+   * - T2
+     - VDD
+     - x 0 to 5.4, y 43.2 to 54.0
+     - 1.098 (0.157) to 0.467 (0.067)
+     - 2.106 (0.301) to 0.819 (0.117)
+     - 282 cells, 66 flops, 59 port buffers, 53 hold buffers, 5 BUFx4 leaves
+     - port strap pair
+   * - T3
+     - VDD
+     - x 0 to 13.5, y 56.7 to 70.2
+     - 1.546 (0.221) to 0.724 (0.103)
+     - 2.400 (0.343) to 1.874 (0.268)
+     - 939 cells, 177 flops, 75 port buffers, 96 hold buffers, 2 BUFx8 of the
+       main tree's fifth level, 2 BUFx8 leaves of gated trees, 12 BUFx4
+       leaves
+     - port strap pair, large clock buffers spread
+   * - T6
+     - VSS
+     - x 0 to 8.1, y 59.4 to 64.8
+     - 1.102 (0.157) to 0.736 (0.105)
+     - 1.519 (0.217) to 1.248 (0.178)
+     - 225 cells, 52 flops, 28 port buffers, 1 BUFx8, 4 BUFx4
+     - port strap pair
+   * - T4
+     - VDD
+     - x 0 to 5.4, y 113.4 to 135.0
+     - 1.306 (0.187) to 0.600 (0.086)
+     - 2.526 (0.361) to 1.026 (0.147)
+     - 623 cells, 150 flops, 118 port buffers, 236 hold buffers, 41 cells of
+       the key lanes, 11 BUFx4 leaves
+     - port strap pair
+   * - T7
+     - VSS
+     - x 0 to 8.1, y 129.6 to 137.2
+     - 1.216 (0.174) to 0.765 (0.109)
+     - 1.655 (0.236) to 0.972 (0.139)
+     - 229 cells, 51 flops, 35 port buffers, 99 hold buffers, 21 cells of the
+       key lanes, 7 BUFx4 leaves
+     - port strap pair
+
+After the fix no window of the tile reaches either threshold. The worst
+pin of the tile went from 2.526 mV (0.361%) to 2.253 mV (0.322%) on VDD and
+from 1.756 mV (0.251%) to 1.853 mV (0.265%) on VSS.
+
+The top, rebuilt on the new tile, still has no hot spot. Its worst windows
+are 5.87 mV on VDD and 6.21 mV on VSS (2.22 and 2.31 times the median),
+against thresholds of 6.58 and 6.74 mV. Its worst pins rose, from 6.89 to
+7.30 mV on VDD and from 6.53 to 6.87 mV on VSS, at clock buffers of the top's
+own tree (``clkbuf_5_0__f_clk``, a BUFx12f at (29.1, 179.0) um, and
+``clkbuf_leaf_955_clk`` at the north end). That tree was built again on the
+tile's new timing views. The drop at the tile pins fell by 0.01 to 0.04 mV
+at every instance. ``make ir-tiles`` on the two new runs gives a worst sum
+of 1.486% at ``u_tile_0`` and ``u_tile_7`` on VDD at 1.25 times virus power,
+against 1.543% before and the limit of 3%. The spine's cells are at 1.303%
+against 1.230% before and the top's share of 2.5%.
+
+Cause and fix
+-------------
+
+Five of the hot spots lie along the west edge, where every tile pin is
+registered right behind its pin and the power virus inverts the key and value
+pins on every beat. The port buffers, the hold buffers on the port paths and
+the capture flops make this column the busiest in the tile. The regular M5
+straps start with VSS at x = 1.38 um and VDD at 4.08 um, so the VDD rails of
+the column ran 3 um beyond their first strap. Averaged over each column of
+0.54 um across the whole height, VDD dropped 0.87 to 0.93 mV at x < 3.2 um
+against 0.4 to 0.6 mV inside the tile.
+
+``flow/atu_tile/power_grid.tcl`` adds one M5 strap pair over the port column,
+VDD at x = 2.28 um and VSS at 3.18 um, with the same M2 to M6 vias as the
+regular straps. It first checks that every signal pin lies on the west edge,
+since the offset counts from there. The pins stay on M4, the tile's LEF is
+unchanged (its M6 pins and blanket obstructions are the same), and the router
+reached every pin with no violation.
+
+The other two hot spots (T1, T5) are over the eight clock gates of the value
+accumulator groups, which placement puts together in the middle of the tile,
+with the BUFx12f roots of their trees beside them. T3 also holds four BUFx8.
+``flow/atu_tile/clock_tree.tcl`` now moves every BUFx8 and BUFx12f of the tree
+that stands within 2.7 um of another, in x and in y, to the nearest free place
+on rings of 2.7 um, before the flow pads and legalizes the clock buffers. It moved 69 of the 143 large buffers. T1's window
+then held 5 clock buffers instead of 11.
+
+The worst single pin of T1 rose, from 1.882 to 2.253 mV, at
+``clkbuf_leaf_1_clk``, a BUFx12f leaf that did not move and sits 2.1 um from
+the nearest VDD strap. It is now the worst VDD pin of the tile. The worst VSS
+pin moved to ``clkbuf_leaf_177_clk``, a BUFx4 leaf at (31.0, 113.4) um,
+1.853 mV. Both are single pins, below the hot-spot threshold as
+windows and below the tile's share.
+
+We also tried putting every large clock buffer on a lattice of 2.7 um whose
+columns lie midway between a VDD and a VSS strap. That gave a lower worst pin
+on VDD (2.032 mV) but 2.094 mV on VSS, left T5 at 1.053 mV (a hot spot still),
+and hold at the fast corner fell to 6.0 ps. We kept the first scheme, and the
+tile rebuilt with it gave the same DEF and GDS as its first build.
+
+Timing and routing
+------------------
+
+The tile was rebuilt with ``make layout-tile THREADS=4`` and the top with
+``make layout-top THREADS=4``. The top's floorplan and placement did not run
+again, since the tile's placed LEF did not change; its clock tree and all
+later stages did, on the tile's new timing views. Sign-off timing is from
+``signoff run ... --only power,ir,parasitics,slack`` on the tile and
+``--only parasitics,slack`` on the top, with extracted parasitics. The tile's
+GDS also passed ``--only power,drc`` (no violation, 17,393 markers in the rules
+that stock blocks break, against 17,141 before), and that run gave the tile's
+power to the top's power and IR run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile before
+     - Tile after
+     - Top before
+     - Top after
+   * - Setup, func, SS (ps)
+     - 28.9
+     - 33.5
+     - 0.0
+     - 11.6
+   * - Hold, func, FF (ps)
+     - 8.2
+     - 9.2
+     - 9.2
+     - 9.3
+   * - Setup, shift, SS (ps)
+     - 5,679
+     - 5,689
+     - 4,330
+     - 4,293
+   * - Hold, shift, FF (ps)
+     - 8.2
+     - 9.2
+     - 9.2
+     - 9.3
+   * - Global route overflow (tracks), last pass and final report
+     - 5 and 0
+     - 1 and 0
+     - 3 and 3
+     - 11 and 11
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Power at virus activity (mW)
+     - 17.86
+     - 17.77
+     - 190.1
+     - 189.7
+   * - Static IR drop, worst rail
+     - 0.361% (2.53 mV)
+     - 0.322% (2.25 mV)
+     - 0.984% (6.89 mV)
+     - 1.042% (7.30 mV)
+
+The tile's global router left one track over on M5 after its last pass
+against five before, and its final congestion report shows none. M5 lost
+0.9% of its track resources to the new straps, and the tightest area moved to
+the port column at (5.7, 47.9) um, 92% full against 91% before. The top's
+overflow changed with its repair on the new tile views, not with its grid,
+which is the same.
+
+Drop maps
+---------
+
+The pictures are in ``runs/images``, written by ``scripts/ir_map.py`` with
+``--pixel 0.54 --zoom 2 --scale-mv 2.6`` for the tile and ``--pixel 1.08
+--scale-mv 7`` for the top. Each pixel shows the worst drop of the supply pins
+in it, from dark blue (none) through green and yellow to red at the scale
+(2.6 mV in the tile, 7 mV at the top). Grey has no supply pin. A white box is
+a hot spot of that run, a black box one of the run before. At the top each
+tile is filled with the drop at its pins. North is up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile VDD before
+     - Tile VDD after
+     - Tile VSS before
+     - Tile VSS after
+   * - .. image:: images/hotspots_tile_VDD_before.png
+     - .. image:: images/hotspots_tile_VDD_after.png
+     - .. image:: images/hotspots_tile_VSS_before.png
+     - .. image:: images/hotspots_tile_VSS_after.png
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top VDD before
+     - Top VDD after
+     - Top VSS before
+     - Top VSS after
+   * - .. image:: images/hotspots_top_VDD_before.png
+     - .. image:: images/hotspots_top_VDD_after.png
+     - .. image:: images/hotspots_top_VSS_before.png
+     - .. image:: images/hotspots_top_VSS_after.png
+
+Not checked
+-----------
+
+* Only the checks named above were run on the new layouts: power, ir,
+  parasitics, slack and drc on the tile, and parasitics, slack, power and ir
+  on the top. Clocks (port skew and clock slew), electrical, the top's DRC,
+  equivalence, gate simulation and the rest of sign-off were not, and neither
+  level has a whole sign-off run on them yet. The top's levels check needs
+  the tile's whole run.
+* Flat timing across the levels was not run.
+* Current density in the new straps was not judged.
+* The hot-spot windows count supply pins, so a window's drop weighs every
+  cell alike whatever its current.
