@@ -28,8 +28,10 @@ endef
 
 # Sign-off, or the word skipped where SIGNOFF_RUN is empty. The old report
 # goes first, so that a run which stops early leaves none to be read.
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff_command = $(if $(SIGNOFF_RUN),rm -f build/signoff/$(1)/report.json && \
-    signoff run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(1),echo skipped)
+    signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(1),echo skipped)
 
 # Each level's own make, kept from remaking its placed database: the checks
 # must look at the databases that sign-off read

@@ -69,8 +69,11 @@ def signoff(step, level, folder, status, log):
     except (ValueError, KeyError) as error:
         add(f"signoff {level}", False, f"{report_file}: unreadable ({error})")
         return
+    # A run with --record rewrites runs/signoff.csv, which every level's
+    # record check reads, so that one file may change after the run.
     changed = [path for path, digest in report.get("inputs", {}).items()
-               if not Path(path).is_file() or sha256(path) != digest]
+               if Path(path).as_posix() != "runs/signoff.csv"
+               and (not Path(path).is_file() or sha256(path) != digest)]
     skipped = log is not None and log.strip() == "skipped"
     parts = [f"SIGNOFF {verdict}"]
     for key, label, scale, unit in (("setup_slack_ns", "setup", 1000, " ps"), ("hold_slack_ns", "hold", 1000, " ps"),
