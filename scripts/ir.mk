@@ -1,12 +1,14 @@
-# Static IR drop of the top's grid with lumped tiles, and the drop at each
-# tile instance
+# Static IR drop of the top's grid with lumped tiles, and of each tile
+# instance from its own activity
 
 ir_default_goal := $(.DEFAULT_GOAL)
 
 include tools/tools.mk
+include tools/sim.mk
+include tools/ir.mk
 include flow/kit.mk
 
-IR_DIR := build/ir
+IR_DIR ?= build/ir
 IR_THREADS ?= 4
 
 # Lumped check of the top's grid
@@ -15,6 +17,7 @@ GRID_DB ?= build/atu_top/$(GRID_STAGE).odb
 GRID_DEF ?= $(GRID_DB:.odb=.def)
 GRID_DIR ?= $(IR_DIR)/top_grid
 TILE_SIGNOFF ?= build/signoff/atu_tile
+TILE_IR ?= $(TILE_SIGNOFF)/ir
 TILE_TYPICAL_LIB ?= build/atu_tile/final/atu_tile_typical.lib
 POWER_SCALE ?= 1.25
 TOP_POWER ?= area
@@ -35,10 +38,30 @@ GRID_ENV = GRID_DB=$(GRID_DIR)/top.odb SDC=constraints/atu_top.func.sdc \
     GRID_M8_M9_RESISTANCE=$(GRID_M8_M9_RESISTANCE)
 
 # IR report per tile instance
+IR_TILE_DB ?= build/atu_tile/6_final.odb
+IR_TILE_SPEF ?= build/atu_tile/6_final.spef
+IR_TILE_SDC ?= constraints/atu_tile.func.sdc
+IR_TOP_DB ?= build/atu_top/6_final.odb
 TOP_IR ?= build/signoff/atu_top/ir
 TOP_IR_SCALE ?= 1.0
-TILE_IR ?= $(TILE_SIGNOFF)/ir
+IR_TOP_ACTIVITY_LOG ?= build/signoff/atu_top/activity/run.log
+IR_INSTANCES := $(foreach index,0 1 2 3 4 5 6 7,u_tile_$(index))
+IR_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+IR_BENCH ?= tb/atu_tb.sv
+IR_SIM_DIR ?= $(IR_DIR)/activity
+IR_SAIF ?= $(IR_SIM_DIR)/virus.saif
+IR_WINDOW ?= $(IR_SIM_DIR)/window
+IR_SAIF_SCOPE := atu_tb.dut
+IR_PLUSARGS := +test=power_virus +period_ns=0.8333
 IR_TABLE ?= $(IR_DIR)/ir_tiles.rst
+
+# A tile's pins each get a signal net from the netlist that was simulated,
+# so all but a few renamed nets must be annotated.
+IR_MIN_ANNOTATED ?= 0.98
+
+IR_TILE_ENV = LIB_FILES="$(TYPICAL_LIB_FILES)" TILE_DB=$(IR_TILE_DB) TILE_SPEF=$(IR_TILE_SPEF) TILE_SDC=$(IR_TILE_SDC) \
+    SAIF=$(IR_SAIF) THREADS=$(IR_THREADS) POWER_SCALE=$(POWER_SCALE) TOP_ROUTING_LEVEL=6 \
+    POWER_NET=VDD GROUND_NET=VSS SUPPLY_VOLTS=0.7
 
 .PHONY: top-grid-check ir-tiles
 
@@ -59,13 +82,45 @@ top-grid-check:
 	$(call layout,flow/atu_top/grid_check.tcl,$(GRID_DIR)/VDD.log,$(GRID_ENV) NET=VDD)
 	$(call layout,flow/atu_top/grid_check.tcl,$(GRID_DIR)/VSS.log,$(GRID_ENV) NET=VSS)
 
-	python3 scripts/ir_tiles.py --top $(GRID_DIR) --top-scale $(POWER_SCALE) --tile $(TILE_IR) \
+	python3 scripts/ir_tiles.py lumped --top $(GRID_DIR) --top-scale $(POWER_SCALE) --tile $(TILE_IR) \
 	    --top-limits signoff/atu_top.limits.toml --tile-limits signoff/atu_tile.limits.toml \
 	    --output $(GRID_DIR)/ir_tiles.rst
 
-ir-tiles:
-	python3 scripts/ir_tiles.py --top $(TOP_IR) --top-scale $(TOP_IR_SCALE) --tile $(TILE_IR) \
+# Gate netlists of both levels, without fillers, decaps and taps, under the
+# bench, run once whole and once cut to the virus window
+$(IR_SIM_DIR)/files.f: $(IR_TILE_DB) $(IR_TOP_DB) $(IR_BENCH)
+	rm -rf $(IR_SIM_DIR) && mkdir -p $(IR_SIM_DIR)
+	$(call layout,scripts/scan/netlist.tcl,$(IR_SIM_DIR)/atu_tile.log,DB=$(IR_TILE_DB) NETLIST=$(IR_SIM_DIR)/atu_tile.v)
+	$(call layout,scripts/scan/netlist.tcl,$(IR_SIM_DIR)/atu_top.log,DB=$(IR_TOP_DB) NETLIST=$(IR_SIM_DIR)/atu_top.v)
+	python3 scripts/scan/cell_models.py --models $(IR_CELL_MODELS) --output $(IR_SIM_DIR)/cells.v \
+	    $(IR_SIM_DIR)/atu_tile.v $(IR_SIM_DIR)/atu_top.v
+	cp $(IR_BENCH) $(IR_SIM_DIR)/bench.sv
+	printf '%s\n' $(IR_SIM_TIMESCALE) $(IR_SIM_DIR)/bench.sv $(IR_SIM_DIR)/cells.v $(IR_SIM_DIR)/atu_tile.v \
+	    $(IR_SIM_DIR)/atu_top.v $(IR_PLUSARGS) > $@
+
+$(IR_SIM_DIR)/window: $(IR_SIM_DIR)/files.f
+	-$(call simulate,$<,atu_tb,$(IR_SIM_DIR)/bench.log)
+	python3 scripts/ir_tiles.py window --log $(IR_SIM_DIR)/bench.log --output $@
+
+$(IR_SIM_DIR)/virus.saif: $(IR_SIM_DIR)/window
+	$(call simulate_activity,$(IR_SIM_DIR)/files.f,atu_tb,$(IR_SAIF_SCOPE),$$(cut -d' ' -f1 $<),$$(cut -d' ' -f2 $<),$@.part,$(IR_SIM_DIR)/virus.log)
+	mv $@.part $@
+
+# One session a tile instance and rail, at the power of the limit. The
+# voltage file is the target, since the log is left behind by a failed run.
+$(IR_DIR)/%/VDD.voltage.csv: $(IR_SAIF) $(IR_TILE_DB) $(IR_TILE_SPEF) scripts/ir_tile.tcl
+	mkdir -p $(@D) && rm -f $@
+	$(call layout,scripts/ir_tile.tcl,$(@D)/VDD.log,$(IR_TILE_ENV) SCOPE=atu_tb/dut/$* NET=VDD OUT_DIR=$(@D))
+
+$(IR_DIR)/%/VSS.voltage.csv: $(IR_SAIF) $(IR_TILE_DB) $(IR_TILE_SPEF) scripts/ir_tile.tcl
+	mkdir -p $(@D) && rm -f $@
+	$(call layout,scripts/ir_tile.tcl,$(@D)/VSS.log,$(IR_TILE_ENV) SCOPE=atu_tb/dut/$* NET=VSS OUT_DIR=$(@D))
+
+ir-tiles: $(foreach instance,$(IR_INSTANCES),$(foreach net,VDD VSS,$(IR_DIR)/$(instance)/$(net).voltage.csv))
+	python3 scripts/ir_tiles.py instances --instances-dir $(IR_DIR) --saif $(IR_SAIF) \
+	    --window $(IR_WINDOW) --activity-log $(IR_TOP_ACTIVITY_LOG) \
+	    --top $(TOP_IR) --top-scale $(TOP_IR_SCALE) --tile-scale $(POWER_SCALE) --min-annotated $(IR_MIN_ANNOTATED) \
 	    --top-limits signoff/atu_top.limits.toml --tile-limits signoff/atu_tile.limits.toml \
-	    --output $(IR_TABLE)
+	    --reports $(IR_DIR) --output $(IR_TABLE)
 
 .DEFAULT_GOAL := $(ir_default_goal)
