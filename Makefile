@@ -76,3 +76,6 @@ include scripts/handoff.mk
 # Mutant proofs, and the power-virus duty and the proofs' assumptions in the bench runs
 include scripts/proofs.mk
 include tests/virus/virus.mk
+
+# Repair buffers of the routed top by class
+include scripts/buffers.mk

@@ -14,8 +14,8 @@ TARGETS_DIR := build/targets
 SIGNOFF_RUN ?= yes
 SIGNOFF_LEVELS := atu_tile atu_top
 
-RELEASE_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) check-atu_tile check-atu_top \
-    scan-shift reset-x flat-timing ir-tiles targets
+RELEASE_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) ir-activity check-atu_tile check-atu_top \
+    scan-shift reset-x flat-timing ir-tiles targets repair-buffers
 
 # $(call release_step,NAME,COMMAND): the command's output goes to NAME.log and
 # its exit code to NAME.status, and the release goes on whatever it returns
@@ -42,18 +42,27 @@ check_command = $(MAKE) --no-print-directory -f flow/stages.mk LEVEL=$(1) -o bui
 RELEASE_FLAT_SPEF_atu_tile := build/signoff/atu_tile/parasitics/SS.spef
 RELEASE_FLAT_SPEF_atu_top := build/signoff/atu_top/parasitics/SS.spef
 
-.PHONY: release release-checks targets
+.PHONY: release release-signoff release-activity release-checks targets
 
+# The power-virus run on the routed netlists, which the IR table per tile
+# instance needs, takes about 45 minutes on one thread and reads no sign-off
+# result, so it runs beside the sign-off runs.
 release:
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
-	$(foreach level,$(SIGNOFF_LEVELS),$(call release_step,signoff-$(level),$(call signoff_command,$(level))))
+	@$(MAKE) --no-print-directory -j 2 release-signoff release-activity
 	@$(MAKE) --no-print-directory release-checks
+
+release-signoff:
+	$(foreach level,$(SIGNOFF_LEVELS),$(call release_step,signoff-$(level),$(call signoff_command,$(level))))
+
+release-activity:
+	$(call release_step,ir-activity,$(MAKE) --no-print-directory $(IR_SAIF))
 
 # Project checks on the final databases. Their outputs go below the release
 # folder, away from those of a developer's own runs.
 release-checks:
 	@mkdir -p $(RELEASE_DIR)
-	@rm -f $(foreach step,$(filter-out signoff-%,$(RELEASE_STEPS)),$(RELEASE_DIR)/$(step).status)
+	@rm -f $(foreach step,$(filter-out signoff-% ir-activity,$(RELEASE_STEPS)),$(RELEASE_DIR)/$(step).status)
 	$(call release_step,check-atu_tile,$(call check_command,atu_tile))
 	$(call release_step,check-atu_top,$(call check_command,atu_top))
 	$(call release_step,scan-shift,$(MAKE) --no-print-directory scan-shift CHECK_DIR=$(RELEASE_DIR)/scan_check \
@@ -63,6 +72,7 @@ release-checks:
 	    FLAT_TIMING_TOP_SPEF=$(RELEASE_FLAT_SPEF_atu_top) FLAT_TIMING_TILE_SPEF=$(RELEASE_FLAT_SPEF_atu_tile))
 	$(call release_step,ir-tiles,$(MAKE) --no-print-directory ir-tiles IR_TABLE=$(RELEASE_DIR)/ir_tiles.rst)
 	$(call release_step,targets,$(MAKE) --no-print-directory targets)
+	$(call release_step,repair-buffers,$(MAKE) --no-print-directory repair-buffers BUFFERS_DIR=$(RELEASE_DIR)/repair_buffers)
 	@python3 scripts/release_summary.py --dir $(RELEASE_DIR) --steps $(RELEASE_STEPS) \
 	    $(foreach level,$(SIGNOFF_LEVELS),--signoff $(level)=build/signoff/$(level)) \
 	    --output $(RELEASE_DIR)/summary.txt
