@@ -158,6 +158,14 @@ def targets(status, log):
         verdict, rest = line.split(" ", 1)
         name, _, figure = rest.partition(": ")
         add(f"target {name}", verdict == "PASS", figure)
+    for corner in ("SS", "FF"):
+        session = args.targets / f"clocks_{corner}.log"
+        text = session.read_text(errors="replace") if session.is_file() else ""
+        found = dict(re.findall(r"^figure (setup_flop_to_flop_ps|hold_ps) (\S+)$", text, re.M))
+        if found:
+            notes.append(f"Top at {corner}: worst setup between edge-triggered registers "
+                         f"{found.get('setup_flop_to_flop_ps', 'not read')} ps (lockup latches apart), "
+                         f"worst hold {found.get('hold_ps', 'not read')} ps.")
     tally = last_line(log, r"targets: \d+ passed")
     add("targets (sessions)", status == 0 and tally is not None, tally or "no tally")
 
