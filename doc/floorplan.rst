@@ -147,6 +147,16 @@ and the scan pins are at the south end. The AXI4-Lite slave and the reset
 synchronizers sit there too, so the AXI4-Lite port registers stay together
 beside their pins.
 
+The statement of work estimates 30,000 cells in the top. Synthesis gives
+45,595, with the normalizer the largest unit, and the routed top holds about
+81,000 placed cells (80,816 in the release run), of which about 32,000 are
+buffers put in by repair. Some 11,000 of those are for hold, most of them at
+the 2,304 stream inputs, whose budgets count from the mean clock arrival with
+the full 5% derate on both clock paths. About 18,400 are repeaters for
+setup, slew and length on nets that span a tile pitch (146 um) or more of
+the spine (run record Top repair buffers). We therefore plan the top at
+about 81,000 placed cells.
+
 Central units in the spine
 --------------------------
 
@@ -350,8 +360,9 @@ BUFx12f, all LVT) on seven levels, 14,268 um of wire and a latency of 233 to
 latency is 125 to 182 ps at the slow corner and 71 to 99 ps at the fast
 corner, derates included.
 
-The tile's sign-off run (``signoff run signoff/atu_tile.toml``) measured the
-routed tile as follows.
+The tile's sign-off in the release run at commit 7371a4b measured the routed
+tile as follows, after the IR hot spots were cleared (run record IR hot
+spots).
 
 .. list-table::
    :header-rows: 1
@@ -359,21 +370,21 @@ routed tile as follows.
    * - Figure
      - Value
    * - Setup slack, slow corner
-     - 28.9 ps
+     - 33.5 ps
    * - Hold slack, fast corner
-     - 8.2 ps
+     - 9.2 ps
    * - Mean clock latency, slow corner
-     - 221 ps (124 ps at the fast corner)
+     - 223 ps
    * - Clock skew, port skew
-     - 17.5 ps, 6.6 ps
+     - 28.0 ps, 9.7 ps
    * - Largest clock slew
-     - 25.0 ps at the typical corner
+     - 25.1 ps at the typical corner
    * - Power at virus activity
-     - 17.9 mW, 2.7 mW of it in the clock tree
+     - 17.8 mW, 2.7 mW of it in the clock tree
    * - Static IR drop
-     - 0.36% (2.5 mV) against the tile share of 0.4%
+     - 0.32% (2.3 mV) against the tile share of 0.4%
    * - Utilization
-     - 73.3%, 42,904 cells
+     - 73.3%, 42,691 cells
 
 Top clock tree and routing
 --------------------------

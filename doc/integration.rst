@@ -279,13 +279,13 @@ block's budget and must be budgeted by the chip.
    * - Figure, at virus activity
      - Value
    * - Power of the block (top's sign-off run)
-     - 190 mW, about 270 mA at 0.7 V, 11.8 mA a VDD bump
+     - 184 mW, about 263 mA at 0.7 V, 11.4 mA a VDD bump
    * - Drop in the top (sign-off, against 2.0%)
-     - 0.98% (6.9 mV)
+     - 1.01% (7.1 mV)
    * - Drop in a tile's own grid (sign-off, against 0.4%)
-     - 0.36% (2.5 mV)
+     - 0.32% (2.3 mV)
    * - Worst tile instance, top and tile added, at 1.25 times
-       (``make ir-tiles`` on the two sign-off runs)
+       (``make ir-tiles``, each instance from its own activity)
      - 1.54% (10.8 mV, ``u_tile_7`` VDD), against 3%
 
 The power-virus stimulus is the testbench run ``+test=power_virus``
@@ -359,24 +359,21 @@ must change it only while both clocks are stopped.
 Not signed off
 --------------
 
-.. note::
-
-   This section is kept by the block owner until the release run.
-
-Both levels have signed off, each at its own commit: the tile at 45bb496 and
-the top at 140d033, as the README's table of targets and results says. A
-single release run of ``make signoff`` from one checkout, which signs both
-off together, has not yet been made. The hand-off was built from the
-databases that the two sign-off runs read, and its manifest lists any file
-that differs from them.
+The release run of ``make signoff`` from a clean checkout of commit 7371a4b
+gave SIGNOFF PASS at both levels and passed 24 of its 26 project checks
+(README, Targets and results). One target check missed: ``axil_clk``
+reaches its registers 25.4 ps before ``clk`` reaches the registers they
+exchange data with at FF, against the 25 ps that the block allows itself.
+Sign-off times those paths with the actual arrivals and they are met, so
+the chip sees no timing miss, but the block does not count as signed off
+until one release run passes whole. The hand-off in that clone was built
+from the databases that the run signed, and its manifest found no file that
+differs from them.
 
 Open for the hand-off itself:
 
-* The IR report of each tile instance (``make ir-tiles``) is not yet in it,
-  only the table of all instances.
 * The timing models differ from sign-off at the ports (see Port timing), and
-  ``make handoff-check`` fails on that.
-* The scan shift simulation of the Granite-ATU verification plan ran on an
-  earlier layout of the top (``4_cts`` at commit 77344c3), where it traced
-  9,263 flops on chain 0 against the 9,264 of the delivered chain report. It
-  has not been run on the delivered layout.
+  ``make handoff-check`` fails on that: the layout tool's port slacks differ
+  from sign-off's by up to 74 ps, while the models agree with the layout
+  tool within 1.3 ps.
+* The flow extracts once, and one SPEF serves every corner, as in sign-off.

@@ -198,3 +198,11 @@ for both corners, which is right only while sign-off extracts the same file
 for every corner (it does today). Which value the layout tool's tree builder reads
 from the tile's view was not confirmed; the tree comparison does not depend
 on it.
+
+The release run
+---------------
+
+The first whole release run, at commit 7371a4b, is in the run record
+Release runs. All the clock comparisons passed there except the alignment
+of ``axil_clk`` at FF (-25.4 ps against 25 ps); the tile insertion that the
+top assumed was within 1.0 ps of the tile's own at SS and 0.1 ps at FF.

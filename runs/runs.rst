@@ -110,3 +110,23 @@ detailed routing.
      - 0
      - 88,933 cells, 12,254 um2 in the spine rows
      - top_signoff
+   * - 7371a4b
+     - atu_tile
+     - release run, SIGNOFF PASS
+     - +33.5
+     - 0
+     - +9.2 (FF)
+     - n/a
+     - 0
+     - 42,691 cells, 73.28% of the rows
+     - release
+   * - 7371a4b
+     - atu_top
+     - release run, SIGNOFF PASS; one release target missed
+     - +6.9
+     - 0
+     - +11.6 (FF)
+     - n/a
+     - 0
+     - 80,816 cells, 11,652 um2 in the spine rows
+     - release

@@ -70,7 +70,7 @@ release-checks:
 	$(call release_step,reset-x,$(MAKE) --no-print-directory reset-x CHECK_DIR=$(RELEASE_DIR)/scan_check)
 	$(call release_step,flat-timing,$(MAKE) --no-print-directory -j 2 flat-timing FLAT_TIMING_DIR=$(RELEASE_DIR)/flat_timing \
 	    FLAT_TIMING_TOP_SPEF=$(RELEASE_FLAT_SPEF_atu_top) FLAT_TIMING_TILE_SPEF=$(RELEASE_FLAT_SPEF_atu_tile))
-	$(call release_step,ir-tiles,$(MAKE) --no-print-directory ir-tiles IR_TABLE=$(RELEASE_DIR)/ir_tiles.rst)
+	$(call release_step,ir-tiles,$(MAKE) --no-print-directory ir-tiles && cp $(IR_TABLE) $(RELEASE_DIR)/ir_tiles.rst)
 	$(call release_step,targets,$(MAKE) --no-print-directory targets)
 	$(call release_step,repair-buffers,$(MAKE) --no-print-directory repair-buffers BUFFERS_DIR=$(RELEASE_DIR)/repair_buffers)
 	@python3 scripts/release_summary.py --dir $(RELEASE_DIR) --steps $(RELEASE_STEPS) \

@@ -1,0 +1,119 @@
+Release runs
+============
+
+The design counts as signed off when one ``make signoff`` run from a clean
+checkout of one commit gives SIGNOFF PASS at both levels and every project
+check passes (run record Release checks gives the checks and their rules).
+Each run below was made in a fresh clone of the repository, next to the
+locked limits, with an empty build folder, an empty HOME and
+``make signoff THREADS=8 SIGNOFF_ARGS=--record``, so that sign-off wrote its
+figures into the clone's ``runs/signoff.csv``.
+
+First run, commit 7371a4b
+-------------------------
+
+It took 72 minutes. One target check failed, and with it the line of its
+target session, so 24 of 26 lines passed::
+
+    signoff atu_tile               PASS     SIGNOFF PASS, setup 33.5 ps, hold 9.2 ps, IR 0.32%, power 17.8 mW
+    signoff atu_top                PASS     SIGNOFF PASS, setup 6.9 ps, hold 11.6 ps, IR 1.01%, power 184.1 mW
+    target alignment SS            PASS     axil_clk 528.1 ps at 66 registers, clk 548.5 ps at 81 partners, offset -20.4 ps, allowed 25
+    target alignment FF            FAIL     axil_clk 315.1 ps at 66 registers, clk 340.4 ps at 81 partners, offset -25.4 ps, allowed 25
+    target insertion tree SS       PASS     tree leaves 176.0 to 206.5 ps for 8 tiles against the tile's own 191.8 ps, worst u_tile_2 -15.8 ps, allowed 25
+    target insertion tree FF       PASS     tree leaves 104.2 to 131.5 ps for 8 tiles against the tile's own 112.3 ps, worst u_tile_1 +19.2 ps, allowed 25
+    RELEASE FAIL: 24 of 26 checks passed, failed: target alignment FF, targets (sessions)
+
+The top's routed clock step had set the ``axil_clk`` chain on the layout
+tool's own extraction, where it read -2.0 ps at SS and -7.5 ps at FF (two
+buffers added). On sign-off's parasitics the same layout read -20.4 and
+-25.4 ps: ``clk``, whose tree spans the spine, came out about 18 ps later
+there. One more chain buffer (24.5 ps at SS, 14.2 ps at FF) would give about
++4 and -11 ps on sign-off's parasitics.
+
+We looked for the difference in the via resistances. The kit gives them
+(17.2 ohm a cut on V1 to V3, down to 6.3 ohm on V8) to the wire estimates
+alone, and sign-off's extraction sets them in the technology first. A trial
+that set them in the technology before every extraction of the flow gave a
+top whose routed clock step, repair and final report read exactly the same
+figures as before, so the layout tool's extraction does not take them from
+there. The trial was not kept. Correlating the flow's extraction with
+sign-off's on the clock trees, or setting the chain on a second extraction
+by the open tools, is the next step; neither was tried.
+
+Everything else passed in this run: the scan shift through all 16 chains of
+the routed netlists, the reset check, flat timing (setup 0.0 ps at a lockup
+latch, hold 9.2 ps), the IR table of the eight tile instances (worst 1.539%
+at ``u_tile_7`` VDD against 3%), utilization 73.28%, SLVT 8.19% in the tile
+and 7.62% at the top, channels 9.912 um, and the tile insertion delay that
+the top assumed, within 1.0 ps at SS and 0.1 ps at FF of the tile's own.
+``make handoff`` then built every view in that clone in 43 s.
+Its hand-off check (``make handoff-check``) failed as in the run record
+Hand-off views: the top's LEF matches its DEF and its Liberty matches the
+layout's own timing, but the layout tool's port slacks differ from
+sign-off's by up to 74 ps in 21 groups.
+
+The run wrote the clone's ``runs/signoff.csv`` and the layout pictures,
+which were then committed. Its IR table per tile instance (``make
+ir-tiles`` from each instance's own activity in the gate-level power-virus
+run, at 1.25 times power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - VDD top + tile (mV)
+     - VDD (%)
+     - VSS top + tile (mV)
+     - VSS (%)
+   * - u_tile_0
+     - 7.53 + 3.21
+     - 1.534
+     - 6.20 + 2.82
+     - 1.288
+   * - u_tile_1
+     - 6.13 + 3.21
+     - 1.334
+     - 6.76 + 2.83
+     - 1.371
+   * - u_tile_2
+     - 6.56 + 3.21
+     - 1.396
+     - 6.20 + 2.84
+     - 1.291
+   * - u_tile_3
+     - 6.65 + 3.21
+     - 1.408
+     - 6.62 + 2.81
+     - 1.348
+   * - u_tile_4
+     - 6.54 + 3.21
+     - 1.392
+     - 6.56 + 2.85
+     - 1.345
+   * - u_tile_5
+     - 6.51 + 3.18
+     - 1.384
+     - 6.47 + 2.82
+     - 1.328
+   * - u_tile_6
+     - 6.24 + 3.21
+     - 1.350
+     - 6.48 + 2.79
+     - 1.324
+   * - u_tile_7
+     - 7.56 + 3.21
+     - 1.539
+     - 6.31 + 2.84
+     - 1.307
+   * - top's own cells
+     - 8.83
+     - 1.262
+     - 6.72
+     - 0.959
+
+The limit is 3% for each sum and 2.5% for the top's cells. The hot spots
+of the run record IR hot spots were cleared before this run; their table and
+drop maps stand there.
+
+Not checked in this run: current density in the grids, dynamic drop, and
+the comparison of the hand-off views with a chip's own timer.

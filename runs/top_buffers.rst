@@ -1,0 +1,129 @@
+Top repair buffers
+==================
+
+The top signed off at commit 140d033 with 88,933 placed cells against the
+30,000 planned, and 40,935 of them were buffers put in by repair. Hold buffers
+on 2,048 stream bits switch with the data in the power virus, so we sorted
+the buffers by what they connect, found the cause of each large class in the
+clock arrivals of its paths, and fixed what could be fixed without giving
+margin away. ``make repair-buffers`` writes the census of a routed top
+(scripts/repair_buffers.tcl walks each repair buffer's chain to the pins at
+both ends; scripts/repair_buffers.py sorts them).
+
+Hold buffers
+------------
+
+The worst and the median path of each large class were read at FF on
+sign-off's parasitics of the commit 140d033 layout.
+
+Stream inputs. Each key and value bit feeds one capture register beside its
+tile. The specification's input delay of 0 ps counts from the clock arrival
+at the reference register that the constraints pick at the mean, and that
+arrival is taken early (x0.95) while the capture register's is taken late
+(x1.05), with no common path credited between them. On the worst path the
+reference register had its clock at 307.7 ps and the capture register at
+363.7 ps, so with 8 ps of uncertainty and 6.9 ps of hold time the path needed
+71 ps of delay at FF, which took eight BUFx2 and BUFx4 of about 11 ps each.
+The derate is about 33 ps of that, the rest is where the capture register
+sits on the tree. The port delays are the specification's and stay.
+
+Tile to spine. A tile's outputs start inside the tile's timing model, whose
+insertion delay carries the early derate, and the capturing readout flops
+share little of the tree with the tile's clock pin (8.7 ps of common path
+credited). The tree also gave each tile's clock pin the view's latest
+register's insertion delay, 18 ps more than the tile's mean, and the routed
+tree left the tiles 0 to 42 ps early against the top's registers.
+
+Scan and spine to spine. Short paths from one flop's output to the next
+flop's scan input, with the clock arrivals of two leaves apart; the common
+path is credited here (37 to 41 ps), and each needs a buffer or two.
+
+Fixes
+-----
+
+* Hold repair may use the kit's HB delay cells, which the kit bars for every
+  other use (``HOLD_CELLS``, commit 3faa73c). One HB3xp67 gives the delay of
+  three or four BUFx2.
+* The flow's repair stages time the same constraints as sign-off, and the
+  final report reads extracted parasitics at each corner (commit 871b0c7).
+* The ``axil_clk`` chain and each tile's clock pin are aligned to the
+  registers they exchange data with, at the clock tree stage and again on
+  extracted parasitics after routing (commits 3faa73c, c76c2d2, d351413).
+
+Not fixed: the stream inputs still need about 50 to 70 ps each. Clocking
+their capture registers earlier than the mean would remove most of that,
+but it is useful skew against the port budget and was not tried. The
+setup, slew and length buffers below were not changed.
+
+Setup, slew and length buffers
+------------------------------
+
+Nearly all of them sit on nets that span one tile pitch (146 um) or more of
+the spine: the readout chain's stages and pin registers, the table bus from
+the table builder to the tiles, the tiles' ``rd_data`` outputs and the scan
+enable tree, each a long net on M2 to M7 whose slew and wire delay need a
+repeater every 60 to 100 um. Setup repair at placement aims for 80 ps
+(``PLACE_SETUP_MARGIN``) because placement cannot see the tree's skew and
+derates, and it left 15,610 rebuffers at placement, of which 10,850 stayed.
+We did not find a change that keeps the setup margin and removes them, so
+they stand as the cost of the spine's distances.
+
+Results
+-------
+
+Before is the layout signed off at commit 140d033; after is the release
+run's layout at commit 7371a4b (run record Release runs). The flop-to-flop
+figures come from ``make targets`` on each layout with sign-off's
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Placed cells of the top
+     - 88,933
+     - 80,816
+   * - Repair buffers
+     - 40,935
+     - 31,936
+   * - Hold buffers: stream inputs
+     - 13,696 (BUFx2, BUFx4)
+     - 7,362 (5,927 HB delay cells, 1,426 BUFx2)
+   * - Hold buffers: tile to spine
+     - 2,054
+     - 1,441
+   * - Hold buffers: scan
+     - 1,730
+     - 1,320
+   * - Hold buffers: spine to spine
+     - 482
+     - 427
+   * - Hold buffers: query and context ports
+     - 96
+     - 227
+   * - Hold buffers: spine to tile
+     - 0
+     - 121
+   * - Hold buffers: clk and axil_clk
+     - 42
+     - 43
+   * - Setup (rebuffer), slew and length buffers
+     - 20,209
+     - 18,427
+   * - Power at virus activity (sign-off)
+     - 190.1 mW
+     - 184.1 mW
+   * - Setup at SS (sign-off; between edge-triggered registers alone)
+     - 0.0 ps at a lockup latch (16.7 ps)
+     - 6.9 ps (21.8 ps)
+   * - Hold at FF (sign-off), top / tile
+     - 9.2 / 8.2 ps
+     - 11.6 / 9.2 ps
+   * - ``axil_clk`` against its ``clk`` partners, SS / FF (sign-off's parasitics)
+     - -58.6 / -61.1 ps
+     - -20.4 / -25.4 ps
+   * - Worst tile against the top's registers, SS / FF (sign-off's parasitics)
+     - +42.1 / +35.2 ps
+     - -15.8 / +19.2 ps
