@@ -8,10 +8,19 @@
 #   registers to the top's registers that exchange data with it.
 # Both are set again here on extracted parasitics, each to the number of
 # buffers that brings it nearest at the slow and the fast corner alike.
+# The open tools extract here, with the kit's via resistances, since the
+# layout tool's extraction leaves those out and read clk about 18 ps early.
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(OUT)/5_3_balance.spef
-foreach corner $corners { read_spef -corner $corner $::env(OUT)/5_3_balance.spef }
+# Parasitics of the routed layout by the open tools' extraction
+# (flow/extract.tcl), for every corner
+proc clock_parasitics {} {
+    write_def $::env(OUT)/5_3_balance.def
+    set ::env(DEF) $::env(OUT)/5_3_balance.def
+    set ::env(SPEF) $::env(OUT)/5_3_balance.spef
+    exec openroad -exit flow/extract.tcl > $::env(OUT)/5_3_balance_extract.log 2>@1
+    foreach corner $::corners { read_spef -corner $corner $::env(OUT)/5_3_balance.spef }
+}
+clock_parasitics
 
 source flow/atu_top/clock_alignment.tcl
 set block [ord::get_db_block]
@@ -109,9 +118,7 @@ if {$chain_change != 0 || [dict size $tile_changes]} {
         -droute_end_iter 64
 
     # Gaps as routed now
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(OUT)/5_3_balance.spef
-    foreach corner $corners { read_spef -corner $corner $::env(OUT)/5_3_balance.spef }
+    clock_parasitics
     foreach corner $corners {
         puts [format "axil_clk at %s: %+.1f ps from its clk partners, as routed" $corner \
             [expr {[mean_arrival axil_clk $corner] - [mean_arrival clk $corner $core_partners]}]]
