@@ -149,7 +149,7 @@ beside their pins.
 
 The statement of work estimates 30,000 cells in the top. Synthesis gives
 45,595, with the normalizer the largest unit, and the routed top holds about
-81,000 placed cells (80,816 in the release run), of which about 32,000 are
+81,000 placed cells (80,803 in the release run), of which about 32,000 are
 buffers put in by repair. Some 11,000 of those are for hold, most of them at
 the 2,304 stream inputs, whose budgets count from the mean clock arrival with
 the full 5% derate on both clock paths. About 18,400 are repeaters for

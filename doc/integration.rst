@@ -356,24 +356,18 @@ gates' test enables through a buffer tree in each level. Both modes hold it
 constant in the constraints, so its own paths are not timed, and the tester
 must change it only while both clocks are stopped.
 
-Not signed off
+Sign-off state
 --------------
 
-The release run of ``make signoff`` from a clean checkout of commit 7371a4b
-gave SIGNOFF PASS at both levels and passed 24 of its 26 project checks
-(README, Targets and results). One target check missed: ``axil_clk``
-reaches its registers 25.4 ps before ``clk`` reaches the registers they
-exchange data with at FF, against the 25 ps that the block allows itself.
-Sign-off times those paths with the actual arrivals and they are met, so
-the chip sees no timing miss, but the block does not count as signed off
-until one release run passes whole. The hand-off in that clone was built
-from the databases that the run signed, and its manifest found no file that
-differs from them.
+The release run of ``make signoff`` from a clean checkout of commit b119337
+gave SIGNOFF PASS at both levels and passed every project check (README,
+Targets and results). The hand-off was built from the databases that the
+run signed.
 
 Open for the hand-off itself:
 
 * The timing models differ from sign-off at the ports (see Port timing), and
   ``make handoff-check`` fails on that: the layout tool's port slacks differ
-  from sign-off's by up to 74 ps, while the models agree with the layout
-  tool within 1.3 ps.
+  from sign-off's, while the models agree with the layout tool within a few
+  ps.
 * The flow extracts once, and one SPEF serves every corner, as in sign-off.

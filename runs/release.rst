@@ -9,6 +9,59 @@ locked limits, with an empty build folder, an empty HOME and
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record``, so that sign-off wrote its
 figures into the clone's ``runs/signoff.csv``.
 
+Second run, commit b119337
+--------------------------
+
+After the routed clock step was moved to the open tools' extraction (commit
+b119337), the run took 84 minutes and every line passed::
+
+    signoff atu_tile               PASS     SIGNOFF PASS, setup 33.5 ps, hold 9.2 ps, IR 0.32%, power 17.8 mW
+    signoff atu_top                PASS     SIGNOFF PASS, setup 6.4 ps, hold 11.6 ps, IR 1.01%, power 184.1 mW
+    scan-shift                     PASS     scan-shift: 32 passed, 0 failed, shifted 8 tile and 8 top chains
+    flat-timing                    PASS     flat WNS setup 0.0 ps (func slow), hold 9.2 ps (func fast), flat-timing: 12 passed, 0 failed
+    ir-tiles                       PASS     ir_tiles: PASS: 8 instances, 2 rails
+    target alignment SS            PASS     axil_clk 552.1 ps at 66 registers, clk 548.8 ps at 81 partners, offset +3.3 ps, allowed 25
+    target insertion tree SS       PASS     tree leaves 174.8 to 201.4 ps for 8 tiles against the tile's own 191.8 ps, worst u_tile_7 -17.0 ps, allowed 25
+    target alignment FF            PASS     axil_clk 329.0 ps at 66 registers, clk 340.6 ps at 81 partners, offset -11.6 ps, allowed 25
+    target insertion tree FF       PASS     tree leaves 98.0 to 131.5 ps for 8 tiles against the tile's own 112.3 ps, worst u_tile_1 +19.2 ps, allowed 25
+    RELEASE PASS: 26 of 26 checks passed
+
+Its IR table per tile instance on VDD (mV at 1.25 times power, top + tile,
+and the sum in %); the README gives the worst of both rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - VDD top + tile (mV)
+     - VDD (%)
+   * - u_tile_0
+     - 7.53 + 3.21
+     - 1.534
+   * - u_tile_1
+     - 6.13 + 3.21
+     - 1.334
+   * - u_tile_2
+     - 6.56 + 3.21
+     - 1.396
+   * - u_tile_3
+     - 6.65 + 3.21
+     - 1.408
+   * - u_tile_4
+     - 6.54 + 3.21
+     - 1.392
+   * - u_tile_5
+     - 6.51 + 3.18
+     - 1.384
+   * - u_tile_6
+     - 6.24 + 3.21
+     - 1.350
+   * - u_tile_7
+     - 7.56 + 3.21
+     - 1.539
+
+``make handoff`` built every view in that clone afterwards.
+
 First run, commit 7371a4b
 -------------------------
 

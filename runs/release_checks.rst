@@ -206,3 +206,6 @@ The first whole release run, at commit 7371a4b, is in the run record
 Release runs. All the clock comparisons passed there except the alignment
 of ``axil_clk`` at FF (-25.4 ps against 25 ps); the tile insertion that the
 top assumed was within 1.0 ps of the tile's own at SS and 0.1 ps at FF.
+
+The second release run, at commit b119337, passed every line, the
+alignment of ``axil_clk`` at +3.3 ps at SS and -11.6 ps at FF.

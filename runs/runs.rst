@@ -130,3 +130,23 @@ detailed routing.
      - 0
      - 80,816 cells, 11,652 um2 in the spine rows
      - release
+   * - b119337
+     - atu_tile
+     - release run, SIGNOFF PASS
+     - +33.5
+     - 0
+     - +9.2 (FF)
+     - n/a
+     - 0
+     - 42,691 cells
+     - release
+   * - b119337
+     - atu_top
+     - release run, SIGNOFF PASS, every project check passed
+     - +6.4
+     - 0
+     - +11.6 (FF)
+     - n/a
+     - 0
+     - 80,803 cells
+     - release
