@@ -14,10 +14,12 @@ Views and corners
 -----------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff``, one
-folder a level, from each level's final database. ``build/handoff/MANIFEST.rst``
-lists every file with its size, SHA-256 and the stage that made it, and
-marks the files that are the same as those that sign-off read. The chip needs
-the ``atu_top`` folder. The tile's views serve flat timing of the block.
+folder a level, from each level's final database and from the parasitics
+that sign-off extracted of it, so the chip gets the extraction that was
+signed off. ``build/handoff/MANIFEST.rst`` lists every file with its size,
+SHA-256 and where it came from, and marks the files that are the same as
+those that sign-off read. The chip needs the ``atu_top`` folder. The tile's
+views serve flat timing of the block.
 
 .. list-table::
    :header-rows: 1
@@ -34,21 +36,25 @@ the ``atu_top`` folder. The tile's views serve flat timing of the block.
        over the whole outline
    * - Timing
      - ``atu_top_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - One timing model a corner, each written in a session of its own
+     - One timing model a corner, each written in a session of its own on
+       sign-off's extraction at that corner
    * - Netlist
      - ``atu_top.v``, ``atu_top.physical.v``
      - Routed netlist with the scan chains stitched, without and with fillers,
-       decaps, taps and supply connections
+       decaps, taps and supply connections. Both are written from the DEF that
+       sign-off read, and ``atu_top.v`` is the netlist that sign-off read.
    * - Parasitics
-     - ``atu_top.spef``
-     - One extraction of the routed layout, which serves every corner
+     - ``atu_top_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Sign-off's extraction of the routed layout at each corner. Sign-off
+       extracts once, so the three files are the same today.
    * - Constraints
      - ``atu_top.func.sdc``, ``atu_top.shift.sdc``, ``atu_top.final.sdc``
      - The block's constraints of each mode, and those that the flow wrote after
        routing
    * - Database
-     - ``atu_top.odb``
-     - The final database, for OpenROAD-based tools
+     - ``atu_top.def``, ``atu_top.odb``
+     - The final layout as DEF, which sign-off read and OpenROAD reads, and
+       the layout tool's own database of it, which OpenROAD cannot read
    * - Grid
      - ``grid/``
      - The grid script and its settings, a DEF of the supply pins and special
@@ -88,8 +94,9 @@ Clocks
 
 The chip's clock tree must reach the block's ``clk`` pin earlier than its own
 flops by the block's insertion delay, as the top does for its tiles. The
-top's sign-off run measured the mean arrival at the block's ``clk``
-registers as 516 ps at SS, 396 ps at TT and 328 ps at FF. Inside the block, a chain of buffers at the
+top's sign-off run of release 1.0 measured the mean arrival at the block's
+``clk`` registers, midway between early and late, as 554 ps at SS, 422 ps at
+TT and 347 ps at FF. Inside the block, a chain of buffers at the
 root of ``axil_clk`` balances its registers to those of ``clk`` (Granite-ATU
 floorplan, section Clocks), so the chip feeds both pins with the same latency.
 
@@ -154,9 +161,12 @@ Port timing
 -----------
 
 The budgets outside the block are the specification's input and output
-delays. They count from the mean clock arrival at the block's port registers,
-and the block keeps the rest of the period, less the 25 ps setup
-uncertainty. The minimum delay outside is 0 ps on every port.
+delays. They count from the mean clock arrival at the block's registers,
+midway between the early and the late arrival, and the block keeps the rest
+of the period, less the 25 ps setup uncertainty. The minimum delay outside is
+0 ps on every port. The chip's flops share no part of the block's own
+clock tree, so the 5% derate falls in full on the block's clock latency of a
+port path, with no common-path credit against the mean.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +203,10 @@ with 5 fF. In functional mode the chip must hold ``scan_en`` and every
 
 At the pins, measured from the edge at ``clk`` or ``axil_clk``, the timing
 models give the following for the worst port of each interface, with the
-derates in and no uncertainty. The figures are from ``make handoff-check``
-(run record Hand-off views).
+derates in, no uncertainty and an ideal transition at the clock pin (the
+models add the effect of the chip's own transition there). The figures are
+from ``make handoff-check`` at commit 60c5b96 with uncommitted changes (run
+record Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -205,50 +217,78 @@ derates in and no uncertainty. The figures are from ``make handoff-check``
      - Clock to output, latest at SS
      - Clock to output, earliest at FF
    * - Key and value inputs
-     - -118 ps
-     - 260 ps
+     - -154 ps
+     - 296 ps
      -
      -
    * - Query input, context TREADY
-     - -94 ps
-     - 261 ps
+     - -179 ps
+     - 286 ps
      -
      -
    * - Context output
      -
      -
-     - 877 ps
-     - 350 ps
+     - 891 ps
+     - 392 ps
    * - Stream TREADY outputs
      -
      -
-     - 768 ps
-     - 358 ps
+     - 851 ps
+     - 403 ps
    * - AXI4-Lite
-     - 50 ps
-     - 236 ps
-     - 977 ps
-     - 327 ps
+     - 32 ps
+     - 287 ps
+     - 1,066 ps
+     - 375 ps
    * - ``scan_out`` (functional mode)
      -
      -
-     - 784 ps
-     - 373 ps
+     - 831 ps
+     - 380 ps
 
 These figures include the block's own insertion delay. A context output,
-for example, changes 877 ps after the edge at the ``clk`` pin at SS. With the
-chip's tree reaching that pin 516 ps before its own flops, the output changes
-361 ps after the chip's edge, which leaves 833.3 - 361 - 25 = 447 ps outside,
-more than the 330 ps budget. In the same way a key input needs 260 ps of hold
-after the edge at the pin at FF. With the pin fed 328 ps early, that hold
-ends 68 ps before the chip's own edge, so data that the chip's flops launch
+for example, changes 891 ps after the edge at the ``clk`` pin at SS. With the
+chip's tree reaching that pin 554 ps before its own flops, the output changes
+336 ps after the chip's edge, which leaves 833.3 - 336 - 25 = 472 ps outside,
+more than the 330 ps budget. In the same way a key input needs 296 ps of hold
+after the edge at the pin at FF. With the pin fed 347 ps early, that hold
+ends 51 ps before the chip's own edge, so data that the chip's flops launch
 on that edge meets it.
 
-The models were written by the layout tool from the flow's extraction. At
-the ports its timing under sign-off's own constraints differs from
-sign-off's report by up to 27 ps at the inputs and 74 ps at the outputs (run
-record Hand-off views). The budgets above are what the block is signed off
-against, and the models' figures are estimates until that is resolved.
+Sign-off's report takes the reference register of each budget at the same
+derate as the data path, late for setup and early for hold. Against the mean
+that gives every output half the spread between the late and the early
+arrival (38 ps at SS and 22 ps at FF on ``clk``) more slack, and every input
+as much less. Counted from the mean, the outputs still meet their budgets,
+the worst with 117 ps (``s_axis_value_tready``, setup at SS) and 33 ps
+(``scan_out[0]``, hold at FF). The timing models follow the mean reading,
+because their arcs start at the clock pin and the chip's derate falls on
+their whole insertion delay.
+
+The models were written by the layout tool on sign-off's extraction. Under
+sign-off's constraints, with the output budgets counted from the mean, its
+port slacks agree with sign-off's report within 5 ps at every port of the
+tile and of the top in both modes and at every corner, except at three inputs
+of the top. There one or two cells on the path have two inputs on the same
+net, which the two timers delay differently. The models are the more
+pessimistic at all three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, check
+     - Sign-off
+     - Timing model's timer
+   * - ``s_axil_araddr[4]``, setup at SS
+     - 198.8 ps
+     - 191.9 ps
+   * - ``s_axil_wdata[4]``, hold at SS, TT and FF
+     - 89.9, 53.5 and 33.9 ps
+     - 52.7, 27.8 and 15.2 ps
+   * - ``s_axis_key_tlast``, hold at SS
+     - 47.4 ps
+     - 42.3 ps
 
 Power
 -----
@@ -264,7 +304,7 @@ two M9 straps of its net (``grid/bump_sources.toml``, which the hand-off
 checks equal to the sign-off configuration). Another bump pattern must be
 checked again for IR drop.
 
-The statement of work limits static IR drop to 3% per rail at 1.25 times
+The specification limits static IR drop to 3% per rail at 1.25 times
 power-virus power, in every tile instance and in the top. The sign-off limits
 share that out, at virus power, as 0.4% for a tile's own grid and 2.0% for
 the top from the bumps to the tile pins and its own cells, which is 2.4% or
@@ -366,8 +406,8 @@ run signed.
 
 Open for the hand-off itself:
 
-* The timing models differ from sign-off at the ports (see Port timing), and
-  ``make handoff-check`` fails on that: the layout tool's port slacks differ
-  from sign-off's, while the models agree with the layout tool within a few
-  ps.
-* The flow extracts once, and one SPEF serves every corner, as in sign-off.
+* ``make handoff-check`` fails at the three inputs above (see Port timing),
+  where the timing models differ from sign-off's report by 5.1 to 37.2 ps,
+  on the pessimistic side.
+* Sign-off extracts once, so the three corners' SPEF files are one
+  extraction.

@@ -9,9 +9,14 @@ include tools/handoff.mk
 
 HANDOFF_DIR := build/handoff
 HANDOFF_THREADS ?= 4
+HANDOFF_LEVELS := atu_tile atu_top
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_CORNER_ss := SS
+HANDOFF_CORNER_tt := TT
+HANDOFF_CORNER_ff := FF
 
-# Corner libraries, and the tile's own view at the same corner for the top
+# Corner libraries, and the tile's own view at the same corner for the top.
+# The top takes the tile's final views, which the top's sign-off read.
 HANDOFF_LIBS_ss := $(LIB_FILES)
 HANDOFF_LIBS_tt := $(TYPICAL_LIB_FILES)
 HANDOFF_LIBS_ff := $(FAST_LIB_FILES)
@@ -22,8 +27,14 @@ HANDOFF_MACRO_LIBS_atu_top_ss := $(HANDOFF_TILE_VIEWS)/atu_tile.lib
 HANDOFF_MACRO_LIBS_atu_top_tt := $(HANDOFF_TILE_VIEWS)/atu_tile_typical.lib
 HANDOFF_MACRO_LIBS_atu_top_ff := $(HANDOFF_TILE_VIEWS)/atu_tile_fast.lib
 
-HANDOFF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS) \
-    PHYSICAL_CELLS="$(FILL_CELLS) $(TAP_CELL)"
+# Parasitics that sign-off extracted, one file a corner. The views, the
+# hand-off SPEF and the read-back all take these.
+HANDOFF_SIGNOFF := build/signoff
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval HANDOFF_SPEF_$(level)_$(corner) ?= $(HANDOFF_SIGNOFF)/$(level)/parasitics/$(HANDOFF_CORNER_$(corner)).spef)))
+
+HANDOFF_PHYSICAL_CELLS := $(FILL_CELLS) $(TAP_CELL)
+HANDOFF_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(HANDOFF_THREADS)
 
 # IR reports per tile instance, from make ir-tiles. They may be absent, and
 # the manifest then lists them as not built.
@@ -53,16 +64,20 @@ endef
 define handoff_views
 	$(call layout,scripts/handoff_views.tcl,$(HANDOFF_DIR)/$(1)/logs/views_$(2).log,$(HANDOFF_ENV) LEVEL=$(1) CORNER=$(2) \
 	    CORNER_LIBS="$(HANDOFF_LIBS_$(2))" MACRO_LEFS="$(HANDOFF_MACRO_LEFS_$(1))" MACRO_LIBS="$(HANDOFF_MACRO_LIBS_$(1)_$(2))" \
-	    DATABASE=build/$(1)/6_final.odb SPEF=build/$(1)/6_final.spef SDC=$(HANDOFF_DIR)/$(1)/$(1).view.sdc OUT_DIR=$(HANDOFF_DIR)/$(1))
-	$(call handoff_made,$(1)/$(1)_$(2).lib,scripts/handoff_views.tcl at $(2) (make handoff$(comma) $(1)/logs/views_$(2).log))
+	    DATABASE=build/$(1)/6_final.odb SPEF=$(HANDOFF_SPEF_$(1)_$(2)) SDC=$(HANDOFF_DIR)/$(1)/$(1).view.sdc OUT_DIR=$(HANDOFF_DIR)/$(1))
+	$(call handoff_made,$(1)/$(1)_$(2).lib,scripts/handoff_views.tcl at $(2) with $(HANDOFF_SPEF_$(1)_$(2)) (make handoff$(comma) $(1)/logs/views_$(2).log))
+	$(call handoff_copy,$(HANDOFF_SPEF_$(1)_$(2)),$(1)/$(1)_$(2).spef,extraction by sign-off at $(2))
 
 endef
 
-.PHONY: handoff handoff-start handoff-atu_tile handoff-atu_top handoff-common handoff-check handoff-picture
+.PHONY: handoff handoff-start handoff-atu_tile handoff-atu_top handoff-common handoff-check \
+    handoff-check-atu_tile handoff-check-atu_top handoff-picture
 
 handoff: handoff-atu_tile handoff-atu_top handoff-common
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --sources $(HANDOFF_DIR)/sources.tsv \
-	    --signoff build/signoff/atu_tile/report.json build/signoff/atu_top/report.json \
+	    --signoff $(HANDOFF_SIGNOFF)/atu_tile/report.json $(HANDOFF_SIGNOFF)/atu_top/report.json \
+	    --signed-outputs $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF)/$(level)/layout/final.v \
+	        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_$(level)_$(corner)))) \
 	    --not-built $(filter-out $(wildcard $(HANDOFF_IR)),$(HANDOFF_IR)) --output $(HANDOFF_DIR)/MANIFEST.rst
 
 handoff-start:
@@ -70,21 +85,29 @@ handoff-start:
 	@: > $(HANDOFF_DIR)/sources.tsv
 
 handoff-atu_tile handoff-atu_top: handoff-%: handoff-start
-	@for file in build/$*/6_final.odb build/$*/6_final.spef build/$*/6_final.def constraints/$*.func.sdc \
+	@for file in build/$*/6_final.odb build/$*/6_final.def constraints/$*.func.sdc \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF_$*_$(corner))) \
 	    $(HANDOFF_MACRO_LEFS_$*) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MACRO_LIBS_$*_$(corner))); do \
 	    test -f $$file || { echo "FAIL handoff: missing $$file"; exit 1; }; done
 	mkdir -p $(HANDOFF_DIR)/$*/logs $(HANDOFF_DIR)/$*/grid
 
-	# Liberty at each corner in a session of its own, with the abstract and netlists beside the slow one
+	# Liberty at each corner in a session of its own, on sign-off's extraction at that corner
 	grep -v '^set_driving_cell' constraints/$*.func.sdc > $(HANDOFF_DIR)/$*/$*.view.sdc
 	$(call handoff_made,$*/$*.view.sdc,constraints/$*.func.sdc without set_driving_cell (make handoff))
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views,$*,$(corner)))
-	$(foreach file,$*.lef $*.v $*.physical.v,$(call handoff_made,$*/$(file),scripts/handoff_views.tcl at ss (make handoff$(comma) $*/logs/views_ss.log)))
+	$(call handoff_made,$*/$*.lef,scripts/handoff_views.tcl at ss (make handoff$(comma) $*/logs/views_ss.log))
 
-	# Layout, database, parasitics and constraints of the final stage
+	# Netlists from the DEF that sign-off read, written as sign-off wrote its own
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(HANDOFF_MACRO_LEFS_$*)" DEF=build/$*/6_final.def \
+	    PHYSICAL_CELLS="$(HANDOFF_PHYSICAL_CELLS)" OUT=$(HANDOFF_DIR)/$*/$* \
+	    openroad -no_splash -threads 1 -exit scripts/handoff_netlist.tcl > $(HANDOFF_DIR)/$*/logs/netlist.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$*/logs/netlist.log; exit 1; }
+	$(foreach file,$*.v $*.physical.v,$(call handoff_made,$*/$(file),scripts/handoff_netlist.tcl from build/$*/6_final.def (make handoff$(comma) $*/logs/netlist.log)))
+
+	# Layout, database and constraints of the final stage
 	$(call handoff_copy,build/$*/6_final.gds,$*/$*.gds,make $*: stage gds (build/$*/6_final_gds.log))
+	$(call handoff_copy,build/$*/6_final.def,$*/$*.def,make $*: stage final (build/$*/6_final.log)$(comma) the layout that sign-off read)
 	$(call handoff_copy,build/$*/6_final.odb,$*/$*.odb,make $*: stage final (build/$*/6_final.log))
-	$(call handoff_copy,build/$*/6_final.spef,$*/$*.spef,make $*: stage final (build/$*/6_final.log)$(comma) one extraction for every corner)
 	$(call handoff_copy,build/$*/6_final.sdc,$*/$*.final.sdc,make $*: stage final (build/$*/6_final.log))
 	$(call handoff_copy,constraints/$*.func.sdc,$*/$*.func.sdc,repository)
 	$(call handoff_copy,constraints/$*.shift.sdc,$*/$*.shift.sdc,repository)
@@ -111,47 +134,62 @@ handoff-common: handoff-start handoff-atu_top
 	# IR reports per tile instance, where make ir-tiles has written them
 	$(foreach file,$(wildcard $(HANDOFF_IR)),$(call handoff_copy,$(file),ir/$(notdir $(file)),make ir-tiles))
 
-# Read-back of the top's views against its layout and its sign-off figures
-HANDOFF_LEF ?= $(HANDOFF_DIR)/atu_top/atu_top.lef
-HANDOFF_LIB_SS ?= $(HANDOFF_DIR)/atu_top/atu_top_ss.lib
-HANDOFF_LIB_FF ?= $(HANDOFF_DIR)/atu_top/atu_top_ff.lib
-HANDOFF_TIMING ?= build/signoff/atu_top/timing/func
+# Read-back of both levels' views against their layouts and sign-off figures.
+# Each view can be swapped for another file to see the check fail.
+$(foreach level,$(HANDOFF_LEVELS),\
+    $(eval HANDOFF_LEF_$(level) ?= $(HANDOFF_DIR)/$(level)/$(level).lef)\
+    $(eval HANDOFF_NETLIST_$(level) ?= $(HANDOFF_DIR)/$(level)/$(level).v)\
+    $(eval HANDOFF_PHYSICAL_NETLIST_$(level) ?= $(HANDOFF_DIR)/$(level)/$(level).physical.v)\
+    $(foreach corner,$(HANDOFF_CORNERS),$(eval HANDOFF_LIB_$(level)_$(corner) ?= $(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib)))
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+HANDOFF_MODES := func shift
 HANDOFF_PORT_TOLERANCE_PS ?= 5
 HANDOFF_PIN_TOLERANCE_UM ?= 0.001
+HANDOFF_UNTIMED_PORTS_atu_top := clk axil_clk rst_n axil_rst_n scan_en
+HANDOFF_UNTIMED_PORTS_atu_tile := clk scan_en
 
-# $(call port_probe,CORNER,MODE,SDC)
+# $(call port_probe,LEVEL,CORNER,MODE,SDC,SIGNOFF_FACTS)
 define port_probe
-	$(call layout,scripts/handoff_port_probe.tcl,$(HANDOFF_CHECK_DIR)/probe_$(2)_$(1).log,$(HANDOFF_ENV) MODE=$(2) \
-	    CORNER_LIBS="$(HANDOFF_LIBS_$(1))" MACRO_LEFS="$(HANDOFF_MACRO_LEFS_atu_top)" MACRO_LIBS="$(HANDOFF_MACRO_LIBS_atu_top_$(1))" \
-	    DATABASE=build/atu_top/6_final.odb SPEF=build/atu_top/6_final.spef SDC=$(3) DERATE_SDC=$(HANDOFF_CHECK_DIR)/derates.sdc \
-	    OUT=$(HANDOFF_CHECK_DIR)/ports_$(2)_$(1).tsv)
+	$(call layout,scripts/handoff_port_probe.tcl,$(HANDOFF_CHECK_DIR)/$(1)/probe_$(3)_$(2).log,$(HANDOFF_ENV) MODE=$(if $(strip $(5)),signoff,view) \
+	    CORNER_LIBS="$(HANDOFF_LIBS_$(2))" MACRO_LEFS="$(HANDOFF_MACRO_LEFS_$(1))" MACRO_LIBS="$(HANDOFF_MACRO_LIBS_$(1)_$(2))" \
+	    DATABASE=build/$(1)/6_final.odb SPEF=$(HANDOFF_SPEF_$(1)_$(2)) SDC=$(strip $(4)) FACTS=$(strip $(5)) DERATE_SDC=$(HANDOFF_CHECK_DIR)/$(1)/derates.sdc \
+	    UNTIMED_PORTS="$(HANDOFF_UNTIMED_PORTS_$(1))" AXIL_PORTS="s_axil_*" OUT=$(HANDOFF_CHECK_DIR)/$(1)/ports_$(3)_$(2).tsv)
 
 endef
 
-handoff-check:
-	@for file in $(HANDOFF_LEF) $(HANDOFF_LIB_SS) $(HANDOFF_LIB_FF) $(HANDOFF_DIR)/atu_top/atu_top.view.sdc \
-	    build/atu_top/6_final.def build/atu_top/6_final.odb build/atu_top/6_final.spef \
-	    $(HANDOFF_TIMING)/SS/sta.tsv $(HANDOFF_TIMING)/FF/sta.tsv $(HANDOFF_TIMING)/SS/effective.sdc $(HANDOFF_TIMING)/FF/effective.sdc; do \
+handoff-check: handoff-check-atu_tile handoff-check-atu_top
+
+handoff-check-atu_tile handoff-check-atu_top: handoff-check-%:
+	@for file in $(HANDOFF_LEF_$*) $(HANDOFF_NETLIST_$*) $(HANDOFF_PHYSICAL_NETLIST_$*) $(HANDOFF_DIR)/$*/$*.view.sdc \
+	    build/$*/6_final.def build/$*/6_final.odb $(HANDOFF_SIGNOFF)/$*/layout/final.v $(HANDOFF_SIGNOFF)/$*/layout/final.pg.v \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIB_$*_$(corner)) $(HANDOFF_SPEF_$*_$(corner)) \
+	        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SIGNOFF)/$*/timing/$(mode)/$(HANDOFF_CORNER_$(corner))/sta.tsv \
+	            $(HANDOFF_SIGNOFF)/$*/timing/$(mode)/$(HANDOFF_CORNER_$(corner))/effective.sdc)); do \
 	    test -f $$file || { echo "FAIL handoff-check: missing $$file"; exit 1; }; done
-	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	rm -rf $(HANDOFF_CHECK_DIR)/$* && mkdir -p $(HANDOFF_CHECK_DIR)/$*
+
+	# Netlists against those that sign-off wrote from the same DEF and read
+	python3 scripts/handoff_netlist_compare.py $(HANDOFF_NETLIST_$*) $(HANDOFF_SIGNOFF)/$*/layout/final.v \
+	    --output $(HANDOFF_CHECK_DIR)/$*/netlist_compare.txt
+	python3 scripts/handoff_netlist_compare.py $(HANDOFF_PHYSICAL_NETLIST_$*) $(HANDOFF_SIGNOFF)/$*/layout/final.pg.v \
+	    --physical-cells $(HANDOFF_PHYSICAL_CELLS) --output $(HANDOFF_CHECK_DIR)/$*/physical_netlist_compare.txt
 
 	# Abstract read into an empty database, against the layout
-	$(call layout,scripts/handoff_lef_check.tcl,$(HANDOFF_CHECK_DIR)/lef_check.log,TECH_LEF=$(TECH_LEF) LEF=$(HANDOFF_LEF) MACRO=atu_top OUT=$(HANDOFF_CHECK_DIR)/lef_shapes.tsv)
-	python3 scripts/handoff_lef_compare.py $(HANDOFF_CHECK_DIR)/lef_shapes.tsv build/atu_top/6_final.def \
-	    --tolerance-um $(HANDOFF_PIN_TOLERANCE_UM) --output $(HANDOFF_CHECK_DIR)/lef_compare.txt
+	$(call layout,scripts/handoff_lef_check.tcl,$(HANDOFF_CHECK_DIR)/$*/lef_check.log,TECH_LEF=$(TECH_LEF) LEF=$(HANDOFF_LEF_$*) MACRO=$* OUT=$(HANDOFF_CHECK_DIR)/$*/lef_shapes.tsv)
+	python3 scripts/handoff_lef_compare.py $(HANDOFF_CHECK_DIR)/$*/lef_shapes.tsv build/$*/6_final.def \
+	    --tolerance-um $(HANDOFF_PIN_TOLERANCE_UM) --output $(HANDOFF_CHECK_DIR)/$*/lef_compare.txt
 
-	# Port timing: the view's constraints with budgets from the clock pin, and sign-off's own
-	grep '^set_timing_derate' constraints/atu_top.func.sdc > $(HANDOFF_CHECK_DIR)/derates.sdc
-	$(call port_probe,ss,view,$(HANDOFF_DIR)/atu_top/atu_top.view.sdc)
-	$(call port_probe,ff,view,$(HANDOFF_DIR)/atu_top/atu_top.view.sdc)
-	$(call port_probe,ss,signoff,$(HANDOFF_TIMING)/SS/effective.sdc)
-	$(call port_probe,ff,signoff,$(HANDOFF_TIMING)/FF/effective.sdc)
-	python3 scripts/handoff_port_timing.py --liberty $(HANDOFF_LIB_SS) $(HANDOFF_LIB_FF) \
-	    --view-probe $(HANDOFF_CHECK_DIR)/ports_view_ss.tsv $(HANDOFF_CHECK_DIR)/ports_view_ff.tsv \
-	    --signoff-probe $(HANDOFF_CHECK_DIR)/ports_signoff_ss.tsv $(HANDOFF_CHECK_DIR)/ports_signoff_ff.tsv \
-	    --timing $(HANDOFF_TIMING) $(LIBERTY_EARLY_OPTION) --tolerance-ps $(HANDOFF_PORT_TOLERANCE_PS) \
-	    --output $(HANDOFF_CHECK_DIR)/port_timing.txt
+	# Port timing: the view's constraints with budgets from the clock pin, and sign-off's own in each mode
+	grep '^set_timing_derate' constraints/$*.func.sdc > $(HANDOFF_CHECK_DIR)/$*/derates.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),$(call port_probe,$*,$(corner),view,$(HANDOFF_DIR)/$*/$*.view.sdc,))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call port_probe,$*,$(corner),$(mode),\
+	    $(HANDOFF_SIGNOFF)/$*/timing/$(mode)/$(HANDOFF_CORNER_$(corner))/effective.sdc,$(HANDOFF_SIGNOFF)/$*/timing/$(mode)/$(HANDOFF_CORNER_$(corner))/sta.tsv)))
+	python3 scripts/handoff_port_timing.py --level $* --corners $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CORNER_$(corner))) \
+	    --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIB_$*_$(corner))) \
+	    --view-probe $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/$*/ports_view_$(corner).tsv) \
+	    $(foreach mode,$(HANDOFF_MODES),--signoff $(mode) $(HANDOFF_SIGNOFF)/$*/timing/$(mode) \
+	        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/$*/ports_$(mode)_$(corner).tsv)) \
+	    $(LIBERTY_EARLY_OPTION) --tolerance-ps $(HANDOFF_PORT_TOLERANCE_PS) --output $(HANDOFF_CHECK_DIR)/$*/port_timing.txt
 
 # Close view of the routed top, where tile 0's key wires cross the spine to
 # its pins. M7 is hidden along with the power layers M8 and M9,

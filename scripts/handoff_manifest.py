@@ -13,17 +13,21 @@ NOTES = """\
 Notes
 -----
 
-* Parasitics: the flow extracts once, with the kit's ``rcx_patterns.rules``,
-  so each level has one SPEF. It serves the SS, TT and FF timing alike.
-  Sign-off makes its own extraction, which differs from this one (run
-  record Hand-off views).
+* Parasitics: ``LEVEL_ss.spef``, ``_tt.spef`` and ``_ff.spef`` are the
+  extractions that sign-off made of each level at SS, TT and FF
+  (``build/signoff/LEVEL/parasitics``), and each timing view was written on
+  the extraction of its own corner. Sign-off extracts once with the kit's
+  ``rcx_patterns.rules``, so the three files of a level are the same today.
 * Liberty: each corner was written in a session of its own with only that
-  corner's cell libraries loaded (and, for the top, the tile's view at the
-  same corner), from the functional constraints without ``set_driving_cell``
-  (``LEVEL.view.sdc``). Each arc has an early and a late copy. Delay arcs
-  leave out the 5% on-chip variation, and setup and hold arcs include it.
-* Netlists: ``LEVEL.v`` has no fillers, decaps or taps. ``LEVEL.physical.v``
-  has every cell and the VDD and VSS connections.
+  corner's cell libraries loaded (and, for the top, the tile's final view at
+  the same corner, which the top's sign-off read), from the functional
+  constraints without ``set_driving_cell`` (``LEVEL.view.sdc``). Each arc has
+  an early and a late copy. Delay arcs leave out the 5% on-chip variation,
+  and setup and hold arcs include it.
+* Netlists: ``LEVEL.v`` and ``LEVEL.physical.v`` were written from the DEF
+  that sign-off read. ``LEVEL.v`` has no fillers, decaps or taps and is the
+  netlist that sign-off wrote and read. ``LEVEL.physical.v`` has every cell
+  and the VDD and VSS connections.
 * Grid: ``grid/power_grid.tcl`` is the grid script of the level, with its
   settings in ``grid/config.mk`` (``PDN_*``). ``grid/LEVEL.grid.def`` holds the
   supply pins, vias and special nets of the final layout.
@@ -64,6 +68,8 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--sources", required=True)
     parser.add_argument("--signoff", nargs="+", required=True, help="sign-off report.json of each level")
+    parser.add_argument("--signed-outputs", nargs="*", default=[],
+                        help="files that sign-off wrote and read, such as its netlists and extractions")
     parser.add_argument("--not-built", nargs="*", default=[])
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -83,6 +89,12 @@ def main():
             signed[path] = (digest, report["name"])
 
     by_digest = {digest: path for path, (digest, _) in signed.items()}
+    written = {}
+    for path in arguments.signed_outputs:
+        if not Path(path).is_file():
+            sys.exit(f"FAIL manifest: missing {path}")
+        written[path] = sha256(path)
+    written_by_digest = {digest: path for path, digest in written.items()}
     skipped = {Path(arguments.output).resolve(), Path(arguments.sources).resolve()}
     files = sorted(path for path in folder.rglob("*") if path.is_file() and path.resolve() not in skipped)
     rows = []
@@ -102,6 +114,14 @@ def main():
         digest = sha256(path)
         if name in origin and not origin[name][0] and digest in by_digest:
             made_by += f"; identical to {by_digest[digest]}, which sign-off read"
+        elif name in origin and not origin[name][0] and digest in written_by_digest:
+            made_by += f"; identical to {written_by_digest[digest]}, which sign-off wrote and read"
+        elif name in origin and origin[name][0] in written:
+            if written[origin[name][0]] == digest:
+                made_by += "; the file that sign-off wrote and read"
+            else:
+                made_by += "; DIFFERS from the file that sign-off wrote"
+                differing.append(name)
         elif name in origin and origin[name][0] in signed:
             signed_digest, level = signed[origin[name][0]]
             if signed_digest == digest:

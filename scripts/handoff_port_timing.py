@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Port timing of the top's Liberty views against its sign-off figures."""
+"""Port timing of one level's Liberty views against its layout and its sign-off figures."""
 
 import argparse
 import bisect
@@ -115,16 +115,20 @@ def liberty_arcs(path, early_group):
 
 
 def signoff_slacks(path):
-    """Slack in ps at each port and each endpoint of one sign-off corner, the clock uncertainties and periods."""
+    """Slack in ps at each port and each endpoint of one sign-off corner, the clock uncertainties,
+    periods and the mean arrival at each reference register."""
     slacks = {}
     endpoints = {}
     uncertainty = {}
     periods = {}
+    means = {}
     with open(path) as handle:
         for line in handle:
             field = line.rstrip("\n").split("\t")
             if field[0] == "clock":
                 periods[field[1]] = float(field[2]) * 1000
+            elif field[0] == "reference":
+                means[field[2]] = float(field[3]) * 1000
             elif field[0] == "sdc" and field[1] == "set_clock_uncertainty":
                 uncertainty[(field[4], field[2].lstrip("-"))] = float(field[3]) * 1000
             elif field[0] != "slack":
@@ -135,60 +139,78 @@ def signoff_slacks(path):
                 endpoints[(field[5], field[1])] = (field[6], float(field[4]) * 1000)
     if not slacks or not endpoints or not periods:
         raise SystemExit(f"FAIL {path}: no port or endpoint slacks, or no clocks")
-    return slacks, endpoints, uncertainty, periods
+    return slacks, endpoints, uncertainty, periods, means
 
 
-def probe_slacks(path, scale):
-    """Slack in ps at each port, its direction, and each input's worst endpoint, from scripts/handoff_port_probe.tcl."""
-    slacks = {}
-    directions = {}
-    ends = {}
-    for line in Path(path).read_text().splitlines():
-        field = line.split("\t")
-        if field[0] != "port" or len(field) != 7:
-            raise SystemExit(f"FAIL {path}: unparsed line {line!r}")
-        directions[field[1]] = field[2]
-        for bound, value, end in (("max", field[3], field[5]), ("min", field[4], field[6])):
-            if value not in ("INF", "-INF"):
-                slacks[(field[1], bound)] = float(value) * scale
-            if end != "-":
-                ends[(field[1], bound)] = end
-    if not slacks:
-        raise SystemExit(f"FAIL {path}: no port slacks")
-    return slacks, directions, ends
+class Probe:
+    """Port slacks in ps from scripts/handoff_port_probe.tcl, each input's worst endpoint, each
+    output's reference register, and the late and early arrival there."""
+
+    def __init__(self, path, scale):
+        self.slacks = {}
+        self.directions = {}
+        self.ends = {}
+        self.references = {}
+        self.arrivals = {}
+        for line in Path(path).read_text().splitlines():
+            field = line.split("\t")
+            if field[0] == "port" and len(field) == 8:
+                self.directions[field[1]] = field[2]
+                for bound, value, end in (("max", field[3], field[5]), ("min", field[4], field[6])):
+                    if value not in ("INF", "-INF"):
+                        self.slacks[(field[1], bound)] = float(value) * scale
+                    if end != "-":
+                        self.ends[(field[1], bound)] = end
+                if field[7] != "-":
+                    self.references[field[1]] = field[7]
+            elif field[0] == "reference" and len(field) == 4:
+                self.arrivals[field[1]] = (float(field[2]) * scale, float(field[3]) * scale)
+            else:
+                raise SystemExit(f"FAIL {path}: unparsed line {line!r}")
+        if not self.slacks:
+            raise SystemExit(f"FAIL {path}: no port slacks")
 
 
-GROUPS = [
-    ("key stream in", r"s_axis_key_t(data|user|last|valid)"),
-    ("key stream ready", r"s_axis_key_tready"),
-    ("value stream in", r"s_axis_value_t(data|user|last|valid)"),
-    ("value stream ready", r"s_axis_value_tready"),
-    ("query stream in", r"s_axis_query_t(data|last|valid)"),
-    ("query stream ready", r"s_axis_query_tready"),
-    ("context stream out", r"m_axis_ctx_t(data|last|valid)"),
-    ("context stream ready", r"m_axis_ctx_tready"),
-    ("AXI4-Lite in", r"s_axil_(aw|w|ar)(addr|data|strb|valid)|s_axil_(b|r)ready"),
-    ("AXI4-Lite out", r"s_axil_(aw|w|ar)ready|s_axil_(b|r)(valid|resp)|s_axil_rdata"),
-    ("scan out", r"scan_out"),
-]
-
-
-def group_of(port):
-    base = port.split("[")[0]
-    for name, pattern in GROUPS:
-        if re.fullmatch(pattern, base):
-            return name
-    return "other"
+GROUPS = {
+    "atu_top": [
+        ("key stream in", r"s_axis_key_t(data|user|last|valid)"),
+        ("key stream ready", r"s_axis_key_tready"),
+        ("value stream in", r"s_axis_value_t(data|user|last|valid)"),
+        ("value stream ready", r"s_axis_value_tready"),
+        ("query stream in", r"s_axis_query_t(data|last|valid)"),
+        ("query stream ready", r"s_axis_query_tready"),
+        ("context stream out", r"m_axis_ctx_t(data|last|valid)"),
+        ("context stream ready", r"m_axis_ctx_tready"),
+        ("AXI4-Lite in", r"s_axil_(aw|w|ar)(addr|data|strb|valid)|s_axil_(b|r)ready"),
+        ("AXI4-Lite out", r"s_axil_(aw|w|ar)ready|s_axil_(b|r)(valid|resp)|s_axil_rdata"),
+        ("scan in", r"scan_in"),
+        ("scan out", r"scan_out"),
+    ],
+    "atu_tile": [
+        ("job control in", r"rst_n|job_start"),
+        ("key slice in", r"key_\w+"),
+        ("value slice in", r"val_\w+"),
+        ("table write in", r"tbl_\w+"),
+        ("readout in", r"rd_sel|rd_addr"),
+        ("readout out", r"rd_data"),
+        ("status out", r"busy|score_ready"),
+        ("scan in", r"scan_in"),
+        ("scan out", r"scan_out"),
+    ],
+}
+CHECKS = (("max", "setup"), ("min", "hold"))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--liberty", nargs=2, metavar=("SS", "FF"), required=True)
-    parser.add_argument("--view-probe", nargs=2, metavar=("SS", "FF"), required=True,
-                        help="port slacks under the view's constraints, budgets from the clock pin (ps)")
-    parser.add_argument("--signoff-probe", nargs=2, metavar=("SS", "FF"), required=True,
-                        help="port slacks under sign-off's constraints in the layout tool (ns)")
-    parser.add_argument("--timing", required=True, help="sign-off timing folder of the func mode")
+    parser.add_argument("--level", choices=sorted(GROUPS), required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="the level's Liberty view at each corner")
+    parser.add_argument("--view-probe", nargs="+", required=True,
+                        help="port slacks under the view's constraints, budgets from the clock pin (ps), at each corner")
+    parser.add_argument("--signoff", nargs="+", action="append", required=True, metavar="MODE TIMING PROBE",
+                        help="a mode, its sign-off timing folder, and the layout tool's port slacks under sign-off's"
+                             " constraints at each corner (ns)")
     parser.add_argument("--early-group", help="attribute that marks the early copy of each arc")
     parser.add_argument("--load-ff", type=float, default=5.0)
     parser.add_argument("--derate", type=float, default=0.05,
@@ -196,6 +218,20 @@ def main():
     parser.add_argument("--tolerance-ps", type=float, default=5.0)
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
+    corners = arguments.corners
+    if len(arguments.liberty) != len(corners) or len(arguments.view_probe) != len(corners):
+        parser.error("give one Liberty view and one view probe per corner")
+    for entry in arguments.signoff:
+        if len(entry) != 2 + len(corners):
+            parser.error(f"--signoff {entry[0]}: give the timing folder and one probe per corner")
+    groups_of = GROUPS[arguments.level]
+
+    def group_of(port):
+        base = port.split("[")[0]
+        for name, pattern in groups_of:
+            if re.fullmatch(pattern, base):
+                return name
+        return "other"
 
     lines = []
     failures = []
@@ -206,38 +242,38 @@ def main():
     def verdict(worst):
         return "ok" if worst <= arguments.tolerance_ps else "MISMATCH"
 
-    say(f"Port timing of the top's Liberty views, tolerance {arguments.tolerance_ps:g} ps")
+    say(f"Port timing of {arguments.level}'s Liberty views, tolerance {arguments.tolerance_ps:g} ps")
     say()
     say("Liberty against the layout under the view's own constraints, each budget 0 from the clock pin,")
     say(f"ideal transitions and {arguments.load_ff:g} fF beyond each output pin's own capacitance, as the views")
-    say("were written (setup at SS, hold at FF). The views leave the on-chip variation out of their")
-    say(f"clock-to-output arcs for the user to apply, so these are compared with {arguments.derate:.0%} added (late) or")
-    say("taken off (early). Setup and hold arcs include it and leave out the clock uncertainty.")
+    say("were written. The views leave the on-chip variation out of their clock-to-output arcs for the")
+    say(f"user to apply, so these are compared with {arguments.derate:.0%} added (late) or taken off (early).")
+    say("Setup and hold arcs include it and leave out the clock uncertainty.")
     say()
-    header = (f"{'Group':22} {'Corner':6} {'Figure':16} {'Ports':>5} {'Worst port':26} "
-              f"{'Liberty':>8} {'Layout':>8} {'Diff':>7}  Result")
-    say(header)
-    corners = (("SS", "max", "setup", 0), ("FF", "min", "hold", 1))
+    say(f"{'Group':22} {'Corner':6} {'Figure':22} {'Ports':>5} {'Worst port':26} "
+        f"{'Liberty':>8} {'Layout':>8} {'Diff':>7}  Result")
+    func_timing = Path(arguments.signoff[0][1])
     figures = {}
-    for corner, bound, check, index in corners:
+    for index, corner in enumerate(corners):
         arcs = liberty_arcs(arguments.liberty[index], arguments.early_group)
-        slacks, directions, _ = probe_slacks(arguments.view_probe[index], 1.0)
-        _, _, uncertainty, periods = signoff_slacks(Path(arguments.timing) / corner / "sta.tsv")
+        probe = Probe(arguments.view_probe[index], 1.0)
+        _, _, uncertainty, periods, _ = signoff_slacks(func_timing / corner / "sta.tsv")
         groups = defaultdict(list)
         missing = []
-        for (port, slack_bound), slack in slacks.items():
-            if slack_bound != bound or group_of(port) == "other":
+        for (port, bound), slack in probe.slacks.items():
+            if group_of(port) == "other":
                 continue
+            check = dict(CHECKS)[bound]
             clock = "axil_clk" if port.startswith("s_axil_") else "clk"
             margin = uncertainty.get((clock, check), 0.0)
-            if directions[port] == "output":
+            if probe.directions[port] == "output":
                 kind = "clock_to_output_late" if check == "setup" else "clock_to_output_early"
                 # The view counts the port's own wire into the load of its output pins
                 point = {"input_net_transition": 0.0,
                          "total_output_net_capacitance": arcs[(port, "capacitance", "")] + arguments.load_ff}
                 layout = periods[clock] - margin - slack if check == "setup" else slack + margin
                 pick = max if check == "setup" else min
-                label = "clock to output"
+                label = "clock to output, " + ("late" if check == "setup" else "early")
             else:
                 kind = check
                 point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
@@ -250,17 +286,17 @@ def main():
                 missing.append(f"{corner} {label} {port}")
                 continue
             value = pick(pick(rise.at(point), fall.at(point)) for rise, fall in tables)
-            if directions[port] == "output":
+            if probe.directions[port] == "output":
                 value *= 1 + arguments.derate if check == "setup" else 1 - arguments.derate
             groups[(group_of(port), label)].append((abs(value - layout), port, value, layout))
         for (group, label), entries in sorted(groups.items()):
             values = [entry[2] for entry in entries]
-            figures[(group, corner, label)] = (min(values) if label == "clock to output" and check == "hold" else max(values), len(values))
+            figures[(group, corner, label)] = (min(values) if label.endswith("early") else max(values), len(values))
             worst = max(entries)
             result = verdict(worst[0])
             if result != "ok":
                 failures.append(f"view {group} {corner} {label}: {worst[1]} Liberty {worst[2]:.1f} ps, layout {worst[3]:.1f} ps")
-            say(f"{group:22} {corner:6} {label:16} {len(entries):5d} {worst[1]:26} "
+            say(f"{group:22} {corner:6} {label:22} {len(entries):5d} {worst[1]:26} "
                 f"{worst[2]:8.1f} {worst[3]:8.1f} {worst[2] - worst[3]:7.1f}  {result}")
         if missing:
             failures.append(f"{len(missing)} port figures at {corner} have no Liberty arc, first {missing[0]}")
@@ -269,54 +305,85 @@ def main():
     say()
 
     say("Boundary figures of the views at the clock pin, worst port of each group, with the on-chip")
-    say("variation in every figure and no clock uncertainty (setup and clock to output at SS, the")
-    say("latest; hold and clock to output at FF, the earliest clock to output)")
+    say("variation in every figure and no clock uncertainty (the latest setup, hold and late clock to")
+    say("output, and the earliest early clock to output)")
     say()
-    say(f"{'Group':22} {'Corner':6} {'Figure':16} {'Ports':>5} {'ps':>8}")
-    for (group, corner, label), (value, count) in sorted(figures.items()):
-        say(f"{group:22} {corner:6} {label:16} {count:5d} {value:8.1f}")
+    say(f"{'Group':22} {'Corner':6} {'Figure':22} {'Ports':>5} {'ps':>8}")
+    for (group, corner, label), (value, count) in sorted(figures.items(), key=lambda item: (item[0][0], corners.index(item[0][1]), item[0][2])):
+        say(f"{group:22} {corner:6} {label:22} {count:5d} {value:8.1f}")
     say()
 
-    say("Slack at the ports: sign-off's report against the layout tool, which wrote the views,")
-    say("under sign-off's own constraints (setup at SS, hold at FF)")
+    say("Slack at the ports: sign-off's report against the layout tool, which wrote the views, under")
+    say("sign-off's own constraints. Output budgets count from the mean arrival at the reference")
+    say("register. The layout tool is given each output delay against the clock edge less sign-off's")
+    say("mean. Sign-off reads the reference at the late arrival for setup and at the early one for hold,")
+    say("so its output slack is taken back to the mean by the layout tool's late or early arrival there")
+    say("(Shift, the part of sign-off's slack that rests on that reading).")
     say()
-    say(f"{'Group':22} {'Corner':6} {'Check':6} {'Ports':>5} {'Median':>7} {'Worst port':26} "
-        f"{'Sign-off':>8} {'Layout':>8} {'Diff':>7}  Result")
+    say(f"{'Mode':6} {'Group':22} {'Corner':6} {'Check':6} {'Ports':>5} {'Median':>7} {'Worst port':26} "
+        f"{'Sign-off':>8} {'Shift':>6} {'Layout':>8} {'Diff':>7}  Result")
     other_start = 0
-    for corner, bound, check, index in corners:
-        signed, endpoints, _, _ = signoff_slacks(Path(arguments.timing) / corner / "sta.tsv")
-        probed, _, ends = probe_slacks(arguments.signoff_probe[index], 1000.0)
-        pairs = dict(signed)
-        for (port, port_bound), end in ends.items():
-            if port_bound != bound or group_of(port) == "other" or (port, bound) not in probed:
-                continue
-            start, slack = endpoints.get((end, bound), (None, None))
-            if start is None:
-                failures.append(f"sign-off lists no {check} slack at {end}, the worst endpoint of {port} at {corner}")
-            elif start == port:
-                pairs[(port, bound)] = slack
-            else:
-                # Sign-off reports one start an endpoint, so this port's own path is not in it
-                other_start += 1
-        groups = defaultdict(list)
-        for (port, port_bound), slack in pairs.items():
-            if port_bound != bound or group_of(port) == "other":
-                continue
-            if (port, bound) not in probed:
-                failures.append(f"sign-off slack of {port} at {corner} not found in the layout tool")
-                continue
-            groups[group_of(port)].append((abs(probed[(port, bound)] - slack), port, slack, probed[(port, bound)]))
-        for group, entries in sorted(groups.items()):
-            entries.sort()
-            worst = entries[-1]
-            median = entries[len(entries) // 2][0]
-            result = verdict(worst[0])
-            if result != "ok":
-                failures.append(f"sign-off {group} {corner} {check}: {worst[1]} sign-off {worst[2]:.1f} ps, layout {worst[3]:.1f} ps")
-            say(f"{group:22} {corner:6} {check:6} {len(entries):5d} {median:7.1f} {worst[1]:26} "
-                f"{worst[2]:8.1f} {worst[3]:8.1f} {worst[3] - worst[2]:7.1f}  {result}")
-        if not groups:
-            failures.append(f"no sign-off slack compared at {corner}")
+    for mode, timing, *probes in arguments.signoff:
+        for index, corner in enumerate(corners):
+            signed, endpoints, _, _, means = signoff_slacks(Path(timing) / corner / "sta.tsv")
+            probe = Probe(probes[index], 1000.0)
+
+            # The reference registers: the same in both timers, with sign-off's mean midway between the arrivals
+            for pin, (late, early) in sorted(probe.arrivals.items()):
+                if pin not in means:
+                    failures.append(f"{mode} {corner}: reference {pin} has no mean arrival in sign-off's report")
+                elif abs((late + early) / 2 - means[pin]) > arguments.tolerance_ps:
+                    failures.append(f"{mode} {corner}: reference {pin} at {(late + early) / 2:.1f} ps in the layout tool, "
+                                    f"{means[pin]:.1f} ps in sign-off")
+                say(f"{mode:6} reference {pin} at {corner}: late {late:.1f} ps, early {early:.1f} ps, "
+                    f"sign-off's mean {means.get(pin, float('nan')):.1f} ps")
+
+            for bound, check in CHECKS:
+                pairs = {}
+                for (port, port_bound), slack in signed.items():
+                    if port_bound == bound:
+                        pairs[port] = (slack, 0.0)
+                for (port, port_bound), end in probe.ends.items():
+                    if port_bound != bound or group_of(port) == "other" or (port, bound) not in probe.slacks:
+                        continue
+                    start, slack = endpoints.get((end, bound), (None, None))
+                    if start is None:
+                        failures.append(f"{mode}: sign-off lists no {check} slack at {end}, the worst endpoint of {port} at {corner}")
+                    elif start == port:
+                        pairs[port] = (slack, 0.0)
+                    else:
+                        # Sign-off reports one start an endpoint, so this port's own path is not in it
+                        other_start += 1
+                groups = defaultdict(list)
+                for port, (slack, _) in sorted(pairs.items()):
+                    if group_of(port) == "other":
+                        continue
+                    if (port, bound) not in probe.slacks:
+                        failures.append(f"{mode}: sign-off slack of {port} at {corner} not found in the layout tool")
+                        continue
+                    shift = 0.0
+                    if probe.directions[port] == "output":
+                        pin = probe.references.get(port)
+                        if pin not in probe.arrivals or pin not in means:
+                            failures.append(f"{mode}: no reference register for {port} at {corner}")
+                            continue
+                        late, early = probe.arrivals[pin]
+                        shift = late - means[pin] if bound == "max" else means[pin] - early
+                    layout = probe.slacks[(port, bound)]
+                    groups[group_of(port)].append((abs(layout - (slack - shift)), port, slack, shift, layout))
+                for group, entries in sorted(groups.items()):
+                    entries.sort()
+                    worst = entries[-1]
+                    median = entries[len(entries) // 2][0]
+                    result = verdict(worst[0])
+                    if result != "ok":
+                        at_mean = f" ({worst[2] - worst[3]:.1f} at the mean)" if worst[3] else ""
+                        failures.append(f"sign-off {mode} {group} {corner} {check}: {worst[1]} sign-off {worst[2]:.1f} ps"
+                                        f"{at_mean}, layout {worst[4]:.1f} ps")
+                    say(f"{mode:6} {group:22} {corner:6} {check:6} {len(entries):5d} {median:7.1f} {worst[1]:26} "
+                        f"{worst[2]:8.1f} {worst[3]:6.1f} {worst[4]:8.1f} {worst[4] - worst[2] + worst[3]:7.1f}  {result}")
+                if not groups:
+                    failures.append(f"{mode}: no sign-off slack compared at {corner} {check}")
     say()
     say(f"{other_start} input figures not compared: sign-off reports the port's worst endpoint with a path from")
     say("another start, so the port's own path there is not in its report")
@@ -324,7 +391,8 @@ def main():
 
     for failure in failures:
         say(f"FAIL {failure}")
-    say(f"{'FAIL' if failures else 'PASS'} port timing: {len(failures)} failures, tolerance {arguments.tolerance_ps:g} ps")
+    say(f"{'FAIL' if failures else 'PASS'} port timing {arguments.level}: {len(failures)} failures, "
+        f"tolerance {arguments.tolerance_ps:g} ps")
     Path(arguments.output).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     sys.exit(1 if failures else 0)

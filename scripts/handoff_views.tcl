@@ -13,12 +13,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
 read_spef $::env(SPEF)
 
+# Every net with a driver and a load must take its parasitics from sign-off's extraction
+report_parasitic_annotation -report_unannotated
+
 set out $::env(OUT_DIR)/$::env(LEVEL)
 write_timing_model -library_name $::env(LEVEL) ${out}_$::env(CORNER).lib
 
-# Abstract and netlists once, beside the slow corner
+# Abstract once, beside the slow corner
 if {$::env(CORNER) eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out.lef
-    write_verilog -remove_cells $::env(PHYSICAL_CELLS) $out.v
-    write_verilog -include_pwr_gnd $out.physical.v
 }
