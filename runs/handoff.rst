@@ -8,10 +8,23 @@ come from the parasitics that sign-off extracted of each level
 one corner a session, and the netlists are written from the DEF that sign-off
 read. Before that the views were timed on the flow's own ``6_final.spef``.
 
-In the release-1.0 build, at commit 60c5b96 with uncommitted changes, ``make
-handoff`` took 46 s on 4 threads and its manifest reported::
+The run that stands for release 1.0.1 was made from a clean checkout of
+commit ccbe270, with ``build/`` linked to the build of the release-1.0 run
+(the clean checkout of b119337, whose layout and sign-off runs release 1.0.1
+keeps). ``make handoff`` and ``make handoff-check`` took 91 s together on 4
+threads. The manifest reported::
 
-    manifest: 58 files, 0 inputs not built, 0 differing from sign-off
+    manifest: 60 files, 0 inputs not built, 0 differing from sign-off
+
+and the read-back ended::
+
+    PASS port timing atu_tile: 0 failures, tolerance 5 ps
+    PASS abstract atu_top: 2701 pins, 0 failures
+    FAIL sign-off func AXI4-Lite in FF hold: s_axil_wdata[4] sign-off 33.9 ps, layout 15.2 ps
+    FAIL port timing atu_top: 10 failures, tolerance 5 ps
+
+The ten failures are the five input checks of section Left over, each in
+both modes.
 
 The netlists that the layout tool wrote from its database held the same cells
 and connections as sign-off's, but in another order (the wire declarations,
