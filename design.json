@@ -3,6 +3,7 @@
   "files": [
     "rtl/atu_pkg.sv",
     "rtl/atu_clock_gate.sv",
+    "rtl/atu_activity_window.sv",
     "rtl/atu_reset_sync.sv",
     "rtl/atu_csa.sv",
     "rtl/atu_subset_table.sv",

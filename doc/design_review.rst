@@ -7,7 +7,9 @@ boundary and the corners, the clock and power plans, and the design's
 hazards. Rows 1 to 11 are the faults that this review showed. Rows 12 to 14
 were found afterwards by working further cases through the plan.
 Rows 15 to 17 check the changes that the Granite-ATU specification makes to the
-plan, each with the case that was worked through it.
+plan, each with the case that was worked through it. Rows 18 to 26 come from
+the review of the clock gates that release 1.1 adds to the top's idle units,
+made on the plan of that change before its RTL was written.
 
 The last column names the run that covers each row and the commit it ran on.
 A bench run is one of the runs listed in the Granite-ATU verification plan,
@@ -217,3 +219,94 @@ eleven runs passed at both levels.
        at full rate they follow block b-1's without a gap.
      - The sustained run (+test=sustained): pass at commit c179ac1,
        cycles_per_token 4.0239
+   * - 18
+     - The table builder's sums stage was to be clocked in a window from
+       ``quant_valid``. The quantizer's outputs move without it: after a
+       read-back the head buffer's slot 0 is selected again, and with the
+       first query beat of a head in cycle p, ``quant_q`` changes at edge p+4
+       while the head's first ``quant_valid`` comes at p+11.
+     - high
+     - The window opens on ``query_taken`` or ``quant_valid`` and stays open
+       8 cycles after the last.
+     - The gate assertions of the table builder (a closed gate must hold what
+       the ungated stage would load), which fail any bench run in which they
+       fire, in all eleven bench runs; the lockstep runs with query pauses
+       and jobs back to back
+   * - 19
+     - In shift mode ``scan_en`` is held at 1 by case analysis, which holds
+       the gates' SE pins at 1, and OpenSTA then passes no rising edge through
+       an ICG. The flow's own timing leaves every gated flop without shift
+       paths, and the scan shift simulation has no delays.
+     - high
+     - Sign-off times the registers behind such gates in shift mode (its
+       register table lists them with their clock arrivals), so shift hold
+       at the gated flops is judged there, at SS, TT and FF. The constraints
+       are unchanged.
+     - Sign-off of the top, shift mode at SS and FF, hold met at every scan
+       input
+   * - 20
+     - One window at the middle of the spine would drive gates beside tiles
+       0 and 7, about 550 um away, in less than a cycle: the ICG's clock
+       arrives a subtree earlier than its flops, and the ICG wants 55 ps of
+       setup at SS.
+     - medium
+     - Each enable comes from flops beside its gate. The readout pin
+       registers and the far pair stages start from their own tiles' select
+       flops in the spine. The table bus stages and the spine payload load on
+       the write flags of the stage before them, which sit beside them and
+       mark exactly the edges on which the payload changes. Only the near
+       pair stages, the middle and the word start from ``read_issue``, at
+       most two tiles from the middle.
+     - Gated-clock checks at every gate in sign-off of the top, SS and FF
+   * - 21
+     - The mean clock arrival that port budgets and the tiles' clock
+       alignment count from includes the gated flops. If gated leaves arrive
+       later than free ones, each tile's clock follows them and the stream
+       paths into the tiles lose hold.
+     - medium
+     - The gated and free flops' mean arrivals are compared after the tree,
+       and the tile alignment and port-skew rules are checked as before.
+     - The release targets (tile insertion and alignment), port skew in
+       sign-off, and flat timing of both levels
+   * - 22
+     - The saving was estimated at 12.8 mW against 12.1 mW needed, while two
+       sign-off runs of similar layouts gave 184.1 and 190.1 mW.
+     - medium
+     - The first layout is judged by sign-off's own power check before more
+       is gated. Power by unit and class is recorded before and after.
+     - Run record Power by unit and class
+   * - 23
+     - The rule that a closed gate holds what the ungated register would
+       load does not give equal register states from the first reset on:
+       before the first reset a closed readout gate keeps power-up values
+       that the frozen design flushes, and ``prep_*`` (no reset) can load
+       them and keep them through the reset.
+     - medium
+     - Equality is claimed at the ports only. Every enable includes the reset
+       and holds for the stage depth after it, and the lockstep simulation
+       compares the frozen and new RTL at every port from a random start.
+     - The lockstep runs (``make lockstep``)
+   * - 24
+     - The gate assertions compare with ``==``, so in the four-state
+       simulator a stage that holds X after reset fails them until its first
+       load.
+     - medium
+     - The assertions compare with ``===`` and wait 16 edges after time 0,
+       as the design's other checks do.
+     - The power-virus probe (``make virus-duty``) and ``make reset-x``, both
+       in the four-state simulator
+   * - 25
+     - A flop with a synchronous reset behind a gate that opens on its load
+       condition alone never sees the reset edge (``m_axis_ctx_tlast``).
+     - low
+     - No flop with a reset is gated. The output data register and TLAST
+       stay on the free clock.
+     - ``make reset-x``
+   * - 26
+     - The lane argument said that ``head_recip``, ``head_bias`` and
+       ``head_zero`` are constant outside the lane window. They load 28
+       cycles after the sum request, after the window has closed.
+     - low
+     - The lanes hold anyway: with a zero word every row of the product is
+       zero and the packed beat is zero, whatever r is. The comment says so.
+     - The normalizer's gate assertions in every bench run

@@ -281,6 +281,19 @@ the boundary then see the same edge. The key and value capture flops are port
 registers spread over 1,142 um, so the taps are balanced along the trunk to keep
 their arrivals close to the mean.
 
+Units that hold still while keys and values stream have their clocks gated
+(release 1.1): the readout chain, the normalizer's lanes, divider,
+reciprocal and FIFO, the table builder, and the table payload of each tile's
+spine registers, about 8,700 flops behind 45 gates of the kit's ICG. Each
+gate sits beside its registers and is a sink of the ``clk`` tree, which
+builds a small tree below it. A gate opens either on the load condition that
+its registers already have, or in a window from the request that reaches
+them until the zeros behind the data have passed, so a closed gate never
+holds a value that the ungated register would have changed. Every enable
+comes from flops beside its gate, and every gate is open during a reset and
+in shift mode (its test enable is ``scan_en``). Port registers and flops
+with a reset are not gated.
+
 The ``axil_clk`` tree is small and local to the AXI4-Lite slave. We balance its
 arrival to that of ``clk`` at the registers that it exchanges data with, by a
 chain of buffers at its root, at the slow corner. The two

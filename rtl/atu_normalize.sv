@@ -10,6 +10,7 @@ module atu_normalize
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // request tags from the sequencer
   input  logic          read_issue,
@@ -109,7 +110,16 @@ module atu_normalize
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic prep_clk;
+
+  atu_clock_gate u_prep_gate (
+    .clk         (clk),
+    .enable      (word_is_sum),
+    .test_enable (scan_en),
+    .gated_clk   (prep_clk)
+  );
+
+  always_ff @(posedge prep_clk) begin
     if (word_is_sum) begin
       prep_zero  <= (sum_in == '0);
       prep_ms    <= sum_shifted;
@@ -153,7 +163,16 @@ module atu_normalize
   end
 
   // The numerator 2^31 leaves 2^14 after its first 15 bits, since ms >= 2^15.
-  always_ff @(posedge clk) begin
+  logic divide_clk;
+
+  atu_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (prep_valid || divide_active),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (prep_valid) begin
       remainder <= 16'h4000;
       quotient  <= '0;
@@ -177,7 +196,16 @@ module atu_normalize
   logic        head_zero;
 
   // One copy of r for each multiplier, to keep the fan-out of each bit at 32.
-  always_ff @(posedge clk) begin
+  logic recip_clk;
+
+  atu_clock_gate u_recip_gate (
+    .clk         (clk),
+    .enable      (recip_done),
+    .test_enable (scan_en),
+    .gated_clk   (recip_clk)
+  );
+
+  always_ff @(posedge recip_clk) begin
     if (recip_done) begin
       for (int i = 0; i < 8; i++) begin
         head_recip[i] <= quotient;
@@ -192,10 +220,62 @@ module atu_normalize
   logic        mag_last;
   logic [31:0] magnitude [8];
   logic [7:0]  mag_negative;
+  logic [31:0] magnitude_next [8];
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      magnitude_next[i] = word[32*i+31] ? 32'(-word[32*i +: 32]) : word[32*i +: 32];
+    end
+  end
+
+  // Lane registers, clocked in a window from each request until the zeros
+  // behind its word have reached the beat register. Between words every lane
+  // holds the values of a zero word, whatever r, so a closed gate changes
+  // nothing.
+  logic lane_enable;
+
+  atu_activity_window #(
+    .DEPTH (READ_LATENCY + 8)
+  ) u_lane_window (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .start  (read_issue),
+    .enable (lane_enable)
+  );
+
+  logic [47:0] save_sum [8];
+  logic [47:1] save_carry [8];
+  logic [47:0] product [8];
+  logic [47:0] product_next [8];
+  logic [7:0]  shift_top [8];
+  logic [5:0]  shift_zeros [8];
+  logic [47:0] normal_value [8];
+  logic [5:0]  normal_zeros [8];
+  logic [47:0] tree_sum [8];
+  logic [47:1] tree_carry [8];
+
+  for (genvar i = 0; i < 8; i++) begin : g_lane
+    logic lane_clk;
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_enable),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      magnitude[i]  <= magnitude_next[i];
+      save_sum[i]   <= tree_sum[i];
+      save_carry[i] <= tree_carry[i];
+      product[i]    <= product_next[i];
+      shift_top[i]  <= normal_value[i][46:39];
+      shift_zeros[i] <= normal_zeros[i];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      magnitude[i]    <= word[32*i+31] ? 32'(-word[32*i +: 32]) : word[32*i +: 32];
       mag_negative[i] <= word[32*i+31];
     end
     mag_last <= word_is_last;
@@ -218,9 +298,6 @@ module atu_normalize
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     return {carry, sum};
   endfunction
-
-  logic [47:0] tree_sum [8];
-  logic [47:1] tree_carry [8];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -260,15 +337,9 @@ module atu_normalize
 
   logic        save_valid;
   logic        save_last;
-  logic [47:0] save_sum [8];
-  logic [47:1] save_carry [8];
   logic [7:0]  save_negative;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      save_sum[i]   <= tree_sum[i];
-      save_carry[i] <= tree_carry[i];
-    end
     save_negative <= mag_negative;
     save_last     <= mag_last;
   end
@@ -284,8 +355,6 @@ module atu_normalize
   // Product |P|, at most 2^47. The final add is split into six 8-bit parts,
   // each formed for both carries in and picked by the carry of the part below,
   // because the synthesized adders ripple.
-  logic [47:0] product_next [8];
-
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       logic [47:0] carry_row;
@@ -305,13 +374,9 @@ module atu_normalize
 
   logic        product_valid;
   logic        product_last;
-  logic [47:0] product [8];
   logic [7:0]  product_negative;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      product[i] <= product_next[i];
-    end
     product_negative <= save_negative;
     product_last     <= save_last;
   end
@@ -325,9 +390,6 @@ module atu_normalize
   end
 
   // Leading-one shift: bit L of |P| moves to bit 47, which is then implied
-  logic [47:0] normal_value [8];
-  logic [5:0]  normal_zeros [8];
-
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       logic [47:0] value;
@@ -383,18 +445,14 @@ module atu_normalize
 
   logic       shift_valid;
   logic       shift_last;
-  logic [7:0] shift_top [8];
   logic [7:0] shift_sticky;
   logic [7:0] shift_zero;
   logic [7:0] shift_negative;
-  logic [5:0] shift_zeros [8];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      shift_top[i]    <= normal_value[i][46:39];
       shift_sticky[i] <= normal_sticky[i];
       shift_zero[i]   <= (product[i] == '0) || head_zero;
-      shift_zeros[i]  <= normal_zeros[i];
     end
     shift_negative <= product_negative;
     shift_last     <= product_last;
@@ -434,9 +492,20 @@ module atu_normalize
   logic         beat_valid;
   logic         beat_last;
   logic [127:0] beat_data;
+  logic         beat_clk;
+
+  atu_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (lane_enable),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= packed_beat;
+  end
 
   always_ff @(posedge clk) begin
-    beat_data <= packed_beat;
     beat_last <= shift_last;
   end
 
@@ -480,9 +549,23 @@ module atu_normalize
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (to_fifo) begin
-      fifo_entry[fifo_write] <= {beat_last, beat_data};
+  for (genvar k = 0; k < CTX_FIFO_DEPTH; k++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = to_fifo && (fifo_write == 2'(k));
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
+        fifo_entry[k] <= {beat_last, beat_data};
+      end
     end
   end
 
@@ -526,6 +609,20 @@ module atu_normalize
         assert (fifo_count < 3'(CTX_FIFO_DEPTH))
           else $error("normalizer: context FIFO overflow");
       end
+    end
+  end
+
+  // A closed lane gate must hold exactly what the ungated lane would load
+  always_ff @(posedge clk) begin
+    if (check_age == 5'd16 && !lane_enable) begin
+      for (int i = 0; i < 8; i++) begin
+        assert (magnitude[i] === magnitude_next[i] && save_sum[i] === tree_sum[i] && save_carry[i] === tree_carry[i])
+          else $error("normalizer: lane %0d input stages change with the gate closed", i);
+        assert (product[i] === product_next[i] && shift_top[i] === normal_value[i][46:39] && shift_zeros[i] === normal_zeros[i])
+          else $error("normalizer: lane %0d output stages change with the gate closed", i);
+      end
+      assert (beat_data === packed_beat)
+        else $error("normalizer: beat register changes with its gate closed");
     end
   end
 

@@ -2,9 +2,18 @@
 // here than tiles 2-5, whose requests take one more stage on the way out,
 // so every tile's word reaches the normalizer the same number of cycles
 // after its request. The combined word passes one more register on its way
-// to the eight normalizer lanes, which are spread along the spine.
+// to the normalizer.
+//
+// Outside a readout every stage holds zeros, since a tile drives rd_data low
+// unless it was selected. Each stage is clocked only in a window around the
+// requests that can reach it, long enough to load the data and then the
+// zeros behind it, so its contents are those of an ungated chain.
 module atu_readout_chain (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         read_issue,
+  input  logic [7:0]   tile_select,
   input  logic [255:0] tile_data [8],
   output logic [255:0] word
 );
@@ -16,25 +25,181 @@ module atu_readout_chain (
   logic [255:0] south_far;
   logic [255:0] middle;
 
-  // Pin registers
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < 8; t++) begin
+  // Pin registers beside each tile. A tile's select register leads its
+  // rd_data by two cycles.
+  logic [7:0] pin_enable;
+
+  for (genvar t = 0; t < 8; t++) begin : g_pin
+    logic pin_clk;
+
+    atu_activity_window #(
+      .DEPTH (4)
+    ) u_window (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .start  (tile_select[t]),
+      .enable (pin_enable[t])
+    );
+
+    atu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pin_enable[t]),
+      .test_enable (scan_en),
+      .gated_clk   (pin_clk)
+    );
+
+    always_ff @(posedge pin_clk) begin
       pin_data[t] <= tile_data[t];
     end
   end
 
-  // Pair stages
-  always_ff @(posedge clk) begin
-    north_far  <= pin_data[0] | pin_data[1];
+  // Far pair stages beside their two tiles
+  logic north_far_enable;
+  logic south_far_enable;
+  logic north_far_clk;
+  logic south_far_clk;
+
+  atu_activity_window #(
+    .DEPTH (5)
+  ) u_north_far_window (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .start  (tile_select[0] || tile_select[1]),
+    .enable (north_far_enable)
+  );
+
+  atu_activity_window #(
+    .DEPTH (5)
+  ) u_south_far_window (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .start  (tile_select[6] || tile_select[7]),
+    .enable (south_far_enable)
+  );
+
+  atu_clock_gate u_north_far_gate (
+    .clk         (clk),
+    .enable      (north_far_enable),
+    .test_enable (scan_en),
+    .gated_clk   (north_far_clk)
+  );
+
+  atu_clock_gate u_south_far_gate (
+    .clk         (clk),
+    .enable      (south_far_enable),
+    .test_enable (scan_en),
+    .gated_clk   (south_far_clk)
+  );
+
+  always_ff @(posedge north_far_clk) begin
+    north_far <= pin_data[0] | pin_data[1];
+  end
+
+  always_ff @(posedge south_far_clk) begin
+    south_far <= pin_data[6] | pin_data[7];
+  end
+
+  // Near pair stages, middle and word, from the request itself. The word
+  // arrives READ_LATENCY + 1 cycles after read_issue, and the zeros one
+  // cycle later.
+  logic inner_enable;
+  logic north_near_clk;
+  logic south_near_clk;
+  logic middle_clk;
+  logic word_clk;
+
+  atu_activity_window #(
+    .DEPTH (atu_pkg::READ_LATENCY + 2)
+  ) u_inner_window (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .start  (read_issue),
+    .enable (inner_enable)
+  );
+
+  atu_clock_gate u_north_near_gate (
+    .clk         (clk),
+    .enable      (inner_enable),
+    .test_enable (scan_en),
+    .gated_clk   (north_near_clk)
+  );
+
+  atu_clock_gate u_south_near_gate (
+    .clk         (clk),
+    .enable      (inner_enable),
+    .test_enable (scan_en),
+    .gated_clk   (south_near_clk)
+  );
+
+  atu_clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (inner_enable),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  atu_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (inner_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge north_near_clk) begin
     north_near <= north_far | pin_data[2] | pin_data[3];
-    south_far  <= pin_data[6] | pin_data[7];
+  end
+
+  always_ff @(posedge south_near_clk) begin
     south_near <= south_far | pin_data[4] | pin_data[5];
   end
 
-  // Middle, and on to the lanes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge middle_clk) begin
     middle <= north_near | south_near;
-    word   <= middle;
+  end
+
+  always_ff @(posedge word_clk) begin
+    word <= middle;
+  end
+
+  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] check_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (check_age != 5'd16) begin
+      check_age <= check_age + 5'd1;
+    end
+  end
+
+  // A closed gate must hold exactly what the ungated stage would load
+  always_ff @(posedge clk) begin
+    if (check_age == 5'd16) begin
+      for (int t = 0; t < 8; t++) begin
+        if (!pin_enable[t]) begin
+          assert (pin_data[t] === tile_data[t])
+            else $error("readout chain: pin register %0d changes with its gate closed", t);
+        end
+      end
+      if (!north_far_enable) begin
+        assert (north_far === (pin_data[0] | pin_data[1]))
+          else $error("readout chain: north far stage changes with its gate closed");
+      end
+      if (!south_far_enable) begin
+        assert (south_far === (pin_data[6] | pin_data[7]))
+          else $error("readout chain: south far stage changes with its gate closed");
+      end
+      if (!inner_enable) begin
+        assert (north_near === (north_far | pin_data[2] | pin_data[3]))
+          else $error("readout chain: north near stage changes with its gate closed");
+        assert (south_near === (south_far | pin_data[4] | pin_data[5]))
+          else $error("readout chain: south near stage changes with its gate closed");
+        assert (middle === (north_near | south_near))
+          else $error("readout chain: middle stage changes with its gate closed");
+        assert (word === middle)
+          else $error("readout chain: word register changes with its gate closed");
+      end
+    end
   end
 
 endmodule

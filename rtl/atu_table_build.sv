@@ -4,7 +4,9 @@ module atu_table_build
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
+  input  logic          query_taken,
   input  logic          quant_valid,
   input  logic [2:0]    quant_head,
   input  logic [2:0]    quant_pair,
@@ -55,16 +57,52 @@ module atu_table_build
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic signed [9:0] sum_02_next  [2];
+  logic signed [9:0] sum_12_next  [2];
+  logic signed [9:0] sum_012_next [2];
+  logic signed [9:0] sum_all_next [2];
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      sum_02_next[g]  = element[4*g] + element[4*g+2];
+      sum_12_next[g]  = element[4*g+1] + element[4*g+2];
+      sum_012_next[g] = pair_01[g] + element[4*g+2];
+      sum_all_next[g] = pair_01[g] + pair_23[g];
+    end
+  end
+
+  // The quantizer's outputs move from the first query beat of a head until a
+  // few cycles after its last pair, so the sums stage is clocked in a window
+  // from query_taken and quant_valid.
+  logic sums_enable;
+  logic sums_clk;
+
+  atu_activity_window #(
+    .DEPTH (8)
+  ) u_sums_window (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .start  (query_taken || quant_valid),
+    .enable (sums_enable)
+  );
+
+  atu_clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (sums_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
     for (int g = 0; g < 2; g++) begin
       sum_single[g][0] <= element[4*g];
       sum_single[g][1] <= element[4*g+1];
       sum_single[g][2] <= element[4*g+2];
       sum_01[g]        <= pair_01[g];
-      sum_02[g]        <= element[4*g] + element[4*g+2];
-      sum_12[g]        <= element[4*g+1] + element[4*g+2];
-      sum_012[g]       <= pair_01[g] + element[4*g+2];
-      sum_all[g]       <= pair_01[g] + pair_23[g];
+      sum_02[g]        <= sum_02_next[g];
+      sum_12[g]        <= sum_12_next[g];
+      sum_012[g]       <= sum_012_next[g];
+      sum_all[g]       <= sum_all_next[g];
     end
     sums_head <= quant_head;
     sums_pair <= quant_pair;
@@ -103,8 +141,16 @@ module atu_table_build
   // Element sum Q of the head, one running sum for each group of the pair,
   // so that each is a two-input add
   logic signed [13:0] qsum [2];
+  logic               source_clk;
 
-  always_ff @(posedge clk) begin
+  atu_clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      (sums_valid),
+    .test_enable (scan_en),
+    .gated_clk   (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
     if (sums_valid) begin
       for (int g = 0; g < 2; g++) begin
         qsum[g] <= ((sums_pair == 3'd0) ? 14'sd0 : qsum[g]) + 14'(sum_all[g]);
@@ -138,13 +184,25 @@ module atu_table_build
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic qsum_clk;
+
+  atu_clock_gate u_qsum_gate (
+    .clk         (clk),
+    .enable      (head_pending),
+    .test_enable (scan_en),
+    .gated_clk   (qsum_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
     if (sums_valid) begin
       source_head    <= sums_head;
       source_pair    <= sums_pair;
       source_entries <= entries;
       source_qexp    <= sums_emax;
     end
+  end
+
+  always_ff @(posedge qsum_clk) begin
     if (head_pending) begin
       source_qsum <= qsum[0] + qsum[1];
     end
@@ -184,18 +242,47 @@ module atu_table_build
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int d = 0; d < 2; d++) begin
+  // A stage's payload changes only in the cycle after a write has reached
+  // the stage before it, which that stage's write flags mark. The reset
+  // opens every gate, so that the stages agree again after it.
+  logic [1:0] near_enable;
+  logic [1:0] far_enable;
+
+  for (genvar d = 0; d < 2; d++) begin : g_stage
+    logic near_clk;
+    logic far_clk;
+
+    assign near_enable[d] = source_we || source_head_we || !rst_n;
+    assign far_enable[d]  = near_we[d] || near_head_we[d] || !rst_n;
+
+    atu_clock_gate u_near_gate (
+      .clk         (clk),
+      .enable      (near_enable[d]),
+      .test_enable (scan_en),
+      .gated_clk   (near_clk)
+    );
+
+    atu_clock_gate u_far_gate (
+      .clk         (clk),
+      .enable      (far_enable[d]),
+      .test_enable (scan_en),
+      .gated_clk   (far_clk)
+    );
+
+    always_ff @(posedge near_clk) begin
       near_head[d]    <= source_head;
       near_pair[d]    <= source_pair;
       near_entries[d] <= source_entries;
       near_qsum[d]    <= source_qsum;
       near_qexp[d]    <= source_qexp;
-      far_head[d]     <= near_head[d];
-      far_pair[d]     <= near_pair[d];
-      far_entries[d]  <= near_entries[d];
-      far_qsum[d]     <= near_qsum[d];
-      far_qexp[d]     <= near_qexp[d];
+    end
+
+    always_ff @(posedge far_clk) begin
+      far_head[d]    <= near_head[d];
+      far_pair[d]    <= near_pair[d];
+      far_entries[d] <= near_entries[d];
+      far_qsum[d]    <= near_qsum[d];
+      far_qexp[d]    <= near_qexp[d];
     end
   end
 
@@ -231,5 +318,46 @@ module atu_table_build
   assign bus_entries[3] = far_entries[1];
   assign bus_qsum[3]    = far_qsum[1];
   assign bus_qexp[3]    = far_qexp[1];
+
+  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] check_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (check_age != 5'd16) begin
+      check_age <= check_age + 5'd1;
+    end
+  end
+
+  // A closed gate must hold exactly what the ungated stage would load
+  always_ff @(posedge clk) begin
+    if (check_age == 5'd16) begin
+      if (!sums_enable) begin
+        for (int g = 0; g < 2; g++) begin
+          assert (sum_single[g][0] === element[4*g] && sum_single[g][1] === element[4*g+1] && sum_single[g][2] === element[4*g+2])
+            else $error("table builder: element registers change with the gate closed");
+          assert (sum_01[g] === pair_01[g] && sum_02[g] === sum_02_next[g] && sum_12[g] === sum_12_next[g])
+            else $error("table builder: pair sums change with the gate closed");
+          assert (sum_012[g] === sum_012_next[g] && sum_all[g] === sum_all_next[g])
+            else $error("table builder: group sums change with the gate closed");
+        end
+        assert (sums_head === quant_head && sums_pair === quant_pair && sums_emax === quant_emax && sums_last === (quant_pair == 3'd7))
+          else $error("table builder: head tags change with the gate closed");
+      end
+      for (int d = 0; d < 2; d++) begin
+        if (!near_enable[d]) begin
+          assert (near_head[d] === source_head && near_pair[d] === source_pair && near_entries[d] === source_entries
+                  && near_qsum[d] === source_qsum && near_qexp[d] === source_qexp)
+            else $error("table builder: near stage %0d changes with its gate closed", d);
+        end
+        if (!far_enable[d]) begin
+          assert (far_head[d] === near_head[d] && far_pair[d] === near_pair[d] && far_entries[d] === near_entries[d]
+                  && far_qsum[d] === near_qsum[d] && far_qexp[d] === near_qexp[d])
+            else $error("table builder: far stage %0d changes with its gate closed", d);
+        end
+      end
+    end
+  end
 
 endmodule

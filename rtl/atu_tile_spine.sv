@@ -4,6 +4,7 @@ module atu_tile_spine #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // from the sequencer
   input  logic          job_start_in,
@@ -83,13 +84,50 @@ module atu_tile_spine #(
 
   // Payload
   always_ff @(posedge clk) begin
-    key_beat    <= key_beat_in;
-    val_beat    <= val_beat_in;
-    rd_addr     <= rd_addr_in;
+    key_beat <= key_beat_in;
+    val_beat <= val_beat_in;
+    rd_addr  <= rd_addr_in;
+  end
+
+  // The table bus holds still except in the cycle after a write reaches the
+  // tap, which its write flags mark. The reset opens the gate, so that the
+  // payload agrees with the bus again after it.
+  logic table_enable;
+  logic table_clk;
+
+  assign table_enable = bus_we || bus_head_we || !rst_n;
+
+  atu_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_enable),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     tbl_pair    <= bus_pair;
     tbl_entries <= bus_entries;
     tbl_qsum    <= bus_qsum;
     tbl_qexp    <= bus_qexp;
+  end
+
+  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] check_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (check_age != 5'd16) begin
+      check_age <= check_age + 5'd1;
+    end
+  end
+
+  // A closed gate must hold exactly what the ungated payload would load
+  always_ff @(posedge clk) begin
+    if (check_age == 5'd16 && !table_enable) begin
+      assert (tbl_pair === bus_pair && tbl_entries === bus_entries && tbl_qsum === bus_qsum && tbl_qexp === bus_qexp)
+        else $error("tile spine %0d: table payload changes with its gate closed", TILE_INDEX);
+    end
   end
 
 endmodule

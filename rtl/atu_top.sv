@@ -189,6 +189,8 @@ module atu_top
   atu_table_build u_table_build (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .query_taken (query_taken),
     .quant_valid (quant_valid),
     .quant_head  (quant_head),
     .quant_pair  (quant_pair),
@@ -267,6 +269,7 @@ module atu_top
     ) u_spine (
       .clk              (clk),
       .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
       .job_start_in     (job_start),
       .key_valid_in     (key_valid),
       .key_beat_in      (key_beat),
@@ -550,17 +553,27 @@ module atu_top
 
 
   // Readout and normalizer
-  logic [255:0] readout_word;
+  logic [255:0]     readout_word;
+  logic [HEADS-1:0] tile_select;
+
+  for (genvar t = 0; t < HEADS; t++) begin : g_select
+    assign tile_select[t] = pin_rd_sel[t];
+  end
 
   atu_readout_chain u_readout_chain (
-    .clk       (clk),
-    .tile_data (tile_rd_data),
-    .word      (readout_word)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .read_issue  (read_issue),
+    .tile_select (tile_select),
+    .tile_data   (tile_rd_data),
+    .word        (readout_word)
   );
 
   atu_normalize u_normalize (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .read_issue        (read_issue),
     .read_sum          (read_sum),
     .read_last         (read_last),

@@ -1,0 +1,29 @@
+// Clock-gate enable for a group of registers that load every cycle. The
+// window opens in the cycle after start and stays open for DEPTH cycles after
+// the last start, and through a reset and DEPTH cycles after it, so that the
+// registers behind the gate have loaded their idle values again before it
+// closes.
+module atu_activity_window #(
+  parameter int DEPTH = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic start,
+  output logic enable
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [COUNT_BITS-1:0] count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      count <= COUNT_BITS'(DEPTH);
+    end else if (count != '0) begin
+      count <= count - 1'b1;
+    end
+  end
+
+  assign enable = (count != '0);
+
+endmodule
