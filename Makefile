@@ -79,3 +79,6 @@ include tests/virus/virus.mk
 
 # Repair buffers of the routed top by class
 include scripts/buffers.mk
+
+# Power by unit and class at both levels, at virus and sustained activity
+include scripts/power.mk
