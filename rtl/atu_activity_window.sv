@@ -26,4 +26,24 @@ module atu_activity_window #(
 
   assign enable = (count != '0);
 
+  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] check_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (check_age != 5'd16) begin
+      check_age <= check_age + 5'd1;
+    end
+  end
+
+  // The count never passes DEPTH, so a closed window stays closed until the
+  // next start
+  always_ff @(posedge clk) begin
+    if (check_age == 5'd16) begin
+      assert (count <= COUNT_BITS'(DEPTH))
+        else $error("activity window: count %0d above its depth %0d", count, DEPTH);
+    end
+  end
+
 endmodule
