@@ -84,6 +84,18 @@ MUTANTS = [
         "equal": False,
     },
     {
+        # In the first cycle after a reset the flags are 0, so the kept flags
+        # do not depend on the reset value of events_last.
+        "name": "events_last_reset",
+        "about": "bit 3 of the reset value of events_last inverted (status flags)",
+        "scope": "atu_status",
+        "files": ["atu_pkg.sv", "atu_status.sv"],
+        "patch": [("atu_status.sv",
+                   "events_last   <= '0;",
+                   "events_last   <= 4'b1000;")],
+        "equal": True,
+    },
+    {
         # Not a survivor: it lets the readout overrun the context FIFO, so the
         # proof must fail on it.
         "name": "bad_word_issue_credit",
