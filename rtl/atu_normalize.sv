@@ -264,14 +264,28 @@ module atu_normalize
       .gated_clk   (lane_clk)
     );
 
+    logic [31:0] lane_magnitude;
+    logic [47:0] lane_save_sum;
+    logic [47:1] lane_save_carry;
+    logic [47:0] lane_product;
+    logic [7:0]  lane_shift_top;
+    logic [5:0]  lane_shift_zeros;
+
     always_ff @(posedge lane_clk) begin
-      magnitude[i]  <= magnitude_next[i];
-      save_sum[i]   <= tree_sum[i];
-      save_carry[i] <= tree_carry[i];
-      product[i]    <= product_next[i];
-      shift_top[i]  <= normal_value[i][46:39];
-      shift_zeros[i] <= normal_zeros[i];
+      lane_magnitude   <= magnitude_next[i];
+      lane_save_sum    <= tree_sum[i];
+      lane_save_carry  <= tree_carry[i];
+      lane_product     <= product_next[i];
+      lane_shift_top   <= normal_value[i][46:39];
+      lane_shift_zeros <= normal_zeros[i];
     end
+
+    assign magnitude[i]   = lane_magnitude;
+    assign save_sum[i]    = lane_save_sum;
+    assign save_carry[i]  = lane_save_carry;
+    assign product[i]     = lane_product;
+    assign shift_top[i]   = lane_shift_top;
+    assign shift_zeros[i] = lane_shift_zeros;
   end
 
   always_ff @(posedge clk) begin
@@ -562,16 +576,33 @@ module atu_normalize
       .gated_clk   (entry_clk)
     );
 
+    logic [128:0] entry;
+
     always_ff @(posedge entry_clk) begin
       if (entry_write) begin
-        fifo_entry[k] <= {beat_last, beat_data};
+        entry <= {beat_last, beat_data};
       end
     end
+
+    assign fifo_entry[k] = entry;
   end
 
   logic [128:0] port_next;
 
-  assign port_next = (fifo_count != 3'd0) ? fifo_entry[fifo_read] : {beat_last, beat_data};
+  // The entries are read through a multiplexer with constant indices, since
+  // each entry has a clock gate of its own and must stay a set of flops.
+  logic [128:0] fifo_head;
+
+  always_comb begin
+    fifo_head = fifo_entry[0];
+    for (int k = 1; k < CTX_FIFO_DEPTH; k++) begin
+      if (fifo_read == 2'(k)) begin
+        fifo_head = fifo_entry[k];
+      end
+    end
+  end
+
+  assign port_next = (fifo_count != 3'd0) ? fifo_head : {beat_last, beat_data};
 
   always_ff @(posedge clk) begin
     if (port_load) begin

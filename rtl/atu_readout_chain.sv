@@ -48,9 +48,13 @@ module atu_readout_chain (
       .gated_clk   (pin_clk)
     );
 
+    logic [255:0] data;
+
     always_ff @(posedge pin_clk) begin
-      pin_data[t] <= tile_data[t];
+      data <= tile_data[t];
     end
+
+    assign pin_data[t] = data;
   end
 
   // Far pair stages beside their two tiles

@@ -269,21 +269,43 @@ module atu_table_build
       .gated_clk   (far_clk)
     );
 
+    logic [2:0]   head_near;
+    logic [2:0]   pair_near;
+    logic [159:0] entries_near;
+    logic [13:0]  qsum_near;
+    logic [7:0]   qexp_near;
+    logic [2:0]   head_far;
+    logic [2:0]   pair_far;
+    logic [159:0] entries_far;
+    logic [13:0]  qsum_far;
+    logic [7:0]   qexp_far;
+
     always_ff @(posedge near_clk) begin
-      near_head[d]    <= source_head;
-      near_pair[d]    <= source_pair;
-      near_entries[d] <= source_entries;
-      near_qsum[d]    <= source_qsum;
-      near_qexp[d]    <= source_qexp;
+      head_near    <= source_head;
+      pair_near    <= source_pair;
+      entries_near <= source_entries;
+      qsum_near    <= source_qsum;
+      qexp_near    <= source_qexp;
     end
 
     always_ff @(posedge far_clk) begin
-      far_head[d]    <= near_head[d];
-      far_pair[d]    <= near_pair[d];
-      far_entries[d] <= near_entries[d];
-      far_qsum[d]    <= near_qsum[d];
-      far_qexp[d]    <= near_qexp[d];
+      head_far    <= head_near;
+      pair_far    <= pair_near;
+      entries_far <= entries_near;
+      qsum_far    <= qsum_near;
+      qexp_far    <= qexp_near;
     end
+
+    assign near_head[d]    = head_near;
+    assign near_pair[d]    = pair_near;
+    assign near_entries[d] = entries_near;
+    assign near_qsum[d]    = qsum_near;
+    assign near_qexp[d]    = qexp_near;
+    assign far_head[d]     = head_far;
+    assign far_pair[d]     = pair_far;
+    assign far_entries[d]  = entries_far;
+    assign far_qsum[d]     = qsum_far;
+    assign far_qexp[d]     = qexp_far;
   end
 
   // Taps: north far, north near, south near, south far

@@ -144,13 +144,15 @@ proc stage_row {name bit} {
 # Target of each held register, or nothing
 proc target {name} {
     set b {\\?\[(\d+)\\?\]}
-    if {[regexp "^u_readout_chain\\.pin_data${b}${b}" $name -> head bit]} {
+    set bit ""
+    if {[regexp "^u_readout_chain\\.g_pin${b}\\.data${b}" $name -> head bit]} {
         return [list [column_x east $bit] [pin_y $head "rd_data\[$bit\]"]]
     }
     if {[regexp "^u_readout_chain\\.(north_far|north_near|south_near|south_far|middle|word)$b" $name -> stage bit]} {
         return [list [column_x across $bit] [stage_row $stage $bit]]
     }
-    if {[regexp "^u_table_build\\.(near|far)_\[a-z_\]+${b}(?:${b})?" $name -> stage copy bit]} {
+    if {[regexp "^u_table_build\\.g_stage${b}\\.\[a-z\]+_(near|far)(?:${b})?" $name -> copy stage bit]
+        || [regexp "^u_table_build\\.(near|far)_(?:we|head_we)${b}" $name -> stage copy]} {
         if {$bit eq ""} { set bit 0 }
         set stage "$stage$copy"
         return [list [column_x across $bit] [stage_row $stage $bit]]
