@@ -69,7 +69,7 @@ if {$chain_change != 0 || [dict size $tile_changes]} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            lappend locked [$inst getName]
         }
     }
     set touched {}
@@ -109,7 +109,11 @@ if {$chain_change != 0 || [dict size $tile_changes]} {
     }
 
     detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
+    # A delay buffer taken out above is no longer in the block
+    foreach name $locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+    }
     foreach net [lsort -unique $touched] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
