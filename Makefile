@@ -82,3 +82,6 @@ include scripts/buffers.mk
 
 # Power by unit and class at both levels, at virus and sustained activity
 include scripts/power.mk
+
+# Lockstep simulation of the frozen release RTL against the working RTL
+include scripts/lockstep.mk

@@ -144,7 +144,7 @@ def ungate(text):
                 + "logic %s;\n  assign %s = (%s) || (%s);" % (enable, enable, ports["enable"], ports["test_enable"])
                 + text[semicolon + 1:])
         text = re.sub(r"@\(posedge %s\)" % re.escape(gated), "@(posedge %s) if (%s)" % (ports["clk"], enable), text)
-    text = re.sub(r"assert\s*\(.*?\)\s*else\s*\$error\(\".*?\"\);", ";", text, flags=re.S)
+    text = re.sub(r"assert\s*\(.*?\)\s*else\s*\$error\(\".*?\"(?:\s*,[^;]*?)?\);", ";", text, flags=re.S)
     return text
 
 
