@@ -3,7 +3,8 @@
 # flow at full size through routing and GDS, the constraints of each placed
 # level, the floorplan and scan targets, placed slack, the equivalence of each
 # routed netlist, flat timing, the scan shift and the control outputs after
-# reset, the power-virus duty and the mutant proofs.
+# reset, the power-virus duty and the lockstep run against the frozen RTL.
+# The mutant proofs run in the release run (make signoff).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -54,9 +55,9 @@ step "flat timing" make flat-timing THREADS="$THREADS"
 step "scan shift" make scan-shift THREADS="$THREADS"
 step "reset x" make reset-x THREADS="$THREADS"
 
-# Power-virus duty in the bench's probe, and the proofs of the mutants that survive
+# Power-virus duty in the bench's probe, and the working RTL against the frozen RTL
 step "virus duty" make virus-duty THREADS="$THREADS"
-step "mutant proofs" make mutant-proofs
+step "lockstep" make lockstep
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"

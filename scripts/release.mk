@@ -15,7 +15,7 @@ SIGNOFF_RUN ?= yes
 SIGNOFF_LEVELS := atu_tile atu_top
 
 RELEASE_STEPS := $(addprefix signoff-,$(SIGNOFF_LEVELS)) ir-activity check-atu_tile check-atu_top \
-    scan-shift reset-x flat-timing ir-tiles targets repair-buffers
+    scan-shift reset-x flat-timing ir-tiles targets repair-buffers power-split mutant-proofs
 
 # $(call release_step,NAME,COMMAND): the command's output goes to NAME.log and
 # its exit code to NAME.status, and the release goes on whatever it returns
@@ -73,6 +73,8 @@ release-checks:
 	$(call release_step,ir-tiles,$(MAKE) --no-print-directory ir-tiles && cp $(IR_TABLE) $(RELEASE_DIR)/ir_tiles.rst)
 	$(call release_step,targets,$(MAKE) --no-print-directory targets)
 	$(call release_step,repair-buffers,$(MAKE) --no-print-directory repair-buffers BUFFERS_DIR=$(RELEASE_DIR)/repair_buffers)
+	$(call release_step,power-split,$(MAKE) --no-print-directory power-split POWER_DIR=$(RELEASE_DIR)/power)
+	$(call release_step,mutant-proofs,$(MAKE) --no-print-directory mutant-proofs PROOF_DIR=$(RELEASE_DIR)/proofs)
 	@python3 scripts/release_summary.py --dir $(RELEASE_DIR) --steps $(RELEASE_STEPS) \
 	    $(foreach level,$(SIGNOFF_LEVELS),--signoff $(level)=build/signoff/$(level)) \
 	    --output $(RELEASE_DIR)/summary.txt
