@@ -863,6 +863,34 @@ Not covered by these checks: capture cycles and test patterns, shift timing,
 scan on the RTL, each reset alone and random start states (the bench runs
 those), and the routed top, which the scan check will read once it exists.
 
+Clock gates of release 1.1
+--------------------------
+
+Release 1.1 gates the clocks of the top's units that hold still while keys
+and values stream (Granite-ATU floorplan, clocking and power grid, section
+Clocks). The function at the ports must not change, and three checks hold
+it:
+
+* Every gate that opens in a window has a simulation-only assertion beside
+  its registers: while the gate is closed, each register's next value equals
+  the one it holds, compared with ``===``. An assertion fails the bench run
+  in which it fires, so all eleven bench runs check every gate in every
+  cycle. A readout pin window of depth 1 in place of 4 failed all eleven runs.
+  The activity window also asserts that its count never passes its depth.
+* The lockstep run (``make lockstep``, ``tests/lockstep``) simulates the
+  release-1.0 RTL and the working RTL side by side on random traffic with
+  resets of every kind in mid-traffic, and compares every output port in
+  every cycle, and the outputs of the gated units as well. Its known faults
+  (``make lockstep-fault``) must fail it.
+* A proof (``make lockstep-formal``) shows the gated readout chain equal to
+  the release chain, register for register, under the top's readout timing,
+  which the lockstep run checks. The normalizer's lanes and the table
+  builder have no such proof; the assertions and the lockstep run stand for
+  it.
+
+The routed netlist is proved equal to the new RTL as before, and every chain
+of the routed netlists is shifted (section Scan shift and reset checks).
+
 Readings of the specification
 -----------------------------
 
