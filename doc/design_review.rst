@@ -9,7 +9,14 @@ were found afterwards by working further cases through the plan.
 Rows 15 to 17 check the changes that the Granite-ATU specification makes to the
 plan, each with the case that was worked through it. Rows 18 to 26 come from
 the review of the clock gates that release 1.1 adds to the top's idle units,
-made on the plan of that change before its RTL was written.
+made on the plan of that change before its RTL was written. Their runs are
+those of commit b8a69c7: the release run (``make signoff``), in which both
+sign-offs, the bench's eleven runs with the gate assertions, the reset
+check, flat timing and the targets passed, and the CI run from a clean
+checkout of that commit, which ran ``make lockstep`` (8 of 8 seed lines) and
+the power-virus probe. The top's hold at FF came out at 8.7 ps, the tiles'
+insertion within 19.5 ps of the top's registers at SS and 10.9 ps at FF,
+and the unit at 167.0 mW.
 
 The last column names the run that covers each row and the commit it ran on.
 A bench run is one of the runs listed in the Granite-ATU verification plan,
@@ -264,8 +271,11 @@ eleven runs passed at both levels.
        later than free ones, each tile's clock follows them and the stream
        paths into the tiles lose hold.
      - medium
-     - The gated and free flops' mean arrivals are compared after the tree,
-       and the tile alignment and port-skew rules are checked as before.
+     - No limit was set before the layout. The tile alignment, port skew
+       and flat timing were checked as before, and all passed. The later
+       gated leaves did cost hold repair: 3,480 more hold cells on scan
+       paths and 1,888 between spine registers (run record Power by unit
+       and class). A bound on the gated leaves' lateness is left open.
      - The release targets (tile insertion and alignment), port skew in
        sign-off, and flat timing of both levels
    * - 22

@@ -494,8 +494,19 @@ of commit c179ac1 (2026-12-24):
      - 19 of 20 caught (1 proved equal)
      - 241 s
 
+In the release-1.1 run (``make signoff`` at commit b8a69c7) the top's draw
+caught 48 mutants, counted 1 as hung (``s_axil_arready`` stuck at 0, which
+stalls the bench) and 4 as equivalent, among them two on the new logic: the
+reset value of ``u_status.events_last`` (also proved by our own proof
+``events_last_reset``) and the activity window's count-down condition stuck
+at 1, which only reopens a gate. The tile's draw caught 49, set one aside
+and counted one as equivalent. One mutant survived in each, the same two as
+before.
+
 The survivors are ``total_known`` stuck at 0 in the softmax at the top and
-the lost reset of ``tbl_head_we_q`` at the tile. Both are proved equal to the
+the lost reset of ``tbl_head_we_q`` at the tile (survivor 101,
+``rtl/atu_tile_io.sv`` line 74, ``u_io.rst_n_q`` stuck at 1 in the logic of
+``u_io.tbl_head_we_q``). Both are proved equal to the
 design by our own proofs below, under assumptions on the module's inputs that
 the probe checks in every run. The table gives what was run for each of the
 four survivors of earlier draws.

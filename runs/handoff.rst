@@ -47,6 +47,26 @@ the top), outputs left open, and nets with a driver alone, such as spare
 clock leaf buffers and unused carry and sum outputs. The sessions do not
 fail on them.
 
+Release 1.1
+-----------
+
+In the clone of the release-1.1 run (commit b8a69c7), after ``make
+signoff``, ``make handoff`` and ``make handoff-check`` took 92 s together.
+The manifest again listed 60 files with none differing from sign-off, and
+the netlists, the abstracts and the tile's port timing passed. The top's
+port timing failed in 10 checks, each in both modes, all on inputs, all with
+the layout tool reading less slack than sign-off::
+
+    FAIL sign-off func AXI4-Lite in SS setup: s_axil_arvalid sign-off 173.9 ps, layout 162.4 ps
+    FAIL sign-off func value stream in SS setup: s_axis_value_tvalid sign-off 49.8 ps, layout 42.0 ps
+    FAIL sign-off func key stream in SS hold: s_axis_key_tlast sign-off 95.6 ps, layout 88.5 ps
+    FAIL sign-off func AXI4-Lite in FF hold: s_axil_arvalid sign-off 26.2 ps, layout 20.7 ps
+    FAIL port timing atu_top: 20 failures, tolerance 5 ps
+
+The differences are 5.2 to 11.5 ps, smaller than release 1.0.1's 37.2 ps,
+and on the same kind of input paths (control inputs into multi-input
+gates). We did not trace them cell by cell in this layout.
+
 Read-back
 ---------
 

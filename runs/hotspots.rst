@@ -256,6 +256,49 @@ tile is filled with the drop at its pins. North is up.
      - .. image:: images/hotspots_top_VSS_before.png
      - .. image:: images/hotspots_top_VSS_after.png
 
+Release 1.1
+-----------
+
+The clock gates of release 1.1 took the top's own power from 41.9 to
+24.9 mW, and the tile did not change. We ran the search again, with
+``scripts/ir_map.py --factor 2.5`` as above, on the IR runs of sign-off of
+the release-1.1 layouts (``make signoff`` at commit b8a69c7; the top's DEF is
+the same file as that of the run that made the pictures below).
+
+The top's median window fell from 2.384 to 1.772 mV on VDD and from 2.481 to
+1.934 mV on VSS, while the windows beside the tiles' pins, which carry the
+tiles' current, kept their drop. VDD has no hot spot. On VSS one window now
+reaches 2.52 times the median, at the north-west corner of the die beside
+``u_tile_0``'s key and value pins (x 0.0 to 5.4 um, y 1,152.9 to 1,161.0 um):
+
+.. code-block:: text
+
+    VSS: 227341 cell pins, worst 5.482 mV (0.783%), median window 1.934 mV, hot spot from 4.834 mV (5.4 um windows)
+    VSS: hot spot x 0.0-5.4 y 1152.9-1161.0 um: window mean 4.880 mV (0.697%), worst 5.382 mV (0.769%) at clkbuf_leaf_256_clk, 168 cells, 32 flops, 3 clock buffers
+
+Measured with ``--at`` on the release-1.0 run, the same window read 4.857 mV
+and its worst pin 5.373 mV, so its drop did not change. It counts as a hot
+spot now only because the rest of the top draws less. It lies 20 um west and
+15 um north of the nearest VSS bump, over the port buffers, hold cells and
+capture flops of the key and value inputs. We did not add straps for it: the
+fix would cost another layout and sign-off of the top, and its drop is 0.70%
+at virus power against the top's share of 2.0%. It stays open.
+
+The tile's layout and IR run are those of release 1.0. The same search on its
+release-1.0 and release-1.1 runs finds one VSS window at 1.008 mV against a
+threshold of 1.003 mV (2.51 times the median) at x 27.0 to 32.4 um and y 56.7
+to 62.1 um, over a BUFx8 and three BUFx4 clock buffers. The fix above reported no
+window at the threshold, on its own run of the tile; the IR of both release
+runs puts this one just over it. It too stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top VDD, release 1.1
+     - Top VSS, release 1.1
+   * - .. image:: images/hotspots_top_VDD_release11.png
+     - .. image:: images/hotspots_top_VSS_release11.png
+
 Not checked
 -----------
 

@@ -1,13 +1,35 @@
-Power by unit and class, release 1.0
-====================================
+Power by unit and class, releases 1.0 and 1.1
+=============================================
 
 Release 1.0 signed off at 184.1 mW at power-virus activity and the typical
 corner, against the goal of 172 mW for the unit with its eight tiles. Before
 any change for that goal we split the power of the release layouts by unit
 and by class of cell, at both levels: once at the power-virus activity that
-sign-off used, and once at the bench's sustained workload. These tables are
-the starting point of release 1.1. The columns headed 1.1 are left empty for
-the same split of the release 1.1 build.
+sign-off used, and once at the bench's sustained workload. These tables were
+the starting point of release 1.1, and the columns headed 1.1 give the same
+split of the release-1.1 build.
+
+Release 1.1 gates the clocks of the top's units that hold still while keys
+and values stream (Granite-ATU floorplan, clocking and power grid, section
+Clocks). Sign-off's power check of its release run (``make signoff`` from a
+clean checkout of commit b8a69c7) gives the unit 167.0 mW at power-virus
+activity, against 184.1 mW at release 1.0 and the goal of 172.0 mW. The top's
+own cells went from 41.9 to 24.8 mW: the flops from 25.7 to 13.5 mW, the clock
+tree from 9.6 to 5.5 mW, with 53 clock gates at 0.02 mW. The tile did not
+change. At the sustained workload the unit went from 157.5 to 140.9 mW.
+
+The idle flops of the gated units now cost almost nothing (the readout chain
+5.20 to 0.06 mW, the normalizer 3.88 to 0.40 mW, the spines 2.36 to 0.22 mW,
+the table builder 1.66 to 0.03 mW). The top holds 83,884 placed cells
+against 80,803, since hold repair put in 14,048 cells against 10,958: 5,773
+on the key and value ports (7,362 before), 4,818 on scan paths (1,338) and
+2,329 between spine registers (441). The leaves behind the gates come later
+than the free ones, so the hops from free flops into gated flops, on the
+chains and on the table and readout paths, want more delay at FF. The hold
+cells still take less power than before (1.94 against 2.24 mW at virus
+activity), because fewer of them sit on the key and value ports, whose bits
+invert on every beat. The 1.1 figures come from ``make power-split`` in the
+release run and ``make power-sustained`` in the same clone afterwards.
 
 Runs
 ----
@@ -114,19 +136,19 @@ Unit
      - Sustained 1.1
    * - Top's own cells
      - 41.909
-     -
+     - 24.837
      - 35.774
-     -
+     - 19.225
    * - Eight tiles
      - 142.177
-     -
+     - 142.177
      - 121.684
-     -
+     - 121.684
    * - Unit
      - 184.086
-     -
+     - 167.014
      - 157.459
-     -
+     - 140.909
 
 At virus activity the eight tiles are eight times sign-off's tile (17.772
 mW). At sustained activity they are the sum of the eight instances, which
@@ -147,57 +169,57 @@ Top
    * - Flops and lockup latches
      - 15,569
      - 25.673
-     -
+     - 13.461
      - 22.700
-     -
+     - 10.576
    * - Clock gates
      - 8
      - 0.003
-     -
+     - 0.022
      - 0.003
-     -
+     - 0.022
    * - Clock tree buffers and inverters
      - 1,260
      - 9.560
-     -
+     - 5.542
      - 9.568
-     -
+     - 5.547
    * - Hold buffers and delay cells
      - 10,958
      - 2.237
-     -
+     - 1.936
      - 1.083
-     -
+     - 0.938
    * - Port buffers
      - 2,567
      - 1.259
-     -
+     - 1.285
      - 0.608
-     -
+     - 0.621
    * - Setup, slew and cap buffers
      - 18,395
      - 1.502
-     -
      - 0.927
-     -
+     - 0.927
+     - 0.651
    * - Other logic
      - 32,046
      - 1.676
-     -
+     - 1.663
      - 0.885
-     -
+     - 0.870
    * - Fillers, taps and decaps
      - 142,719
      - 0
-     -
      - 0
-     -
+     - 0
+     - 0
    * - Total
      - 223,522
      - 41.909
-     -
+     - 24.837
      - 35.774
-     -
+     - 19.225
 
 Of the hold buffers, the 7,362 on the key and value inputs take 2.084 mW
 at virus activity and 1.006 mW sustained. The other classes of the census
@@ -218,98 +240,98 @@ take 0.15 mW and 0.08 mW.
      - 43,357
      - 15.487
      - 82 (0.095)
-     -
+     - 10.580
      - 12.700
      - 42 (0.047)
-     -
+     - 8.254
    * - ``g_tile[N].u_kv_ingress``
      - 6,912
      - 11.985
      - 0
-     -
+     - 12.235
      - 8.883
      - 144 (0.209)
-     -
+     - 9.008
    * - ``u_readout_chain``
      - 5,405
      - 5.198
      - 3,584 (5.198)
-     -
+     - 0.057
      - 5.202
      - 3,584 (5.202)
-     -
+     - 0.057
    * - ``u_normalize``
      - 16,903
      - 3.883
      - 2,608 (3.821)
-     -
+     - 0.396
      - 3.656
      - 2,608 (3.593)
-     -
+     - 0.363
    * - ``g_tile[N].u_spine``
      - 1,653
      - 2.364
      - 1,552 (2.252)
-     -
+     - 0.222
      - 2.366
      - 1,552 (2.253)
-     -
+     - 0.222
    * - ``u_table_build``
      - 2,174
      - 1.661
      - 1,142 (1.659)
-     -
+     - 0.030
      - 1.662
      - 1,142 (1.660)
-     -
+     - 0.030
    * - ``u_query_quant``
      - 2,932
      - 0.685
      - 1,490 (0.678)
-     -
+     - 0.683
      - 0.685
      - 1,490 (0.679)
-     -
+     - 0.684
    * - ``u_sequencer``
      - 1,009
      - 0.484
      - 226 (0.328)
-     -
+     - 0.473
      - 0.458
      - 230 (0.308)
-     -
+     - 0.447
    * - ``u_status``
      - 210
      - 0.110
      - 75 (0.109)
-     -
+     - 0.109
      - 0.110
      - 75 (0.109)
-     -
+     - 0.110
    * - ``u_axil_regs``
      - 244
      - 0.047
      - 63 (0.047)
-     -
+     - 0.047
      - 0.047
      - 63 (0.047)
-     -
+     - 0.047
    * - ``u_core_reset``, ``u_axil_reset``
      - 4
      - 0.004
      - 4 (0.004)
-     -
+     - 0.004
      - 0.004
      - 4 (0.004)
-     -
+     - 0.004
    * - Total
      - 80,803
      - 41.909
      - 10,826 (14.191)
-     -
+     - 24.837
      - 35.774
      - 10,934 (14.111)
-     -
+     - 19.225
 
 The top's flops take 25.7 mW at virus activity, and 14.2 mW of that goes to
 flops whose outputs never move in the window, which is their own internal
@@ -337,57 +359,57 @@ unit.
    * - Flops
      - 58,648
      - 58.563
-     -
+     - 58.563
      - 52.412
-     -
+     - 52.412
    * - Clock gates
      - 488
      - 0.298
-     -
      - 0.298
-     -
+     - 0.298
+     - 0.298
    * - Clock tree buffers and inverters
      - 6,240
      - 21.432
-     -
+     - 21.432
      - 21.430
-     -
+     - 21.430
    * - Hold buffers and delay cells
      - 13,376
      - 3.106
-     -
+     - 3.106
      - 1.662
-     -
+     - 1.662
    * - Port buffers
      - 6,096
      - 1.867
-     -
+     - 1.867
      - 0.929
-     -
+     - 0.929
    * - Setup, slew and cap buffers
      - 15,312
      - 5.605
-     -
+     - 5.605
      - 6.245
-     -
+     - 6.245
    * - Other logic
      - 241,368
      - 51.305
-     -
+     - 51.305
      - 38.708
-     -
+     - 38.708
    * - Fillers, taps and decaps
      - 263,848
      - 0
-     -
      - 0
-     -
+     - 0
+     - 0
    * - Total
      - 605,376
      - 142.177
-     -
+     - 142.177
      - 121.684
-     -
+     - 121.684
 
 .. list-table:: atu_tile, eight tiles, by unit (mW, idle flops)
    :header-rows: 1
@@ -404,72 +426,86 @@ unit.
      - 185,184
      - 64.883
      - 4,296 (2.985)
-     -
+     - 64.883
      - 48.041
      - 1,199 (1.724)
-     -
+     - 48.041
    * - (no hierarchy)
      - 60,872
      - 37.240
      - 0
-     -
+     - 37.240
      - 34.031
      - 0
-     -
+     - 34.031
    * - ``g_lane[N].u_lane``
      - 31,680
      - 17.811
      - 2,240 (1.138)
-     -
+     - 17.811
      - 17.385
      - 180 (0.180)
-     -
+     - 17.385
    * - ``u_io``
      - 14,752
      - 10.948
      - 3,600 (5.228)
-     -
+     - 10.948
      - 9.599
      - 3,671 (5.335)
-     -
+     - 9.599
    * - ``u_scale``
      - 13,208
      - 6.190
      - 552 (0.807)
-     -
+     - 6.190
      - 6.748
      - 208 (0.305)
-     -
+     - 6.748
    * - ``u_softmax``
      - 23,736
      - 5.047
      - 968 (0.669)
-     -
+     - 5.047
      - 5.822
      - 494 (0.684)
-     -
+     - 5.822
    * - ``u_table``
      - 12,096
      - 0.059
      - 10,416 (0.004)
-     -
+     - 0.059
      - 0.059
      - 10,416 (0.003)
-     -
+     - 0.059
    * - Total
      - 341,528
      - 142.177
      - 22,072 (10.831)
-     -
+     - 142.177
      - 121.684
      - 16,168 (8.231)
-     -
+     - 121.684
 
 The table flops of ``u_table`` are idle and already behind their clock
 gates, so they cost nearly nothing. The idle flops that do cost power are in
 ``u_io``: ``rd_data`` (256 a tile, 0.37 mW) and ``tbl_entries_q`` (160 a
 tile, 0.23 mW) at both activities. At virus activity ``u_value``'s
 ``group_acc`` adds 483 a tile (0.29 mW).
+
+Release 1.1 leaves the tile as it is. Its flops that load the value they
+hold are the readout register ``u_io.rd_data``, which loads zeros whenever
+the tile is not selected, and the table input registers ``tbl_*_q``, which
+load the idle table bus. Gating them as the top's readout chain and spine
+payload are gated would save about 0.6 mW a tile, 4.8 mW for the unit, at the
+cost of a tile change and a new sign-off of both levels. The top's gates met
+the goal without it, so it was not done. The tile's clock tree takes 2.72 mW
+of its 17.77 mW (15%) with 780 buffers for 7,331 flops: its leaf clusters of
+at most 16 flops within 20 um, which spread the leaf buffers across the
+dense lane arrays to keep their current apart (run record IR hot spots),
+give one clock buffer for about nine flops. Larger clusters would need fewer
+buffers and less clock power, but they would bring back the clusters of
+clock buffers that the hot-spot fix took apart. This was not tried.
 
 Not checked
 -----------

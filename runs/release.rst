@@ -9,6 +9,39 @@ locked limits, with an empty build folder, an empty HOME and
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record``, so that sign-off wrote its
 figures into the clone's ``runs/signoff.csv``.
 
+Release 1.1, commit b8a69c7
+---------------------------
+
+Release 1.1 adds the clock gates of the top's idle units (run record Power
+by unit and class). Its run took 70 minutes, and every line passed, 28 of
+them now that the power split and the mutant proofs are part of the run::
+
+    signoff atu_tile               PASS     SIGNOFF PASS, setup 33.5 ps, hold 9.2 ps, IR 0.32%, power 17.8 mW
+    signoff atu_top                PASS     SIGNOFF PASS, setup 0.0 ps, hold 8.7 ps, IR 0.99%, power 167.0 mW
+    scan-shift                     PASS     scan-shift: 32 passed, 0 failed, shifted 8 tile and 8 top chains
+    flat-timing                    PASS     flat WNS setup 0.0 ps (func slow), hold 8.7 ps (func fast), flat-timing: 12 passed, 0 failed
+    ir-tiles                       PASS     ir_tiles: PASS: 8 instances, 2 rails
+    target alignment SS            PASS     axil_clk 557.8 ps at 66 registers, clk 542.5 ps at 81 partners, offset +15.3 ps, allowed 25
+    target insertion tree SS       PASS     tree leaves 184.4 to 211.3 ps for 8 tiles against the tile's own 191.8 ps, worst u_tile_7 +19.5 ps, allowed 25
+    target alignment FF            PASS     axil_clk 331.0 ps at 66 registers, clk 348.7 ps at 81 partners, offset -17.7 ps, allowed 25
+    target insertion tree FF       PASS     tree leaves 102.9 to 123.2 ps for 8 tiles against the tile's own 112.3 ps, worst u_tile_1 +10.9 ps, allowed 25
+    power-split                    PASS     exit code 0
+    mutant-proofs                  PASS     exit code 0
+    Top at SS: worst setup between edge-triggered registers 18.5 ps (lockup latches apart), worst hold 28.2 ps.
+    Top at FF: worst setup between edge-triggered registers 366.1 ps (lockup latches apart), worst hold 8.7 ps.
+    RELEASE PASS: 28 of 28 checks passed
+
+The tile is the layout of release 1.0, and its figures are the same. Against
+release 1.0 the top's hold at FF went from 11.6 to 8.7 ps and its setup
+between edge-triggered registers at SS from 21.4 to 18.5 ps; its worst setup
+is 0.0 ps at a lockup latch that borrows, as before. The top holds 83,884
+placed cells (80,803 at 1.0), 33,616 of them repair buffers (31,920), with
+14,048 for hold (10,958). The IR table per tile instance gives a worst of
+1.536% (``u_tile_7`` VDD) against 1.539% at release 1.0, and the top's own
+cells 1.243% against 1.262%: the tiles' current still sets the top's drop.
+``make handoff`` and ``make handoff-check`` ran in the same clone afterwards
+(run record Hand-off views).
+
 Second run, commit b119337
 --------------------------
 

@@ -150,3 +150,35 @@ detailed routing.
      - 0
      - 80,803 cells
      - release
+   * - 444326a
+     - atu_top
+     - first layout with the clock gates; SIGNOFF FAIL on the RTL check
+       (arrays written on several gated clocks), the levels and record
+       checks (no tile run beside it) and the pending power row
+     - +5.3
+     - 0
+     - +6.6 (FF)
+     - n/a
+     - 0
+     - 88,065 cells, top's own power 24.9 mW
+     - Power by unit and class
+   * - b8a69c7
+     - atu_tile
+     - release run 1.1, SIGNOFF PASS (layout of release 1.0)
+     - +33.5
+     - 0
+     - +9.2 (FF)
+     - n/a
+     - 0
+     - 42,691 cells
+     - release
+   * - b8a69c7
+     - atu_top
+     - release run 1.1, SIGNOFF PASS, every project check passed
+     - 0.0 (+18.5 between edge-triggered registers)
+     - 0
+     - +8.7 (FF)
+     - n/a
+     - 0
+     - 83,884 cells, unit 167.0 mW
+     - release
