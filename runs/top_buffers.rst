@@ -127,3 +127,60 @@ parasitics.
    * - Worst tile against the top's registers, SS / FF (sign-off's parasitics)
      - +42.1 / +35.2 ps
      - -15.8 / +19.2 ps
+
+Release 1.1
+-----------
+
+The clock gates of release 1.1 changed the census. Release 1.0 is the
+release run at commit b119337 and release 1.1 the release run at commit
+b8a69c7, both counted with ``make repair-buffers`` on the run's routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0
+     - Release 1.1
+   * - Hold buffers: key and value ports
+     - 7,362
+     - 5,773
+   * - Hold buffers: scan
+     - 1,338
+     - 4,818
+   * - Hold buffers: spine to spine
+     - 441
+     - 2,329
+   * - Hold buffers: tile to spine
+     - 1,441
+     - 957
+   * - Hold buffers: query and context ports
+     - 229
+     - 115
+   * - Hold buffers: spine to tile
+     - 78
+     - 0
+   * - Hold buffers: clk, axil_clk and AXI4-Lite ports
+     - 69
+     - 56
+   * - Hold buffers, all
+     - 10,958
+     - 14,048
+   * - Setup (rebuffer), slew, length and port buffers
+     - 20,962
+     - 19,568
+   * - Repair buffers, all
+     - 31,920
+     - 33,616
+   * - Placed cells of the top
+     - 80,803
+     - 83,884
+
+The gates put a subtree between the trunk and about 8,700 flops, and the tree
+builder brings those leaves in later than the free ones. A hop from a free
+flop into a gated flop then wants more delay at FF: the scan chains, which
+run through gated and free flops alike, took 3,480 more hold cells, and the
+paths between spine registers (into the table bus stages and the readout pin
+registers) 1,888 more. The key and value inputs took 1,589 fewer, as the
+tiles' alignment and the mean arrival moved. We did not bound the lateness of
+the gated leaves in the tree, which is where these cells would go.
+
