@@ -23,9 +23,10 @@ The idle flops of the gated units now cost almost nothing (the readout chain
 the table builder 1.66 to 0.03 mW). The top holds 83,884 placed cells
 against 80,803, since hold repair put in 14,048 cells against 10,958: 5,773
 on the key and value ports (7,362 before), 4,818 on scan paths (1,338) and
-2,329 between spine registers (441). The leaves behind the gates come later
-than the free ones, so the hops from free flops into gated flops, on the
-chains and on the table and readout paths, want more delay at FF. The hold
+2,329 between spine registers (441). These are hops from free flops into
+gated flops, on the chains and on the table and readout paths, which
+suggests that the leaves behind the gates come later than the free ones
+(run record Top repair buffers). The hold
 cells still take less power than before (1.94 against 2.24 mW at virus
 activity), because fewer of them sit on the key and value ports, whose bits
 invert on every beat. The 1.1 figures come from ``make power-split`` in the

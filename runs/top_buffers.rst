@@ -175,9 +175,10 @@ b8a69c7, both counted with ``make repair-buffers`` on the run's routed top.
      - 80,803
      - 83,884
 
-The gates put a subtree between the trunk and about 8,700 flops, and the tree
-builder brings those leaves in later than the free ones. A hop from a free
-flop into a gated flop then wants more delay at FF: the scan chains, which
+The gates put a gate and a subtree between the trunk and about 8,700 flops.
+We read from the classes of the new hold cells, not from the tree's arrivals,
+that those leaves come later than the free ones, so that a hop from a free
+flop into a gated flop wants more delay at FF: the scan chains, which
 run through gated and free flops alike, took 3,480 more hold cells, and the
 paths between spine registers (into the table bus stages and the readout pin
 registers) 1,888 more. The key and value inputs took 1,589 fewer, as the
