@@ -42,6 +42,63 @@ cells 1.243% against 1.262%: the tiles' current still sets the top's drop.
 ``make handoff`` and ``make handoff-check`` ran in the same clone afterwards
 (run record Hand-off views).
 
+Its IR table per tile instance (mV at 1.25 times power, top + tile, and the
+sum in % of the supply):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - VDD top + tile (mV)
+     - VDD (%)
+     - VSS top + tile (mV)
+     - VSS (%)
+   * - u_tile_0
+     - 7.50 + 3.21
+     - 1.531
+     - 6.18 + 2.82
+     - 1.286
+   * - u_tile_1
+     - 6.02 + 3.21
+     - 1.319
+     - 6.60 + 2.83
+     - 1.348
+   * - u_tile_2
+     - 6.47 + 3.21
+     - 1.382
+     - 6.03 + 2.84
+     - 1.267
+   * - u_tile_3
+     - 6.45 + 3.21
+     - 1.380
+     - 6.42 + 2.81
+     - 1.318
+   * - u_tile_4
+     - 6.34 + 3.21
+     - 1.364
+     - 6.35 + 2.85
+     - 1.314
+   * - u_tile_5
+     - 6.39 + 3.18
+     - 1.367
+     - 6.31 + 2.82
+     - 1.305
+   * - u_tile_6
+     - 6.14 + 3.21
+     - 1.335
+     - 6.34 + 2.79
+     - 1.305
+   * - u_tile_7
+     - 7.54 + 3.21
+     - 1.536
+     - 6.26 + 2.84
+     - 1.300
+   * - top cells
+     - 8.70
+     - 1.243
+     - 6.85
+     - 0.979
+
 Second run, commit b119337
 --------------------------
 
