@@ -21,3 +21,10 @@ proc routed_timing_repair {} {
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
         -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 }
+
+# laypnr times inputs of one cell that carry one signal, or buffered and
+# inverted copies of it, as switching together. Sign-off's timer takes each
+# input alone, so the hand-off's views and read-back do the same.
+proc signoff_delay_model {} {
+    set_joint_inputs 0
+}
