@@ -56,6 +56,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
 read_spef $::env(SPEF)
 
+# Each input of a cell alone, as sign-off times them
+source tools/layout.tcl
+signoff_delay_model
+
 set ports [lsort [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]]
 
 # A budget of 0 from the clock edge at the pin leaves the view's own figures in the slack

@@ -13,6 +13,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_thread_count $::env(THREADS)
 read_spef $::env(SPEF)
 
+# Each input of a cell alone, as sign-off times them
+source tools/layout.tcl
+signoff_delay_model
+
 # Every net with a driver and a load must take its parasitics from sign-off's extraction
 report_parasitic_annotation -report_unannotated
 
