@@ -65,7 +65,49 @@ the layout tool reading less slack than sign-off::
 
 The differences are 5.2 to 11.5 ps, smaller than release 1.0.1's 37.2 ps,
 and on the same kind of input paths (control inputs into multi-input
-gates). We did not trace them cell by cell in this layout.
+gates). We timed the worst path of each in the functional mode at each
+corner on the release-1.1 build, in OpenSTA on sign-off's database and in
+the layout tool on its own, both with sign-off's extraction and effective
+constraints, and each timer gave its own figure to 0.1 ps. Each path passes
+the same pins with the same loads in both timers, and the same slews up to
+the one cell that holds the difference, whose input on the path carries the
+same signal as other inputs of that cell. At SS, with 4.4 to 7.3 ps in the
+same cells at TT and FF (input on the path first, ps)::
+
+    s_axil_arvalid setup       u_axil_regs._231_   OA332x1  A1 = B1 = C1      sign-off 74.4  layout 85.7
+    s_axil_arvalid hold        u_axil_regs._265_   AO32x1   A2, A3 buffered,  sign-off 25.7  layout 17.5
+                                                            B2 inverted       and 0.6 in the hold time
+    s_axis_value_tvalid setup  u_sequencer._1859_  OA332x1  A2 = B3 = C2      sign-off 38.6  layout 46.3
+    s_axis_key_tlast hold      u_sequencer._1833_  OA331x1  A1 = B3           sign-off 27.5  layout 20.4
+
+The layout tool's delay report gives these arcs OpenSTA's table values plus
+a term that times the inputs carrying one signal as switching together
+(+10.8 ps on the OA332's A1 and -8.6 ps on the AO32's A2 at SS, before the
+derate), and no term on six inputs with a signal of their own that we looked
+at, in these cells and the OA33x2 below. With that term turned off in a
+scratch copy of the check's port probe, all 138 sign-off lines of the top
+agreed in both modes, to 0.7 ps. For ``s_axis_key_tlast`` the check compares
+at the layout tool's worst endpoint (``s_axis_key_tready``), while at
+sign-off's own worst one (``key_valid``, through input B3 of an OA33x2,
+which shares no signal) the two read 92.0 and 91.7 ps at SS.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 (commit dedce4b) changes the hand-off only: the view sessions
+and the check's port probe time each input of a cell alone, as sign-off's
+timer does. From a clean checkout of dedce4b, with ``build/`` linked to the
+build of the release-1.1 run (whose layouts and sign-off runs release 1.1.1
+keeps), ``make handoff`` and ``make handoff-check`` took 90 s together and
+passed::
+
+    manifest: 60 files, 0 inputs not built, 0 differing from sign-off
+    PASS port timing atu_tile: 0 failures, tolerance 5 ps
+    PASS abstract atu_top: 2701 pins, 0 failures
+    PASS port timing atu_top: 0 failures, tolerance 5 ps
+
+The largest difference left between the layout tool and sign-off at a port
+of the top is 0.7 ps (``scan_in[3]``, shift mode, TT setup).
 
 Read-back
 ---------
