@@ -94,9 +94,9 @@ Clocks
 
 The chip's clock tree must reach the block's ``clk`` pin earlier than its own
 flops by the block's insertion delay, as the top does for its tiles. The
-top's sign-off run of release 1.0 measured the mean arrival at the block's
-``clk`` registers, midway between early and late, as 554 ps at SS, 422 ps at
-TT and 347 ps at FF. Inside the block, a chain of buffers at the
+top's sign-off run of release 1.1 measured the mean arrival at the block's
+``clk`` registers, midway between early and late, as 540 ps at SS, 413 ps at
+TT and 341 ps at FF. Inside the block, a chain of buffers at the
 root of ``axil_clk`` balances its registers to those of ``clk`` (Granite-ATU
 floorplan, section Clocks), so the chip feeds both pins with the same latency.
 
@@ -205,8 +205,8 @@ At the pins, measured from the edge at ``clk`` or ``axil_clk``, the timing
 models give the following for the worst port of each interface, with the
 derates in, no uncertainty and an ideal transition at the clock pin (the
 models add the effect of the chip's own transition there). The figures are
-from ``make handoff-check`` at commit 60c5b96 with uncommitted changes (run
-record Hand-off views).
+from ``make handoff-check`` of release 1.1.1, from a clean checkout of commit
+dedce4b on the release-1.1 layouts (run record Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -217,78 +217,63 @@ record Hand-off views).
      - Clock to output, latest at SS
      - Clock to output, earliest at FF
    * - Key and value inputs
-     - -154 ps
-     - 296 ps
+     - -147 ps
+     - 284 ps
      -
      -
    * - Query input, context TREADY
-     - -179 ps
-     - 286 ps
+     - -180 ps
+     - 296 ps
      -
      -
    * - Context output
      -
      -
-     - 891 ps
-     - 392 ps
+     - 882 ps
+     - 378 ps
    * - Stream TREADY outputs
      -
      -
-     - 851 ps
-     - 403 ps
+     - 791 ps
+     - 398 ps
    * - AXI4-Lite
-     - 32 ps
-     - 287 ps
-     - 1,066 ps
-     - 375 ps
+     - 50 ps
+     - 293 ps
+     - 1,057 ps
+     - 386 ps
    * - ``scan_out`` (functional mode)
      -
      -
-     - 831 ps
-     - 380 ps
+     - 847 ps
+     - 402 ps
 
 These figures include the block's own insertion delay. A context output,
-for example, changes 891 ps after the edge at the ``clk`` pin at SS. With the
-chip's tree reaching that pin 554 ps before its own flops, the output changes
-336 ps after the chip's edge, which leaves 833.3 - 336 - 25 = 472 ps outside,
-more than the 330 ps budget. In the same way a key input needs 296 ps of hold
-after the edge at the pin at FF. With the pin fed 347 ps early, that hold
-ends 51 ps before the chip's own edge, so data that the chip's flops launch
-on that edge meets it.
+for example, changes 882 ps after the edge at the ``clk`` pin at SS. With the
+chip's tree reaching that pin 540 ps before its own flops (the block's mean
+arrival at SS), the output changes 342 ps after the chip's edge, which leaves
+833.3 - 342 - 25 = 466 ps outside, more than the 330 ps budget. In the same
+way a key input needs 284 ps of hold after the edge at the pin at FF. With
+the pin fed 341 ps early, that hold ends 57 ps before the chip's own edge, so
+data that the chip's flops launch on that edge meets it.
 
 Sign-off's report takes the reference register of each budget at the same
 derate as the data path, late for setup and early for hold. Against the mean
 that gives every output half the spread between the late and the early
-arrival (38 ps at SS and 22 ps at FF on ``clk``) more slack, and every input
-as much less. Counted from the mean, the outputs still meet their budgets,
-the worst with 117 ps (``s_axis_value_tready``, setup at SS) and 33 ps
-(``scan_out[0]``, hold at FF). The timing models follow the mean reading,
+arrival (36 ps at SS and 22 ps at FF on ``clk`` at release 1.1) more slack,
+and every input as much less. Counted from the mean, the outputs still meet
+their budgets; at release 1.0 the worst had 117 ps (``s_axis_value_tready``,
+setup at SS) and 33 ps (``scan_out[0]``, hold at FF). The timing models follow the mean reading,
 because their arcs start at the clock pin and the chip's derate falls on
 their whole insertion delay.
 
-The models were written by the layout tool on sign-off's extraction. Under
-sign-off's constraints, with the output budgets counted from the mean, its
-port slacks agree with sign-off's report within 5 ps at every port of the
-tile and of the top in both modes and at every corner, except at three inputs
-of the top. There one or two cells on the path have two inputs on the same
-net, which the two timers delay differently. The models are the more
-pessimistic at all three:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port, check
-     - Sign-off
-     - Timing model's timer
-   * - ``s_axil_araddr[4]``, setup at SS
-     - 198.8 ps
-     - 191.9 ps
-   * - ``s_axil_wdata[4]``, hold at SS, TT and FF
-     - 89.9, 53.5 and 33.9 ps
-     - 52.7, 27.8 and 15.2 ps
-   * - ``s_axis_key_tlast``, hold at SS
-     - 47.4 ps
-     - 42.3 ps
+The models were written by the layout tool on sign-off's extraction, with
+each input of a cell timed alone, as sign-off's timer does. Under sign-off's
+constraints, with the output budgets counted from the mean, the layout tool's
+port slacks agree with sign-off's report within 0.7 ps at every port of the
+tile and of the top, in both modes and at every corner. Before the inputs
+were timed alone (release 1.1), a few control inputs whose path passes a
+cell with several inputs on one signal read up to 11.5 ps less slack in the
+models than in sign-off's report.
 
 Power
 -----
@@ -399,15 +384,12 @@ must change it only while both clocks are stopped.
 Sign-off state
 --------------
 
-The release run of ``make signoff`` from a clean checkout of commit b119337
-gave SIGNOFF PASS at both levels and passed every project check (README,
-Targets and results). The hand-off was built from the databases that the
-run signed.
+The release run of ``make signoff`` from a clean checkout of commit b8a69c7
+(release 1.1) gave SIGNOFF PASS at both levels and passed every project
+check (README, Targets and results). The hand-off of release 1.1.1 was built
+from the databases that the run signed, and ``make handoff-check`` passed.
 
 Open for the hand-off itself:
 
-* ``make handoff-check`` fails at the three inputs above (see Port timing),
-  where the timing models differ from sign-off's report by 5.1 to 37.2 ps,
-  on the pessimistic side.
 * Sign-off extracts once, so the three corners' SPEF files are one
   extraction.
