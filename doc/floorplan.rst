@@ -147,15 +147,17 @@ and the scan pins are at the south end. The AXI4-Lite slave and the reset
 synchronizers sit there too, so the AXI4-Lite port registers stay together
 beside their pins.
 
-The statement of work estimates 30,000 cells in the top. Synthesis gives
-45,595, with the normalizer the largest unit, and the routed top holds about
-81,000 placed cells (80,803 in the release run), of which about 32,000 are
-buffers put in by repair. Some 11,000 of those are for hold, most of them at
-the 2,304 stream inputs, whose budgets count from the mean clock arrival with
-the full 5% derate on both clock paths. About 18,400 are repeaters for
-setup, slew and length on nets that span a tile pitch (146 um) or more of
-the spine (run record Top repair buffers). We therefore plan the top at
-about 81,000 placed cells.
+The specification estimates 30,000 cells in the top. Synthesis gives
+46,529 with the clock gates of release 1.1 (45,595 before), with the
+normalizer the largest unit, and the routed top holds about 84,000 placed
+cells (83,884 in the release-1.1 run, 80,803 at release 1.0), of which about
+33,600 are buffers put in by repair. Some 14,000 of those are for hold: 5,773
+at the 2,304 stream inputs, whose budgets count from the mean clock arrival
+with the full 5% derate on both clock paths, and most of the rest on scan
+and spine paths into the gated flops. About 19,600 are repeaters for setup,
+slew and length, most on nets that span a tile pitch (146 um) or more of the
+spine (run record Top repair buffers). We therefore plan the top at about
+84,000 placed cells.
 
 Central units in the spine
 --------------------------
