@@ -154,9 +154,9 @@ cells (83,884 in the release-1.1 run, 80,803 at release 1.0), of which about
 33,600 are buffers put in by repair. Some 14,000 of those are for hold: 5,773
 at the 2,304 stream inputs, whose budgets count from the mean clock arrival
 with the full 5% derate on both clock paths, and most of the rest on scan
-and spine paths into the gated flops. About 19,600 are repeaters for setup,
+and spine paths into the gated flops. About 17,000 are repeaters for setup,
 slew and length, most on nets that span a tile pitch (146 um) or more of the
-spine (run record Top repair buffers). We therefore plan the top at about
+spine, and 2,600 are port buffers (run record Top repair buffers). We therefore plan the top at about
 84,000 placed cells.
 
 Central units in the spine
