@@ -280,9 +280,13 @@ Measured with ``--at`` on the release-1.0 run, the same window read 4.857 mV
 and its worst pin 5.373 mV, so its drop did not change. It counts as a hot
 spot now only because the rest of the top draws less. It lies 20 um west and
 15 um north of the nearest VSS bump, over the port buffers, hold cells and
-capture flops of the key and value inputs. We did not add straps for it: the
-fix would cost another layout and sign-off of the top, and its drop is 0.70%
-at virus power against the top's share of 2.0%. It stays open.
+capture flops of the key and value inputs. The grid there is the regular
+one: M5 straps at x = 1.38 and 4.08 um and M6 straps every 2.7 um, as read
+from the final DEF, so a strap pair over the port column like the tile's
+would add little, and the drop comes from the way up to the bumps. We did not
+change M7 to M9 for it: the fix would cost another layout and sign-off of the
+top, and its drop is 0.70% at virus power against the top's share of 2.0%.
+It stays open.
 
 The tile's layout and IR run are those of release 1.0. The same search on its
 release-1.0 and release-1.1 runs finds one VSS window at 1.008 mV against a
