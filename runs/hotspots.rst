@@ -283,7 +283,8 @@ spot now only because the rest of the top draws less. It lies 20 um west and
 capture flops of the key and value inputs. The grid there is the regular
 one: M5 straps at x = 1.38 and 4.08 um and M6 straps every 2.7 um, as read
 from the final DEF, so a strap pair over the port column like the tile's
-would add little, and the drop comes from the way up to the bumps. We did not
+would add little; we take the drop to come from the path up to the bumps, which
+we did not analyse further. We did not
 change M7 to M9 for it: the fix would cost another layout and sign-off of the
 top, and its drop is 0.70% at virus power against the top's share of 2.0%.
 It stays open.
