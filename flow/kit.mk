@@ -28,6 +28,7 @@ TAP_CELL := TAPCELL_ASAP7_75t_L
 # use here. Clock gates come from the RTL alone.
 CELLS_BARRED := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF*
 DONT_USE := $(CELLS_BARRED) ICG*
+CLOCK_GATE_CELL := ICG*
 SYNTH_DONT_USE := $(CELLS_BARRED)
 SYNTH_EFFORT ?= medium
 # Filler cells of every flavour, decaps first, and the cells' layouts for

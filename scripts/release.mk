@@ -88,6 +88,12 @@ release-checks:
 # the tree builder may leave between two registers of one tree (25 ps). Their
 # delay buffers move a gap by 24.6 ps at SS and 14.2 ps at FF, so a closer
 # bound could not be met at both corners.
+# The registers behind each clock gate must arrive, on average, within half
+# a hold cell's delay at FF (an HB2xp67 gives about 20 ps) of the free
+# registers' mean, and their latest within the tree's own skew limit (25 ps)
+# of it, at SS and FF (floorplan and clocking document, Clock gates).
+GATED_MEAN_BOUND ?= 10
+GATED_LATEST_BOUND ?= 25
 UTILIZATION_TARGET ?= 72
 UTILIZATION_TOLERANCE ?= 2
 SLVT_LIMIT ?= 32
@@ -95,6 +101,7 @@ CHANNEL_MAX ?= 10
 INSERTION_TOLERANCE ?= 8
 ALIGNMENT_TOLERANCE ?= 25
 TARGETS_THREADS ?= 4
+TARGETS_LOCKUP_CELL ?= DLLx1_ASAP7_75t_L
 TARGETS_TILE_DB ?= build/atu_tile/6_final.odb
 TARGETS_TOP_DB ?= build/atu_top/6_final.odb
 TARGETS_TILE_SPEF_SS ?= build/signoff/atu_tile/parasitics/SS.spef
@@ -110,7 +117,8 @@ TARGETS_INSERTION_FF ?= build/atu_tile/final/atu_tile_fast.insertion
 
 TARGETS_ENV = THREADS=$(TARGETS_THREADS) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
     UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) SLVT_LIMIT=$(SLVT_LIMIT) CHANNEL_MAX=$(CHANNEL_MAX) \
-    INSERTION_TOLERANCE=$(INSERTION_TOLERANCE) ALIGNMENT_TOLERANCE=$(ALIGNMENT_TOLERANCE)
+    INSERTION_TOLERANCE=$(INSERTION_TOLERANCE) ALIGNMENT_TOLERANCE=$(ALIGNMENT_TOLERANCE) \
+    GATED_MEAN_BOUND=$(GATED_MEAN_BOUND) GATED_LATEST_BOUND=$(GATED_LATEST_BOUND)
 
 # $(call targets_session,LOG,ENVIRONMENT): make goes on after a failed
 # session, whose log then holds its FAIL line
@@ -138,7 +146,11 @@ targets:
 	    DB=$(TARGETS_TOP_DB) SPEF=$(TARGETS_TOP_SPEF_$(corner)) SDC=constraints/atu_top.func.sdc \
 	    LIB_FILES="$(TARGETS_LIBS_$(corner))" MACRO_LIBS=$(TARGETS_VIEW_$(corner)) \
 	    TILE_INSERTION=$$(sed -n 's/^figure insertion_ps //p' $(TARGETS_DIR)/insertion_$(corner).log)))
-	@python3 scripts/check_lines.py --name targets --passes 15 \
-	    $(foreach session,area_atu_tile area_atu_top insertion_SS insertion_FF clocks_SS clocks_FF,$(TARGETS_DIR)/$(session).log)
+	$(foreach corner,SS FF,$(call targets_session,gates_$(corner),TARGET=gates CORNER=$(corner) LEVEL=atu_top \
+	    DB=$(TARGETS_TOP_DB) SPEF=$(TARGETS_TOP_SPEF_$(corner)) SDC=constraints/atu_top.func.sdc \
+	    LIB_FILES="$(TARGETS_LIBS_$(corner))" MACRO_LIBS=$(TARGETS_VIEW_$(corner)) CLOCK_GATE_CELL="$(CLOCK_GATE_CELL)" \
+	    LOCKUP_CELL=$(TARGETS_LOCKUP_CELL) TILE_INSERTION=$$(sed -n 's/^figure insertion_ps //p' $(TARGETS_DIR)/insertion_$(corner).log)))
+	@python3 scripts/check_lines.py --name targets --passes 17 \
+	    $(foreach session,area_atu_tile area_atu_top insertion_SS insertion_FF clocks_SS clocks_FF gates_SS gates_FF,$(TARGETS_DIR)/$(session).log)
 
 .DEFAULT_GOAL := $(release_default_goal)

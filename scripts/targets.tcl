@@ -287,6 +287,123 @@ if {[catch {
                 [llength $errors] $::env(TILE_INSERTION) $tile $error $::env(ALIGNMENT_TOLERANCE)]
         }
 
+        gates {
+            # Clock arrivals by class: free leaves, the leaves behind each
+            # clock gate, the tiles' clock pins with their own insertion, the
+            # lockup latches and the axil_clk registers
+            load_timing
+            set block [ord::get_db_block]
+            set gate_pattern $::env(CLOCK_GATE_CELL)
+            set through {}
+            proc clock_pin {inst} {
+                set iterm [$inst findITerm CLK]
+                if {$iterm eq "NULL"} { error "[$inst getName] has no CLK pin" }
+                return $iterm
+            }
+            proc gate_of {iterm pattern} {
+                upvar through through
+                set walked {}
+                while 1 {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL"} { error "clock pin [[$iterm getInst] getName] is not connected" }
+                    set name [$net getName]
+                    if {[dict exists $through $name]} { set gate [dict get $through $name]; break }
+                    lappend walked $name
+                    set driver NULL
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} { set driver $other }
+                    }
+                    if {$driver eq "NULL"} {
+                        if {![llength [$net getBTerms]]} { error "clock net $name has no driver" }
+                        set gate ""
+                        break
+                    }
+                    set inst [$driver getInst]
+                    if {[string match $pattern [[$inst getMaster] getName]]} { set gate [$inst getName]; break }
+                    set iterm [$inst findITerm A]
+                    if {$iterm eq "NULL"} { error "clock net $name is driven by [[$inst getMaster] getName], no buffer or gate" }
+                    if {[llength $walked] > 64} { error "clock net $name: no root within 64 cells" }
+                }
+                foreach name $walked { dict set through $name $gate }
+                return $gate
+            }
+            proc spread {values} {
+                list [llength $values] [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+            }
+
+            # Registers of clk by the gate in front of them
+            set leaves {}
+            dict for {name pair} [register_latencies clk] {
+                set gate [gate_of [clock_pin [$block findInst $name]] $gate_pattern]
+                dict lappend leaves $gate [mean $pair]
+            }
+            if {![dict exists $leaves ""]} { error "no register of clk is free of clock gates" }
+            lassign [spread [dict get $leaves ""]] count free_mean free_min free_max
+            puts [format "class free: %d registers, mean %.1f ps, %.1f to %.1f ps" $count $free_mean $free_min $free_max]
+            puts [format "figure free_mean_ps %.1f" $free_mean]
+
+            # Each gate: its own clock pin, and its leaves against the free mean
+            set worst_mean {0.0 -}
+            set worst_latest {-inf -}
+            set gates 0
+            foreach gate [lsort [dict keys $leaves]] {
+                if {$gate eq ""} continue
+                incr gates
+                set gate_pin [clock_pin [$block findInst $gate]]
+                set parent [gate_of $gate_pin $gate_pattern]
+                if {$parent ne ""} { error "clock gate $gate sits behind clock gate $parent" }
+                with_output_to_variable text [list report_arrival -digits 6 [get_pins $gate/CLK]]
+                if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no arrival of clk at $gate/CLK" }
+                lassign [spread [dict get $leaves $gate]] count gate_mean gate_min gate_max
+                set off_mean [expr {$gate_mean - $free_mean}]
+                set off_latest [expr {$gate_max - $free_mean}]
+                puts [format "class gate %s: %d registers, gate pin %.1f ps, mean %.1f ps (%+.1f), %.1f to %.1f ps (latest %+.1f)" \
+                    $gate $count [expr {($early + $late) / 2}] $gate_mean $off_mean $gate_min $gate_max $off_latest]
+                if {abs($off_mean) > abs([lindex $worst_mean 0])} { set worst_mean [list $off_mean $gate] }
+                if {$off_latest > [lindex $worst_latest 0]} { set worst_latest [list $off_latest $gate] }
+            }
+            if {!$gates} { error "no register of clk sits behind a clock gate" }
+
+            # Tiles: the clock pin plus the tile's own mean insertion delay
+            if {![string is double -strict $::env(TILE_INSERTION)]} { error "no insertion delay of the tile" }
+            set tiles {}
+            foreach inst [$block getInsts] {
+                if {![[$inst getMaster] isBlock]} continue
+                with_output_to_variable text [list report_arrival -digits 6 [get_pins [$inst getName]/clk]]
+                if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no arrival of clk at [$inst getName]/clk" }
+                lappend tiles [expr {($early + $late) / 2 + $::env(TILE_INSERTION)}]
+            }
+            if {![llength $tiles]} { error "no tile instance" }
+            puts [format "class tiles: %d clock pins with %.1f ps inside, mean %.1f ps, %.1f to %.1f ps" \
+                [llength $tiles] $::env(TILE_INSERTION) {*}[lrange [spread $tiles] 1 end]]
+
+            # Lockup latches, at their clock pins, by clock
+            set latches {}
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] getName] ne $::env(LOCKUP_CELL)} continue
+                with_output_to_variable text [list report_arrival -digits 6 [get_pins [$inst getName]/CLK]]
+                if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+                    error "no arrival of a rising clock at [$inst getName]/CLK"
+                }
+                dict lappend latches $clock [expr {($early + $late) / 2}]
+            }
+            dict for {clock times} $latches {
+                puts [format "class lockup %s: %d latches, mean %.1f ps, %.1f to %.1f ps" $clock {*}[spread $times]]
+            }
+            set axil [lmap {name pair} [register_latencies axil_clk] { mean $pair }]
+            puts [format "class axil_clk: %d registers, mean %.1f ps, %.1f to %.1f ps" {*}[spread $axil]]
+
+            # Bound on the gated leaves against the free mean
+            lassign $worst_mean off_mean mean_gate
+            lassign $worst_latest off_latest latest_gate
+            puts [format "figure gated_mean_offset_ps %.1f" $off_mean]
+            puts [format "figure gated_latest_offset_ps %.1f" $off_latest]
+            verdict "gated leaves $::env(CORNER)" \
+                [expr {abs($off_mean) <= $::env(GATED_MEAN_BOUND) && $off_latest <= $::env(GATED_LATEST_BOUND)}] \
+                [format "%d gates, leaves' mean %+.1f ps from the free mean at %s (allowed %s), latest %+.1f ps at %s (allowed %s)" \
+                $gates $off_mean $mean_gate $::env(GATED_MEAN_BOUND) $off_latest $latest_gate $::env(GATED_LATEST_BOUND)]
+        }
+
         default { error "no target group '$group'" }
     }
 } message]} {
