@@ -83,9 +83,82 @@ foreach clock [dict keys $by_clock] {
 }
 set axis $::env(SCAN_PARTITION)
 set groups {}
+
+# The clock gate that drives a flop's clock pin, or none
+proc clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver ne "NULL" && [string match $::env(CLOCK_GATE_CELL) [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return none
+}
+
+# With SCAN_GATE_GROUPS the flops behind each clock gate form one unit that
+# goes whole to one chain, so that a shift path between two of them shares
+# the gate's subtree. Each unit is walked out and back from its south end and
+# joins its chain's outward walk where that walk passes the unit's south end.
+# The free flops fill each chain up to its share, cut by columns as before.
+proc gated_chains {flops chains} {
+    set units {}
+    set free {}
+    foreach flop $flops {
+        set gate [clock_gate $flop]
+        if {$gate eq "none"} { lappend free $flop } else { dict lappend units $gate $flop }
+    }
+    set sizes [lsort -integer -index 1 -decreasing [lmap {gate members} $units { list $gate [llength $members] }]]
+    set gated [lrepeat $chains 0]
+    set assigned [lrepeat $chains {}]
+    foreach item $sizes {
+        lassign $item gate size
+        set smallest 0
+        for {set chain 1} {$chain < $chains} {incr chain} {
+            if {[lindex $gated $chain] < [lindex $gated $smallest]} { set smallest $chain }
+        }
+        lset gated $smallest [expr {[lindex $gated $smallest] + $size}]
+        lset assigned $smallest [concat [lindex $assigned $smallest] [list $gate]]
+    }
+    set count [llength $flops]
+    set free [lmap item [lsort -integer -index 0 [lmap flop $free { list [lindex [centre $flop] 0] $flop }]] { lindex $item 1 }]
+    set first 0
+    set result {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set share [expr {($chain + 1) * $count / $chains - $chain * $count / $chains}]
+        set quota [expr {$chain == $chains - 1 ? [llength $free] - $first : max(0, $share - [lindex $gated $chain])}]
+        set order [walk [lrange $free $first [expr {$first + $quota - 1}]] columns]
+        incr first $quota
+        set half [expr {[llength $order] / 2}]
+        set out [lrange $order 0 [expr {$half - 1}]]
+        set back [lrange $order $half end]
+        set pending [lsort -integer -index 0 [lmap gate [lindex $assigned $chain] {
+            list [tcl::mathfunc::min {*}[lmap flop [dict get $units $gate] { lindex [centre $flop] 1 }]] $gate
+        }]]
+        set walked {}
+        foreach flop $out {
+            set y [lindex [centre $flop] 1]
+            while {[llength $pending] && [lindex $pending 0 0] <= $y} {
+                lappend walked {*}[walk [dict get $units [lindex $pending 0 1]] columns]
+                set pending [lrange $pending 1 end]
+            }
+            lappend walked $flop
+        }
+        foreach item $pending { lappend walked {*}[walk [dict get $units [lindex $item 1]] columns] }
+        lappend result [concat $walked $back]
+    }
+    return $result
+}
+
 foreach clock $::env(SCAN_CLOCK_ORDER) {
     if {![dict exists $by_clock $clock]} continue
     set flops [dict get $by_clock $clock]
+    if {[info exists ::env(SCAN_GATE_GROUPS)] && $::env(SCAN_GATE_GROUPS) && $axis eq "columns"} {
+        set chain 0
+        foreach order [gated_chains $flops $chains] {
+            dict set groups $clock $chain $order
+            incr chain
+        }
+        continue
+    }
     set index [expr {$axis eq "rows" ? 1 : 0}]
     set order [expr {$axis eq "rows" ? "-decreasing" : "-increasing"}]
     set sorted [lmap item [lsort -integer -index 0 $order [lmap flop $flops { list [lindex [centre $flop] $index] $flop }]] { lindex $item 1 }]
@@ -114,12 +187,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set ::scan_nets 0
 set ::lockups 0
 set report [open $::env(OUT)/scan_chains.txt w]
+set all_crossings 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set from [$block findBTerm "scan_in\[$chain\]"]
     set from_clock none
     set from_clock_net NULL
     set length 0
     set elements {}
+    set crossings 0
+    set from_gate ""
     foreach tile $blocks {
         if {$from_clock ne "none"} {
             set from [lockup $from $from_clock_net $chain]
@@ -140,6 +216,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
                 lappend elements lockup
             }
             link $from $to
+            set gate [clock_gate $flop]
+            if {$from_gate ne "" && $gate ne $from_gate} { incr crossings }
+            set from_gate $gate
             set from [$flop findITerm QN]
             set from_clock $clock
             set from_clock_net [[$flop findITerm CLK] getNet]
@@ -148,8 +227,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend elements "$clock:[llength [dict get $groups $clock $chain]]"
     }
     link $from [$block findBTerm "scan_out\[$chain\]"]
-    puts $report "chain $chain: $length flops, [join $elements { }]"
+    puts $report "chain $chain: $length flops, [join $elements { }], $crossings hops between clock gates"
+    incr all_crossings $crossings
 }
+puts $report "hops between clock gates: $all_crossings"
 close $report
 
 # Buffers that drove the scan outputs from a tie now drive nothing. Left in,
