@@ -58,13 +58,14 @@ set repair_vt [expr {[info exists ::env(VT_SWAP)] && $::env(VT_SWAP) ? {} : {-sk
 # Hold repair. Where a level names HOLD_CELLS, those delay cells are free for
 # hold repair alone: one of them does the work of three or four small
 # buffers, but the kit bars them everywhere else for their crowded pins.
-proc repair_hold {} {
+proc repair_hold {{margin ""}} {
+    if {$margin eq ""} { set margin $::env(HOLD_MARGIN) }
     set cells {}
     if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
         set cells [get_lib_cells $::env(HOLD_CELLS)]
         unset_dont_use $cells
     }
-    repair_timing -hold {*}$::repair_vt -hold_margin $::env(HOLD_MARGIN)
+    repair_timing -hold {*}$::repair_vt -hold_margin $margin
     if {[llength $cells]} {
         set_dont_use $cells
     }
