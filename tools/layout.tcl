@@ -28,3 +28,11 @@ proc routed_timing_repair {} {
 proc signoff_delay_model {} {
     set_joint_inputs 0
 }
+
+# laypnr's repair on extracted parasitics, for hold alone: limits and setup
+# are left to the functional repair before it.
+proc routed_hold_repair {} {
+    repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -skip_design \
+        -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+}
