@@ -130,15 +130,27 @@ $(OUT)/5_3_eco.sig: $(OUT)/5_2_route.odb $(LATE_LOAD) flow/route_eco.tcl flow/ex
 $(OUT)/5_3_eco.odb: $(OUT)/5_3_eco.sig
 	$(call layout,flow/route_eco.tcl,$(OUT)/5_3_eco.log,STAGE_INPUT=$(OUT)/5_2_route.odb $(LATE) CLOCK_TREE_BUILT=1)
 
-ROUTED := $(OUT)/$(if $(ROUTE_ECO),5_3_eco,5_2_route).odb
+ROUTED_FUNC := $(OUT)/$(if $(ROUTE_ECO),5_3_eco,5_2_route).odb
+
+# Shift mode: timed and repaired for hold with its own constraints
+SHIFT_SDC := constraints/$(LEVEL).shift.sdc
+$(OUT)/5_4_shift.sig: $(ROUTED_FUNC) $(LATE_LOAD) $(SHIFT_SDC) flow/route_shift.tcl FORCE
+	$(call signature,$(filter-out FORCE,$^),$(CTS_SETTINGS) $(ROUTE_SETTINGS))
+
+$(OUT)/5_4_shift.odb: $(OUT)/5_4_shift.sig
+	$(call layout,flow/route_shift.tcl,$(OUT)/5_4_shift.log,STAGE_INPUT=$(ROUTED_FUNC) $(LATE) CLOCK_TREE_BUILT=1 SDC=$(SHIFT_SDC))
+
+ROUTED := $(OUT)/5_4_shift.odb
 
 # Fillers, final database, netlist and parasitics
-$(OUT)/6_final.sig: $(ROUTED) $(LATE_LOAD) flow/finish.tcl flow/final_report.tcl flow/report.tcl FORCE
+$(OUT)/6_final.sig: $(ROUTED) $(LATE_LOAD) $(SHIFT_SDC) flow/finish.tcl flow/final_report.tcl flow/report.tcl FORCE
 	$(call signature,$(filter-out FORCE,$^),FILL_CELLS)
 
 $(OUT)/6_final.odb: $(OUT)/6_final.sig
 	$(call layout,flow/finish.tcl,$(OUT)/6_final.log,STAGE_INPUT=$(ROUTED) $(LATE) CLOCK_TREE_BUILT=1)
 	$(call layout,flow/final_report.tcl,$(OUT)/6_final_report.log,STAGE_INPUT=$@ SPEF=$(OUT)/6_final.spef $(LATE) CLOCK_TREE_BUILT=1)
+	$(call layout,flow/final_report.tcl,$(OUT)/6_final_shift_report.log,STAGE_INPUT=$@ SPEF=$(OUT)/6_final.spef $(LATE) CLOCK_TREE_BUILT=1 \
+	    SDC=$(SHIFT_SDC) REPORT_NAME=6_final_shift)
 
 # GDS by the open tools, with every cell's own layout as an instance
 $(OUT)/6_final.gds: $(OUT)/6_final.odb flow/stream.py $(STREAM_GDS)
