@@ -73,7 +73,11 @@ export CTS_MAX_SKEW = 25
 export CTS_WIRE_LAYER = M5
 export CTS_PADDING = 2
 export MIN_CLOCK_LAYER = M4
-export HOLD_MARGIN = 6
+# Sign-off read the stream ports' hold 4.5 and 10.1 ps below the flow's own
+# figure on two routed trial layouts: the register that their budgets count
+# from is picked again on each extraction, and the layout tool's extraction
+# leaves out via resistance. The repair keeps 16 ps.
+export HOLD_MARGIN = 16
 export HOLD_MARGIN_ESTIMATED = -1
 export GRT_READ_CONSTRAINTS = 1
 # About 2,300 stream inputs need 50 to 70 ps each at the fast corner, mostly
