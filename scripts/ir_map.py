@@ -99,8 +99,10 @@ def windows(xs, ys, drops, width, height, size, least):
     step = size / 2
     columns = int(np.ceil(width / step))
     rows = int(np.ceil(height / step))
-    column = np.clip((xs // step).astype(int), 0, columns - 1)
-    row = np.clip((ys // step).astype(int), 0, rows - 1)
+    # Positions are rounded before the cut, so that a pin on a window's edge
+    # (rails lie on row boundaries) falls into the window that starts there.
+    column = np.clip(np.floor(np.round(xs / step, 6)).astype(int), 0, columns - 1)
+    row = np.clip(np.floor(np.round(ys / step, 6)).astype(int), 0, rows - 1)
     total = np.zeros((rows, columns))
     count = np.zeros((rows, columns))
     worst = np.zeros((rows, columns))
