@@ -222,7 +222,9 @@ for chain in range(args.chains):
 # The flow's report: own flops of each chain, and the blocks it passes
 reported = {}
 for line in open(args.report):
-    match = re.match(r"chain (\d+): (\d+) flops, (.*)", line.strip())
+    if re.match(r"hops between clock gates: \d+$", line.strip()):
+        continue
+    match = re.match(r"chain (\d+): (\d+) flops, (.*?)(, \d+ hops between clock gates)?$", line.strip())
     if not match:
         sys.exit(f"{args.report}: line not read: {line.strip()}")
     elements = match.group(3).split()
