@@ -142,3 +142,85 @@ proc tile_delay_count {name} {
     }
     return $count
 }
+
+# Clock gate in front of a clock pin, through buffers, or none
+proc clock_gate_of {iterm} {
+    while 1 {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return none }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return none }
+        set inst [$driver getInst]
+        if {[string match $::env(CLOCK_GATE_CELL) [[$inst getMaster] getName]]} { return [$inst getName] }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} { return none }
+    }
+}
+
+# Each gate's registers against the free registers' mean, by their mean
+# arrival: {gate {corner offset ...}}
+proc gate_offsets {corners} {
+    set block [ord::get_db_block]
+    set sinks [::clock_arrival::sinks clk]
+    set gate_of {}
+    set offsets {}
+    foreach corner $corners {
+        set sums {}
+        set counts {}
+        dict for {pin latency} [dict get $sinks $corner] {
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {![dict exists $gate_of $name]} {
+                dict set gate_of $name [clock_gate_of [[$block findInst $name] findITerm CLK]]
+            }
+            set gate [dict get $gate_of $name]
+            dict set sums $gate [expr {[dict exists $sums $gate] ? [dict get $sums $gate] + $latency : $latency}]
+            dict incr counts $gate
+        }
+        set free [expr {[dict get $sums none] / [dict get $counts none]}]
+        dict for {gate sum} $sums {
+            if {$gate ne "none"} { dict set offsets $gate $corner [expr {$sum / [dict get $counts $gate] - $free}] }
+        }
+    }
+    return $offsets
+}
+proc worst_offset {gaps} { tcl::mathfunc::max {*}[lmap {corner gap} $gaps { expr {abs($gap)} }] }
+
+# Each gate further off than ROUTED_GATE_TOLERANCE takes, among
+# ROUTED_GATE_CELLS, the cell that brings its registers nearest the free
+# mean at both corners, on the parasitics at hand; returns the resized gates
+proc resize_gates {corners} {
+    set block [ord::get_db_block]
+    set resized {}
+    dict for {gate gaps} [gate_offsets $corners] {
+        set worst [worst_offset $gaps]
+        if {$worst <= $::env(ROUTED_GATE_TOLERANCE)} continue
+        set inst [$block findInst $gate]
+        set original [$inst getMaster]
+        set best $original
+        set best_worst $worst
+        foreach name $::env(ROUTED_GATE_CELLS) {
+            set master [[ord::get_db] findMaster $name]
+            if {$master eq "NULL"} { error "no cell $name" }
+            if {$master eq $original} continue
+            $inst swapMaster $master
+            set after [worst_offset [dict get [gate_offsets $corners] $gate]]
+            if {$after < $best_worst - 1.0} {
+                set best $master
+                set best_worst $after
+            }
+        }
+        $inst swapMaster $best
+        puts [format "%s: %s, %s, worst gap %.1f ps" $gate \
+            [join [lmap {corner gap} $gaps { format "%+.1f ps at %s" $gap $corner }] ", "] [$best getName] $best_worst]
+        if {$best ne $original} { lappend resized $inst }
+    }
+    return $resized
+}
+
+proc report_gates {corners label} {
+    dict for {gate gaps} [gate_offsets $corners] {
+        if {[worst_offset $gaps] > $::env(ROUTED_GATE_TOLERANCE)} {
+            puts "$gate $label: [join [lmap {corner gap} $gaps { format "%+.1f ps at %s" $gap $corner }] {, }]"
+        }
+    }
+}
