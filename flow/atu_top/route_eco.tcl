@@ -61,19 +61,9 @@ foreach name $tiles {
     if {$count != 0} { dict set tile_changes $name $count }
 }
 
-# Clock gates
-#
-# The tree builder balances the gates against the free registers on
-# placement estimates. Routed, a few gates' registers came out 10 to 16 ps
-# late at SS while they met at FF, most of it in the gate's own delay. Each
-# gate further off than ROUTED_GATE_TOLERANCE at either corner takes the
-# size and threshold among ROUTED_GATE_CELLS that bring its registers
-# nearest the free mean at both corners, on this extraction.
-set resized [resize_gates $corners]
-
 # Edits, then detailed placement of the new cells alone and routing of the
 # touched nets
-if {$chain_change != 0 || [dict size $tile_changes] || [llength $resized]} {
+if {$chain_change != 0 || [dict size $tile_changes]} {
     global_route -start_incremental
     set locked {}
     foreach inst [$block getInsts] {
@@ -83,12 +73,6 @@ if {$chain_change != 0 || [dict size $tile_changes] || [llength $resized]} {
         }
     }
     set touched {}
-    foreach inst $resized {
-        $inst setPlacementStatus PLACED
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend touched [$iterm getNet] }
-        }
-    }
 
     set head [[lindex [$port_net getITerms] 0] getInst]
     set location [lmap coordinate [$head getLocation] { expr {$coordinate / 1000.0} }]
@@ -145,36 +129,5 @@ if {$chain_change != 0 || [dict size $tile_changes] || [llength $resized]} {
     }
     foreach name $tiles {
         puts "$name as routed: [join [lmap {corner gap} [tile_gaps $name $corners $insertion] { format "%+.1f ps at %s" $gap $corner }] {, }]"
-    }
-    report_gates $corners "as routed"
-
-    # The new wires move some gates by a few ps: a second round of sizes on
-    # the layout as routed now, routing only the resized gates' nets
-    set resized [resize_gates $corners]
-    if {[llength $resized]} {
-        global_route -start_incremental
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        detailed_placement
-        foreach inst $locked { $inst setPlacementStatus PLACED }
-        set touched {}
-        foreach inst $resized {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend touched [$iterm getNet] }
-            }
-        }
-        foreach net [lsort -unique $touched] {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-        global_route -end_incremental
-        detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-            -droute_end_iter 64
-        clock_parasitics
-        report_gates $corners "as routed again"
     }
 }
