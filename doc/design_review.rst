@@ -248,9 +248,15 @@ eleven runs passed at both levels.
      - Sign-off times the registers behind such gates in shift mode (its
        register table lists them with their clock arrivals), so shift hold
        at the gated flops is judged there, at SS, TT and FF. The constraints
-       are unchanged.
+       are unchanged. At release 1.2 we found that the fault is OpenSTA's
+       alone: the flow's layout tool passes both edges through such a gate.
+       Each level now has a stage after routing that times shift mode with
+       its own constraints and repairs hold, and the final report stops if
+       a register sees no rising clock edge.
      - Sign-off of the top, shift mode at SS and FF, hold met at every scan
-       input
+       input; the flow's shift report, seen to fail on constraints that
+       disable the gates (run record Clock gates, hold cells and the top's
+       clock tree)
    * - 20
      - One window at the middle of the spine would drive gates beside tiles
        0 and 7, about 550 um away, in less than a cycle: the ICG's clock
@@ -271,13 +277,17 @@ eleven runs passed at both levels.
        later than free ones, each tile's clock follows them and the stream
        paths into the tiles lose hold.
      - medium
-     - No limit was set before the layout. The tile alignment, port skew
-       and flat timing were checked as before, and all passed. The later
-       gated leaves did cost hold repair: 3,480 more hold cells on scan
-       paths and 1,888 between spine registers (run record Power by unit
-       and class). A bound on the gated leaves' lateness is left open.
-     - The release targets (tile insertion and alignment), port skew in
-       sign-off, and flat timing of both levels
+     - No limit was set before the layout of release 1.1. At release 1.2
+       the bound is a mean within 10 ps of the free registers' and a latest
+       within 25 ps, at SS and FF. The hold cells that release 1.1 added
+       came from the scan order and from hold padding before routing, not
+       from late gated leaves (their means lay within the free range), and
+       both were fixed. The bound itself is not met on the routed top, where
+       the tree builder's balance through the gates does not survive
+       routing; five attempts are recorded, and it stays open.
+     - The release targets (gated leaves, tile insertion and alignment),
+       port skew in sign-off, flat timing of both levels, and the run record
+       Clock gates, hold cells and the top's clock tree
    * - 22
      - The saving was estimated at 12.8 mW against 12.1 mW needed, while two
        sign-off runs of similar layouts gave 184.1 and 190.1 mW.

@@ -296,6 +296,26 @@ comes from flops beside its gate, and every gate is open during a reset and
 in shift mode (its test enable is ``scan_en``). Port registers and flops
 with a reset are not gated.
 
+The registers behind each gate must arrive, on average, within 10 ps of the
+free registers' mean at SS and at FF, and their latest within 25 ps of it.
+A hop from a free register into a gated one that comes later by that much
+needs about half a hold cell more at FF (an HB2xp67 gives about 20 ps), and
+25 ps is the skew that the tree builder may leave between any two registers
+of one tree. ``make signoff`` measures it on sign-off's parasitics
+(``make targets``). The tree builder meets it on placement estimates, where
+every gate lies within 9 ps, but not on the routed top, where the free
+registers themselves spread over 40 to 60 ps against 12 ps on the estimates.
+At release 1.2 three gates lie beyond 10 ps at SS, the worst the first
+entry of the normalizer's FIFO at +15.8 ps, while FF meets the bound (run
+record Clock gates, hold cells and the top's clock tree). The bound is
+listed as unmet.
+
+The scan chains keep each gate's flops together. Each gate's flops go
+whole to one chain, and the free flops fill each chain up to its share, so
+only about 100 of 15,500 shift paths pass from one gate's subtree to
+another's or to the free tree, where the two clock paths share only the
+trunk's first levels.
+
 The ``axil_clk`` tree is small and local to the AXI4-Lite slave. We balance its
 arrival to that of ``clk`` at the registers that it exchanges data with, by a
 chain of buffers at its root, at the slow corner. The two
@@ -463,6 +483,14 @@ sign-off measures it.
    * - Total
      - 2.4%
      - 3.0%
+
+The checkerboard puts a VDD bump at both west corners of the die, so the
+spine's ground current there runs about 77 um over M8 and M9 to the nearest
+VSS bump. At release 1.1 the north-west corner's VSS window, over
+``u_tile_0``'s stream inputs, read 2.52 times the median, with 4.2 of its
+5.0 mV already on M9. Narrow VSS straps (0.28 um) now fill the gaps of the
+regular M8 and M9 straps between each west corner and the outermost VSS pads
+(``flow/atu_top/power_grid.tcl``).
 
 The sign-off configuration of the top feeds each bump at points 4 um apart
 along the M9 straps of its net that cross a 16 um pad, five points on each of
