@@ -304,6 +304,123 @@ runs puts this one just over it. It too stays open.
    * - .. image:: images/hotspots_top_VDD_release11.png
      - .. image:: images/hotspots_top_VSS_release11.png
 
+Release 1.2
+-----------
+
+The search itself had a fault. It cut pin positions into half-window steps
+by floating division, so a pin on a step's edge (27.0 um gives 9.999...
+steps) fell into the step below, and every window took the supply rails on
+its far edge instead of its near one. ``scripts/ir_map.py`` now rounds the
+positions before the cut. All figures in this section come from the
+corrected search; on the release-1.1 runs it reads the top's window at
+4.862 mV (threshold 4.818 mV, 2.52 times the median) and finds no window of
+the tile at 2.5 times.
+
+Top corner
+~~~~~~~~~~
+
+We read the release-1.1 IR run of the top by layer: sign-off's VSS script,
+run again on the same layout, gave the same voltage file, and OpenROAD's IR
+map of that run gave the drop of each layer's nodes. At the hot-spot window
+and at the median window of the spine, in mV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - On M9
+     - M9 to M7
+     - M7 to M6
+     - M6 to M5
+     - M5 to M2
+     - At the cells
+   * - North-west corner
+     - 4.20
+     - 0.02
+     - 0.14
+     - 0.24
+     - 0.38
+     - 4.98
+   * - Median window
+     - 1.73
+     - 0.03
+     - 0.02
+     - 0.07
+     - 0.11
+     - 1.96
+
+Of the corner's 3.02 mV above the median, 2.47 mV is already on M9. The
+grid is regular there (VSS straps on M9 at x = 3.08 and 11.08 um, on M8 at
+y = 1,155.08 and 1,163.08 um, with vias at every crossing), and the window
+draws 159 uW, close to the busiest windows of the spine (173 uW). The cause
+is the bump array: its checkerboard puts a VDD bump at both west corners,
+and the nearest VSS bumps lie about 77 um from the window, at (26.46,
+1,084.37) and (76.46, 1,134.37) um. The cells' own stack below the corner
+(0.78 mV) is above the median but not what makes the window stand out.
+
+``flow/atu_top/power_grid.tcl`` now fills the gaps of the regular M8 and M9
+straps between each west corner and the outermost VSS pads with 0.28 um VSS
+straps: five on M9 west of the first column of VSS pads, 19 on M8 beyond the
+column's last pad and 18 below its first, kept inside the core. The step
+finds their place from the die and core, the bump pitch and pad, and the
+grid's own settings, takes its vias from the grid's connect rules with
+their cut pitches, and stops if a strap cannot keep the kit's spacing to the
+regular ones (pdngen drops a strap silently within about 1.05 um). M8 and
+M9 still carry power alone. Before the flow was run, the grid alone was
+rebuilt on the release-1.1 layout and IR run again: the window fell from
+4.880 to 4.523 mV on the old search, and VDD did not change.
+
+Tile window
+~~~~~~~~~~~
+
+The tile's layout is that of release 1.1. Its one VSS window (1.008 mV
+against 1.003 mV) came from the search's fault above: measured with the
+corrected search, it reads 0.972 mV against a threshold of 1.002 mV, and the
+tile has no window at 2.5 times its median on either rail. Its worst windows
+are 1.012 mV on VDD (2.44 times) and 0.972 mV on VSS (2.42 times), in the
+band of the value accumulators' stage flops at y 56.7 to 64.8 um.
+
+Before we found the fault we tried a fix in the tile: spreading BUFx4 clock
+buffers away from the large ones (104 of 340 moved) and one more M5 strap
+pair through that band. It took the window to 0.642 mV and the tile's worst
+pins to 1.736 (VDD) and 1.654 mV (VSS), and setup at SS to 35.1 ps, but hold
+at FF fell from 9.2 to 8.0 ps, and its strap stood at a fixed offset rather
+than one found by query. It was not kept.
+
+Release run
+~~~~~~~~~~~
+
+The release run at commit e1e47dc (run record Release runs) finds no hot
+spot in either level:
+
+.. code-block:: text
+
+    top VDD: worst 6.076 mV (0.868%), median window 1.811 mV, hot spot from 4.527 mV
+    top VSS: worst 5.105 mV (0.729%), median window 1.872 mV, hot spot from 4.679 mV
+    top VSS: earlier hot spot x 0.0-5.4 y 1152.9-1161.0 um: window mean 4.862 -> 4.516 mV (0.645%),
+             worst 5.382 -> 5.028 mV (0.718%)
+    tile VDD: worst 2.253 mV (0.322%), median window 0.414 mV, hot spot from 1.034 mV
+    tile VSS: worst 1.853 mV (0.265%), median window 0.401 mV, hot spot from 1.002 mV
+
+The top's highest VSS window is now the corner's, at 4.520 mV (2.41 times
+the median), and its highest VDD window lies below 2.3 times. The worst pin
+of the top fell from 6.961 to 6.076 mV on VDD and from 5.482 to 5.105 mV on
+VSS. The VDD drop at the pins of the end tiles (6.0 mV against 4.8 to
+5.2 mV at the others) is the mirror of the ground corner, where the east
+corners hold VSS bumps; it is not a hot spot and was left as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top VDD, release 1.2
+     - Top VSS, release 1.2
+     - Tile VDD, release 1.2
+     - Tile VSS, release 1.2
+   * - .. image:: images/hotspots_top_VDD_release12.png
+     - .. image:: images/hotspots_top_VSS_release12.png
+     - .. image:: images/hotspots_tile_VDD_release12.png
+     - .. image:: images/hotspots_tile_VSS_release12.png
+
 Not checked
 -----------
 
@@ -314,6 +431,7 @@ Not checked
   level has a whole sign-off run on them yet. The top's levels check needs
   the tile's whole run.
 * Flat timing across the levels was not run.
-* Current density in the new straps was not judged.
+* Current density in the new straps, of the tile and of the top's corners,
+  was not judged.
 * The hot-spot windows count supply pins, so a window's drop weighs every
   cell alike whatever its current.
