@@ -185,3 +185,71 @@ registers) 1,888 more. The key and value inputs took 1,589 fewer, as the
 tiles' alignment and the mean arrival moved. We did not bound the lateness of
 the gated leaves in the tree, which is where these cells would go.
 
+
+Release 1.2
+-----------
+
+Release 1.2 keeps every gate and changes the scan order, the hold repair
+before routing and the routed hold margin (run record Clock gates, hold
+cells and the top's clock tree). Release 1.1 is the release run at commit
+b8a69c7; release 1.2 is the routed top of the release run at commit e1e47dc,
+counted with ``make repair-buffers``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - Hold buffers: key and value ports
+     - 7,362
+     - 5,773
+     - 6,159
+   * - Hold buffers: scan
+     - 1,338
+     - 4,818
+     - 1,475
+   * - Hold buffers: spine to spine
+     - 441
+     - 2,329
+     - 1,834
+   * - Hold buffers: tile to spine
+     - 1,441
+     - 957
+     - 308
+   * - Hold buffers: query and context ports
+     - 229
+     - 115
+     - 293
+   * - Hold buffers: spine to tile
+     - 78
+     - 0
+     - 23
+   * - Hold buffers: clk, axil_clk and AXI4-Lite ports
+     - 69
+     - 56
+     - 74
+   * - Hold buffers, all
+     - 10,958
+     - 14,048
+     - 10,175
+   * - Setup (rebuffer), slew, length and port buffers
+     - 20,962
+     - 19,568
+     - 24,634
+   * - Repair buffers, all
+     - 31,920
+     - 33,616
+     - 34,809
+
+The hold cells are below release 1.0's count with every gate kept. The
+repair buffers in all are not below release 1.1's: the setup repair at
+placement put in 11,965 rebuffers against 7,167 at release 1.1. That count
+is set at placement, before the clock tree, and it came out between 8,741
+and 11,968 on trial layouts whose placement settings did not differ; we did
+not find what moves it, and did not trade setup margin for it. The
+routed hold margin of 16 ps (10 ps more than at release 1.1) pads scan and
+spine paths with BUFx2 cells. At margins of 6 and 10 ps the trials had
+7,512 and 8,028 hold cells, and sign-off read the stream inputs' hold at 0.9
+and -0.3 ps.
