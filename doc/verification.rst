@@ -773,11 +773,14 @@ the L, R and SL names with their timing sections removed. Flop and latch
 outputs change 10 ps after the clock, so that a flop behind a deeper branch
 of the clock tree, whose buffers have no delay here, cannot capture its
 neighbour's new value. The check is functional. Shift timing, including hold
-across the lockup latches, is left to timing analysis of the shift mode.
+across the lockup latches, is left to timing analysis of the shift mode in
+sign-off and, since release 1.2, in the flow's own shift stage, whose report
+stops if any register sees no rising clock edge.
 
 Each chain is first traced back from ``scan_out[c]`` through scan flops,
 lockup latches, buffers and inverters to ``scan_in[c]``. Its flop count must
-equal the length in the flow's chain report of the level (at the top, its own
+equal the length in the flow's chain report of the level (which also counts
+each chain's hops between clock gates) (at the top, its own
 flops plus chain c of every tile), and it must pass the tiles in the reported
 order. SDFH flops have only QN, so a chain inverts when its flops and
 inverters add up to an odd number.

@@ -534,3 +534,70 @@ Not checked
   of only 9.6% of a tile's signal pins and 37% of the top's from the same
   SAIF file. The annotation check failed them, and the sessions now run in
   the layout tool, which annotated all of them.
+
+Release 1.2
+-----------
+
+Release 1.2 changed the top's scan order, hold repair and grid, not its
+logic. Its release run (commit 618fecb; the sustained figures from ``make
+power-sustained`` on the same layouts, built at commit e1e47dc) against
+release 1.1, for the top's own cells in mW:
+
+.. list-table:: atu_top by class (mW)
+   :header-rows: 1
+
+   * - Class
+     - Cells 1.1 / 1.2
+     - Virus 1.1
+     - Virus 1.2
+     - Sustained 1.1
+     - Sustained 1.2
+   * - Flops and lockup latches
+     - 15,611 / 15,611
+     - 13.461
+     - 13.316
+     - 10.576
+     - 10.508
+   * - Clock tree buffers and inverters
+     - 1,710 / 1,440
+     - 5.542
+     - 5.579
+     - 5.547
+     - 5.583
+   * - Hold buffers and delay cells
+     - 14,048 / 10,175
+     - 1.936
+     - 2.456
+     - 0.938
+     - 1.187
+   * - Port buffers
+     - 2,577 / 2,627
+     - 1.285
+     - 1.134
+     - 0.621
+     - 0.547
+   * - Setup, slew and cap buffers
+     - 16,991 / 22,007
+     - 0.927
+     - 1.148
+     - 0.651
+     - 0.811
+   * - Other logic and clock gates
+     - 32,947 / 32,481
+     - 1.685
+     - 1.671
+     - 0.892
+     - 0.875
+   * - Total
+     -
+     - 24.837
+     - 25.304
+     - 19.225
+     - 19.512
+
+The unit draws 167.5 mW at virus activity (167.0 mW at 1.1) and 141.2 mW at
+the sustained workload (140.9 mW). The 3,873 fewer hold cells did not lower
+the power, it rose by 0.5 and 0.3 mW: the cells removed sat on scan paths and
+on paths into gated registers, which hardly switch, while the key and value
+inputs, whose hold cells switch on every beat, took 386 more (6,159), and
+the setup repair at placement put in about 4,800 more rebuffers.
