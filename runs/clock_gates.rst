@@ -147,10 +147,10 @@ for all registers. Release 1.1 fails it (+14.0 ps at SS, at tile 3's table
 gate). It is checked in ``make signoff`` (``GATED_MEAN_BOUND``,
 ``GATED_LATEST_BOUND`` in ``scripts/release.mk``).
 
-No attempt met it at both corners. On placement estimates right after the tree, every
-gate's mean lies within 9 ps of the free mean at both corners (the tree
-builder balances through the gates there), but routed, the free registers
-alone spread over 59 ps at SS against 12 ps on the estimates, and the gates
+No attempt met it at both corners. On placement estimates right after the
+tree, every gate's mean lies within 9 ps of the free mean at both corners
+(the tree builder balances through the gates there), but routed, the free registers
+alone spread over 40 to 59 ps at SS against 12 ps on the estimates, and the gates
 moved by up to 27 ps. The gates whose registers spread furthest (the
 normalizer's FIFO entries, over 220 um) came out late at SS in every trial.
 The offsets also differ between corners, by up to 16 ps for one gate
@@ -170,7 +170,7 @@ both.
      - 7,719
      - the settings, not the margin
    * - The same with the new grid and a routed margin of 16 ps (the release
-       run, commit e1e47dc)
+       runs at commits e1e47dc and 618fecb, one layout)
      - +15.8 / -8.7
      - 10,175
      - yes
@@ -185,7 +185,7 @@ both.
        that the tree reaches every copy as a leaf
      - +26.5 / +17.1
      - 9,703
-     - no: the tree builder hung the copies at levels 60 ps apart
+     - no: the tree builder hung the copies at levels up to 78 ps apart
    * - A copy of each gate for every 60 um band of its registers along the
        spine (37 copies), for the gates that spread furthest
      - +16.1 / -11.6
@@ -213,10 +213,10 @@ both.
        gate, and the routed repair after the new wires took 1,141 more hold
        cells on the key and value inputs, above release 1.0's count
 
-The release run's layout (commit e1e47dc) meets the bound at FF (means
--8.7 to +2.1 ps, latest +9.0 ps) and misses it at SS: three gates lie beyond
-10 ps, the worst the normalizer FIFO's first entry at +15.8 ps, and the
-latest register is +24.1 ps, within 25. The bound stays unmet and is listed
+The release run's layout (commits e1e47dc and 618fecb, the same DEF) meets
+the bound at FF (means -8.7 to +2.1 ps, latest +9.0 ps) and misses it at SS:
+three gates lie beyond 10 ps, the worst the normalizer FIFO's first entry at
++15.8 ps, and the latest register is +24.1 ps, within 25. The bound stays unmet and is listed
 in the pending items with its figure.
 
 .. list-table:: Clock arrivals of the release run's top (sign-off's parasitics)
