@@ -284,7 +284,7 @@ eleven runs passed at both levels.
        from late gated leaves (their means lay within the free range), and
        both were fixed. The bound itself is not met on the routed top, where
        the tree builder's balance through the gates does not survive
-       routing; five attempts are recorded, and it stays open.
+       routing; six attempts are recorded, and it stays open.
      - The release targets (gated leaves, tile insertion and alignment),
        port skew in sign-off, flat timing of both levels, and the run record
        Clock gates, hold cells and the top's clock tree

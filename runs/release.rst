@@ -9,6 +9,110 @@ locked limits, with an empty build folder, an empty HOME and
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record``, so that sign-off wrote its
 figures into the clone's ``runs/signoff.csv``.
 
+Release 1.2, commit 618fecb
+---------------------------
+
+Release 1.2 changes the top's scan order, its hold repair before routing,
+its routed hold margin and its grid at the west corners, adds the flow's
+shift-mode stage and report and the check on the gated registers' clock
+arrivals, and corrects the hot-spot search (run records Clock gates, hold
+cells and the top's clock tree, and IR hot spots). The tile is the layout of
+release 1.0. The run took 84 minutes on 8 threads::
+
+    signoff atu_tile               PASS     SIGNOFF PASS, setup 33.5 ps, hold 9.2 ps, IR 0.32%, power 17.8 mW
+    signoff atu_top                PASS     SIGNOFF PASS, setup 0.0 ps, hold 11.8 ps, IR 0.87%, power 167.5 mW
+    scan-shift                     PASS     scan-shift: 32 passed, 0 failed, shifted 8 tile and 8 top chains
+    flat-timing                    PASS     flat WNS setup 0.0 ps (func slow), hold 9.2 ps (func fast), flat-timing: 12 passed, 0 failed
+    ir-tiles                       PASS     ir_tiles: PASS: 8 instances, 2 rails
+    target alignment SS            PASS     axil_clk 547.4 ps at 66 registers, clk 527.4 ps at 81 partners, offset +20.0 ps, allowed 25
+    target alignment FF            PASS     axil_clk 323.9 ps at 66 registers, clk 339.5 ps at 81 partners, offset -15.6 ps, allowed 25
+    target gated leaves SS         FAIL     53 gates, leaves' mean +15.8 ps from the free mean at u_normalize.g_entry\[0\].u_gate.u_icg (allowed 10), latest +24.1 ps at u_normalize.g_entry\[0\].u_gate.u_icg (allowed 25)
+    target gated leaves FF         PASS     53 gates, leaves' mean -8.7 ps from the free mean at g_tile\[5\].u_spine.u_table_gate.u_icg (allowed 10), latest +9.0 ps at u_normalize.u_recip_gate.u_icg (allowed 25)
+    targets (sessions)             FAIL     targets: 16 passed, 1 failed
+    repair-buffers                 PASS     exit code 0
+    power-split                    PASS     exit code 0
+    mutant-proofs                  PASS     exit code 0
+    Top at SS: worst setup between edge-triggered registers 24.8 ps (lockup latches apart), worst hold 41.7 ps.
+    Top at FF: worst setup between edge-triggered registers 378.3 ps (lockup latches apart), worst hold 11.5 ps.
+    RELEASE FAIL: 28 of 30 checks passed, failed: target gated leaves SS, targets (sessions)
+
+Both levels signed off. The two failing lines are one miss: three gates'
+registers lie 11.0 to 15.8 ps after the free registers' mean at SS, against
+the bound of 10 ps, and the targets step fails with its one line. Against
+release 1.1 the top's hold at FF went from 8.7 to 11.8 ps and its setup
+between edge-triggered registers at SS from 18.5 to 24.8 ps; its worst setup
+is 0.0 ps at a lockup latch that borrows, as before. The top holds 84,341
+placed cells (83,884 at 1.1), 34,809 of them repair buffers (33,616), with
+10,175 for hold (14,048). The unit draws 167.5 mW at power-virus activity
+(167.0 mW at 1.1): the top's own cells 25.3 mW (24.8 mW) and the eight tiles
+142.2 mW, and 141.2 mW at the sustained workload (140.9 mW). ``make
+handoff`` and ``make handoff-check`` ran in the same clone afterwards (run
+record Hand-off views).
+
+The first run of this release, at commit e1e47dc, built the same layouts
+and gave the same sign-off figures, but its scan check could not read the
+chain report's new hop counts; commit a54b524 taught it to. A second run at
+commit 7327c7c, which sized the clock gates on the routed layout, was
+stopped in sign-off once its layout showed 11,680 hold cells, and that
+change was reverted (618fecb).
+
+Its IR table per tile instance (mV at 1.25 times power, top + tile, and the
+sum in % of the supply):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - VDD top + tile (mV)
+     - VDD (%)
+     - VSS top + tile (mV)
+     - VSS (%)
+   * - u_tile_0
+     - 7.50 + 3.21
+     - 1.531
+     - 5.73 + 2.82
+     - 1.222
+   * - u_tile_1
+     - 6.02 + 3.21
+     - 1.319
+     - 6.56 + 2.83
+     - 1.341
+   * - u_tile_2
+     - 6.45 + 3.21
+     - 1.380
+     - 5.99 + 2.84
+     - 1.262
+   * - u_tile_3
+     - 6.45 + 3.21
+     - 1.381
+     - 6.40 + 2.81
+     - 1.316
+   * - u_tile_4
+     - 6.35 + 3.21
+     - 1.366
+     - 6.32 + 2.85
+     - 1.310
+   * - u_tile_5
+     - 6.40 + 3.18
+     - 1.369
+     - 6.29 + 2.82
+     - 1.302
+   * - u_tile_6
+     - 6.16 + 3.21
+     - 1.338
+     - 6.31 + 2.79
+     - 1.300
+   * - u_tile_7
+     - 7.54 + 3.21
+     - 1.536
+     - 5.73 + 2.84
+     - 1.225
+   * - top cells
+     - 7.59
+     - 1.085
+     - 6.38
+     - 0.912
+
 Release 1.1, commit b8a69c7
 ---------------------------
 

@@ -182,3 +182,48 @@ detailed routing.
      - 0
      - 83,884 cells, unit 167.0 mW
      - release
+   * - e1e47dc
+     - atu_top
+     - release run: SIGNOFF PASS; the scan check could not read the new
+       chain report (fixed in a54b524) and the gated registers missed their
+       bound at SS
+     - 0.0 (+24.8 between edge-triggered registers)
+     - 0
+     - +11.8 (FF)
+     - n/a
+     - 0
+     - 84,341 cells, 10,175 hold cells, unit 167.5 mW
+     - Clock gates, hold cells and the top's clock tree
+   * - 7327c7c
+     - atu_top
+     - release run stopped in sign-off: clock gates sized on the routed
+       layout; the gated registers at -10.1 ps (SS), 11,680 hold cells;
+       reverted
+     - not read
+     - not read
+     - +16.4 (FF, the flow's own)
+     - n/a
+     - 0
+     - 36,318 repair buffers
+     - Clock gates, hold cells and the top's clock tree
+   * - 618fecb
+     - atu_tile
+     - release run 1.2, SIGNOFF PASS (layout of release 1.0)
+     - +33.5
+     - 0
+     - +9.2 (FF)
+     - n/a
+     - 0
+     - 42,691 cells
+     - release
+   * - 618fecb
+     - atu_top
+     - release run 1.2, SIGNOFF PASS; 28 of 30 lines, the gated registers'
+       bound missed at SS
+     - 0.0 (+24.8 between edge-triggered registers)
+     - 0
+     - +11.8 (FF)
+     - n/a
+     - 0
+     - 84,341 cells, unit 167.5 mW
+     - release
