@@ -15,6 +15,11 @@ estimate_parasitics -placement
 # The placement may aim further than the later stages, for the clock tree's
 # skew and derates that it does not see yet
 set margin [expr {[info exists ::env(PLACE_SETUP_MARGIN)] ? $::env(PLACE_SETUP_MARGIN) : $::env(SETUP_MARGIN)}]
+# Where PLACE_SIZE_FIRST is set, sizes, thresholds and rebuilt logic go as
+# far as they reach before any buffer is added
+if {[info exists ::env(PLACE_SIZE_FIRST)] && $::env(PLACE_SIZE_FIRST)} {
+    repair_timing -setup {*}$::repair_vt -setup_margin $margin -skip_buffering
+}
 repair_timing -setup {*}$::repair_vt -setup_margin $margin
 detailed_placement
 check_placement
