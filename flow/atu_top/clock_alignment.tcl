@@ -142,3 +142,315 @@ proc tile_delay_count {name} {
     }
     return $count
 }
+
+# Clock gates
+#
+# The clock gate in front of a register's clock pin, through clock buffers
+# and delay buffers, or none for a free register
+proc clock_gate_of {iterm} {
+    while 1 {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return none }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return none }
+        set inst [$driver getInst]
+        if {[string match $::env(CLOCK_GATE_CELL) [[$inst getMaster] getName]]} { return [$inst getName] }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} { return none }
+    }
+}
+
+# Clock pins of clk's registers by the gate in front of them (none: free)
+proc gate_groups {} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        set inst [$block findInst [get_full_name $cell]]
+        dict lappend groups [clock_gate_of [$inst findITerm [get_property $pin lib_pin_name]]] $pin
+    }
+    return $groups
+}
+
+proc mean_of_pins {pins corner} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [pin_arrival $pin $corner]}] }
+    expr {$sum / [llength $pins]}
+}
+
+# A gate's registers against the free registers' mean, at each corner
+proc gate_gaps {pins free corners} {
+    set gaps {}
+    foreach corner $corners {
+        dict set gaps $corner [expr {[mean_of_pins $pins $corner] - [dict get $free $corner]}]
+    }
+    return $gaps
+}
+proc worst_gap {gaps} { tcl::mathfunc::max {*}[lmap {corner gap} $gaps { expr {abs($gap)} }] }
+proc format_gaps {gaps} { join [lmap {corner gap} $gaps { format "%+.1f ps at %s" $gap $corner }] ", " }
+
+# The layout's instance for a gate's name as the timer gives it
+proc gate_inst {gate} {
+    set inst [[ord::get_db_block] findInst $gate]
+    if {$inst eq "NULL"} { error "no instance $gate" }
+    return $inst
+}
+
+# The timer's pin of an instance's terminal
+proc timer_pin {inst terminal} {
+    set pin [get_pins -quiet -of_objects [get_cells -quiet [string map {\\ {}} [$inst getName]]] -filter "lib_pin_name == $terminal"]
+    if {[llength $pin] != 1} { error "no pin $terminal of [$inst getName]" }
+    return $pin
+}
+
+# One delay buffer of CELL beside the gate, ahead of its clock pin; returns
+# the nets whose wiring changed
+proc add_gate_delay {gate cell} {
+    set block [ord::get_db_block]
+    set inst [gate_inst $gate]
+    set before [[$inst findITerm CLK] getNet]
+    set location [lmap coordinate [$inst getLocation] { expr {$coordinate / 1000.0} }]
+    insert_buffer -buffer_cell $cell -load_pins [timer_pin $inst CLK] -location $location \
+        -buffer_name [gate_delay_prefix $gate] -net_name [gate_delay_prefix $gate]
+    set after [[$inst findITerm CLK] getNet]
+    $after setSigType CLOCK
+    list $before $after
+}
+proc gate_delay_prefix {gate} { return "[string map {\\ {} [ _ ] _ . _} $gate]_clock_delay" }
+
+# The delay buffer nearest a gate's clock pin comes out
+proc remove_gate_delay {gate} {
+    set inst [gate_inst $gate]
+    set output [[$inst findITerm CLK] getNet]
+    set buffer [[$output getFirstOutput] getInst]
+    if {![string match [gate_delay_prefix $gate]* [$buffer getName]]} { error "no delay buffer ahead of $gate" }
+    set input [[$buffer findITerm A] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    list $input
+}
+
+# The free tree's clock buffers, each with its place: {buffer x y ...}
+proc free_tree_buffers {} {
+    set found {}
+    foreach buffer [[ord::get_db_block] getInsts] {
+        if {[[$buffer getMaster] getName] ni $::env(CTS_BUFFERS) || [string match *_clock_delay* [$buffer getName]]} continue
+        set output [[$buffer findITerm Y] getNet]
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        if {[clock_gate_of [$buffer findITerm A]] ne "none"} continue
+        lappend found $buffer {*}[lmap coordinate [$buffer getLocation] { expr {$coordinate / 1000.0} }]
+    }
+    return $found
+}
+
+# Those of them within ROUTED_GATE_TAP_REACH of a gate, on other branches
+proc nearby_taps {gate buffers} {
+    set inst [gate_inst $gate]
+    lassign [lmap coordinate [$inst getLocation] { expr {$coordinate / 1000.0} }] x y
+    set present [[$inst findITerm CLK] getNet]
+    set taps {}
+    foreach {buffer bx by} $buffers {
+        if {abs($bx - $x) + abs($by - $y) > $::env(ROUTED_GATE_TAP_REACH)} continue
+        if {[[$buffer findITerm Y] getNet] eq $present} continue
+        lappend taps $buffer
+    }
+    return $taps
+}
+
+# Buffers of the tree above a gate, from its driver's driver up to the root,
+# whose output nets come within ROUTED_GATE_TAP_REACH of the gate: a tap on
+# one of them keeps the gate on its own branch, and with it the common clock
+# path that its neighbours' paths share with its own
+proc gate_taps {gate} {
+    set inst [gate_inst $gate]
+    lassign [lmap coordinate [$inst getLocation] { expr {$coordinate / 1000.0} }] x y
+    set taps {}
+    set net [[$inst findITerm CLK] getNet]
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set buffer [$driver getInst]
+        if {[[$buffer getMaster] getName] ni $::env(CTS_BUFFERS)} break
+        set net [[$buffer findITerm A] getNet]
+        set above [$net getFirstOutput]
+        if {$above eq "NULL"} break
+        set tap [$above getInst]
+        if {[[$tap getMaster] getName] ni $::env(CTS_BUFFERS) || [string match *_clock_delay* [$tap getName]]} break
+        set near inf
+        foreach iterm [$net getITerms] {
+            lassign [lmap coordinate [[$iterm getInst] getLocation] { expr {$coordinate / 1000.0} }] px py
+            set near [expr {min($near, abs($px - $x) + abs($py - $y))}]
+        }
+        if {$near <= $::env(ROUTED_GATE_TAP_REACH)} { lappend taps $tap }
+    }
+    return $taps
+}
+
+# The gate's clock pin moves to the output of BUFFER; a tree buffer left
+# without loads goes. Returns the nets whose wiring changed.
+proc tap_gate {gate buffer} {
+    set inst [gate_inst $gate]
+    set clock_pin [$inst findITerm CLK]
+    set output [$clock_pin getNet]
+    set driver [[$output getFirstOutput] getInst]
+    set tap [[$buffer findITerm Y] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $tap
+    set touched [list $tap $output]
+    set loads 0
+    foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads == 0 && [[$driver getMaster] getName] in $::env(CTS_BUFFERS)} {
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $output
+        set touched [list $tap $input]
+    }
+    return $touched
+}
+
+# One round of gate balancing on the parasitics at hand. Each gate whose
+# registers lie further than ROUTED_GATE_TOLERANCE from the free registers'
+# mean at either corner takes, of the moves allowed, the one that brings its
+# worst corner nearest: a size and threshold among ROUTED_GATE_CELLS, one
+# delay buffer of a cell in ROUTED_GATE_DELAY_CELLS more or one fewer, or,
+# where RETAP is set and no other move comes within the tolerance, its clock
+# from a buffer higher up its own branch or, failing that, from one of the
+# free tree nearby.
+# The timer predicts each move but the last, which it prices by the arrival
+# at the new tap. Returns the names of the touched nets and the gates whose
+# cells changed.
+proc balance_gates {corners retap} {
+    set groups [gate_groups]
+    set free {}
+    foreach corner $corners { dict set free $corner [mean_of_pins [dict get $groups none] $corner] }
+    set touched {}
+    set resized {}
+    set moves {}
+    set buffers [expr {$retap ? [free_tree_buffers] : {}}]
+    dict for {gate pins} $groups {
+        if {$gate eq "none"} continue
+        set gaps [gate_gaps $pins $free $corners]
+        set worst [worst_gap $gaps]
+        if {$worst <= $::env(ROUTED_GATE_TOLERANCE)} continue
+        set inst [gate_inst $gate]
+        set original [$inst getMaster]
+        set best [list size $original]
+        set best_worst $worst
+        # Sizes
+        foreach name $::env(ROUTED_GATE_CELLS) {
+            set master [[ord::get_db] findMaster $name]
+            if {$master eq "NULL"} { error "no cell $name" }
+            if {$master eq $original} continue
+            $inst swapMaster $master
+            set after [worst_gap [gate_gaps $pins $free $corners]]
+            if {$after < $best_worst - 1.0} { set best [list size $master]; set best_worst $after }
+        }
+        $inst swapMaster $original
+        # One delay buffer more, for an early gate
+        if {[tcl::mathfunc::max {*}[dict values $gaps]] < 0} {
+            # Priced by the delay buffer's own delay into the gate's pin; the
+            # extracted parasitics are read again after each try, since a
+            # new connection leaves a net without them
+            foreach cell $::env(ROUTED_GATE_DELAY_CELLS) {
+                add_gate_delay $gate $cell
+                set buffer [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+                set delays {}
+                foreach corner $corners {
+                    dict set delays $corner [expr {[pin_arrival [timer_pin $buffer Y] $corner] - [pin_arrival [timer_pin $buffer A] $corner]}]
+                }
+                remove_gate_delay $gate
+                read_clock_parasitics
+                set after [worst_gap [dict map {corner gap} $gaps { expr {$gap + [dict get $delays $corner]} }]]
+                if {$after < $best_worst - 1.0} { set best [list delay $cell]; set best_worst $after }
+            }
+        }
+        # One fewer, for a late gate
+        set late [expr {[tcl::mathfunc::min {*}[dict values $gaps]] > 0}]
+        set delays [llength [gate_delays_of $gate]]
+        if {$late && $delays > 0} {
+            set driver [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+            set shifts {}
+            foreach corner $corners {
+                dict set shifts $corner [expr {[pin_arrival [timer_pin $driver A] $corner] - [pin_arrival [timer_pin $inst CLK] $corner]}]
+            }
+            set after [worst_gap [dict map {corner gap} $gaps { expr {$gap + [dict get $shifts $corner]} }]]
+            if {$after < $best_worst - 1.0} { set best [list undelay]; set best_worst $after }
+        }
+        # Where no other move comes within the tolerance, a tap higher up its
+        # own branch, and failing that one on another branch nearby, each
+        # priced by the arrival at the tap's driver and ROUTED_GATE_TAP_WIRE
+        # for the new wire. A tap on its own branch keeps most of the common
+        # clock path that its neighbours' paths share with its own.
+        if {$retap && $best_worst > $::env(ROUTED_GATE_TOLERANCE)} {
+            set now {}
+            foreach corner $corners { dict set now $corner [pin_arrival [timer_pin $inst CLK] $corner] }
+            foreach taps [list [gate_taps $gate] [nearby_taps $gate $buffers]] {
+                foreach buffer $taps {
+                    set output [timer_pin $buffer Y]
+                    set after [worst_gap [dict map {corner gap} $gaps {
+                        expr {$gap + [pin_arrival $output $corner] + $::env(ROUTED_GATE_TAP_WIRE) - [dict get $now $corner]} }]]
+                    if {$after < $best_worst - 1.0} { set best [list tap $buffer]; set best_worst $after }
+                    # Up its own branch, the lowest tap that comes within the
+                    # tolerance, for the most common path
+                    if {$best_worst <= $::env(ROUTED_GATE_TOLERANCE)} break
+                }
+                if {$best_worst <= $::env(ROUTED_GATE_TOLERANCE)} break
+            }
+        }
+        if {[lindex $best 0] ne "size" || [lindex $best 1] ne $original} {
+            dict set moves $gate [list $best $gaps $best_worst]
+        }
+    }
+    # The moves go in once every gate has been priced on the same layout:
+    # a new connection leaves a net without its extracted parasitics
+    dict for {gate move} $moves {
+        lassign $move best gaps best_worst
+        set inst [gate_inst $gate]
+        switch [lindex $best 0] {
+            size {
+                $inst swapMaster [lindex $best 1]
+                lappend resized $inst
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched [$net getName] }
+                }
+                set move [[lindex $best 1] getName]
+            }
+            delay { set nets [add_gate_delay $gate [lindex $best 1]]; set move "+1 [lindex $best 1]" }
+            undelay { set nets [remove_gate_delay $gate]; set move "-1 delay buffer" }
+            tap { set nets [tap_gate $gate [lindex $best 1]]; set move "clock from [[lindex $best 1] getName]" }
+        }
+        if {[lindex $best 0] ne "size"} { lappend touched {*}[lmap net $nets { $net getName }] }
+        puts [format "%s: %s, %s, worst gap expected %.1f ps" $gate [format_gaps $gaps] $move $best_worst]
+    }
+    list $touched $resized
+}
+proc gate_delays_of {gate} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match [gate_delay_prefix $gate]* [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+# Each gate's registers against the free mean, as they lie now
+proc report_gates {corners label} {
+    set groups [gate_groups]
+    set free {}
+    foreach corner $corners { dict set free $corner [mean_of_pins [dict get $groups none] $corner] }
+    set worst 0.0
+    dict for {gate pins} $groups {
+        if {$gate eq "none"} continue
+        set gaps [gate_gaps $pins $free $corners]
+        set worst [expr {max($worst, [worst_gap $gaps])}]
+        if {[worst_gap $gaps] > $::env(ROUTED_GATE_TOLERANCE)} { puts "$gate $label: [format_gaps $gaps]" }
+    }
+    puts [format "clock gates %s: worst mean %.1f ps from the free registers' mean" $label $worst]
+}

@@ -93,6 +93,19 @@ export HOLD_CELLS = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # gets a round of repair on extracted parasitics, since hold at the fast
 # corner moved by up to 55 ps from the global routes to extraction.
 export ROUTE_ECO = 1
+# On the routed layout, in rounds, each clock gate whose registers lie
+# further than the tolerance from the free registers' mean at either corner
+# takes a size, a delay buffer or another tap on the tree (see
+# flow/atu_top/route_eco.tcl). The tolerance keeps 2 ps inside the bound of
+# 10 ps that the release checks; taps are allowed in all rounds but the last.
+export ROUTED_GATE_TOLERANCE = 8
+export ROUTED_GATE_ROUNDS = 4
+# A new tap for a gate: clock buffers of the free tree this near (um), the
+# new wire priced at this delay (ps)
+export ROUTED_GATE_TAP_REACH = 40
+export ROUTED_GATE_TAP_WIRE = 5
+export ROUTED_GATE_CELLS = ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L
+export ROUTED_GATE_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export ROUTE_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15
@@ -117,6 +130,7 @@ GLOBAL_SETTINGS := REPAIR_EFFORT PLACE_REPAIR_OVERFLOW PLACE_GUIDE CENTRAL_CELLS
 PLACE_SETTINGS := REPAIR_EFFORT VT_SWAP PLACE_SETUP_MARGIN PLACE_SIZE_FIRST SETUP_MARGIN
 CTS_SETTINGS := REPAIR_EFFORT VT_SWAP LOCKUP_CELL CLOCK_GATE_CELL CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
     CTS_WIRE_LAYER CTS_PADDING MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
+ECO_SETTINGS := ROUTED_GATE_TOLERANCE ROUTED_GATE_ROUNDS ROUTED_GATE_TAP_REACH ROUTED_GATE_TAP_WIRE ROUTED_GATE_CELLS ROUTED_GATE_DELAY_CELLS
 ROUTE_SETTINGS := ROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_MARGIN_ESTIMATED GRT_READ_CONSTRAINTS
 
 # The tile's placed views up to placement, its final views and GDS after
