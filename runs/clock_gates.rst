@@ -262,10 +262,169 @@ either corner; a copy of the shift constraints with the gates' timing arcs
 disabled failed it at all 9,597 gated registers. In the trial layouts the
 stage found nothing to mend.
 
+Release 1.3: the gates balanced after routing
+---------------------------------------------
+
+What routing does to the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read the clock path to the normalizer FIFO's gates at SS on a trial
+layout of commit 8dbc79e (the placement change of run record Top repair
+buffers), once on the tree stage's placement estimates and once on
+sign-off's parasitics of the routed layout. The trunk's nets run on M7, and
+each level's wire delay grew from the estimate to the routed extraction by
+about 1.7 times: 18.8 against 32.6 ps on one level-3 net (input slew 68.6
+against 114.7 ps), 18.1 against 30.3 ps one level below, 10.3 against 18.8 ps
+at a leaf. The growth differs from branch to branch. The free registers'
+mean moved from 479.6 to 538.7 ps, and the registers of FIFO entries 1 and 3,
+whose gates hang on another branch of the trunk than those of entries 0 and
+2 (their clock pins 11 ps later on the estimates, 36 ps later routed), from
++3.4 ps on the estimates to +39.9 and +41.5 ps routed, +34.8 ps at FF. This is
+what moves the gates after the tree builder has balanced them, and a
+different placement moves different gates: the release-1.2 layout had three
+gates between +11 and +16 ps at SS, this one had two near +40 ps and others
+from -17 to +25 ps.
+
+Estimates that foretell the layout tool's own extraction at the tree stage
+(trial on the same placement) left the gates between -21.8 and +22.9 ps at
+SS, no better, and took 12,331 hold cells; that tool's extraction leaves out
+via resistance and reads ``clk`` about 18 ps early itself.
+
+Balancing on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed repair stage (``flow/atu_top/route_eco.tcl``) now balances the
+gates in four rounds on the open tools' extraction (``flow/extract.tcl``),
+which reproduces sign-off's clock arrivals. In each round every gate
+further than 8 ps from the free registers' mean at either corner takes the
+move that brings its worse corner nearest (``balance_gates`` in
+``flow/atu_top/clock_alignment.tcl``):
+
+* a size and threshold among ICGx1 to ICGx3 in RVT and LVT, priced by the
+  timer;
+* one delay buffer more beside the gate (BUFx2 to BUFx12f), priced by the
+  buffer's own delay into the gate's pin, or one fewer;
+* where neither comes within 8 ps and not in the last round, another tap on
+  the tree: first higher up the gate's own branch, the lowest that
+  suffices, then any buffer of the free tree within 40 um, priced by the
+  arrival at the tap's driver and 5 ps for the new wire.
+
+Every move of a round is priced on the same layout and they go in together,
+since a new connection leaves a net without its extracted parasitics (the
+extraction is read again after each delay-buffer try). The new wires are
+routed and extracted before the next round. We found in one trial that the
+prices of later gates in a round were off by up to 12 ps when the earlier
+gates' moves were put in first.
+
+Trials, all but the first on the placement of commit 8dbc79e, each read
+with sign-off's parasitics (``signoff run --only parasitics,slack``) and the
+targets' gates session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Moves allowed
+     - Worst gate mean, SS / FF (ps)
+     - Latest, SS / FF (ps)
+     - Hold cells
+     - Repair buffers
+   * - Sizes alone, one round plus one on the layout as routed, on the
+       release-1.2 layout (the reverted change of 7327c7c, tolerance 8 ps)
+     - -9.6 / -8.6
+     - +13.8 / +8.5
+     - 11,528
+     - 36,168
+   * - None (the layout of commit 8dbc79e)
+     - +41.5 / +34.8
+     - +44.8 / +38.7
+     - 10,025
+     - 27,687
+   * - Sizes, delay buffers and one level up the tree, three rounds
+     - +11.4 / +22.1
+     - +17.9 / +26.2
+     - 10,952
+     - 28,627
+   * - Sizes, delay buffers and any tap of the free tree within 40 um
+     - -8.4 / -9.6
+     - +18.5 / +11.7
+     - 11,715
+     - 29,384
+   * - Sizes, delay buffers and taps up the gate's own branch only
+     - +11.4 / +22.0
+     - +17.8 / +26.1
+     - 10,960
+     - 28,622
+   * - Sizes, delay buffers, own branch first, then the free tree nearby,
+       four rounds (commit 9786a8c)
+     - -9.3 / -9.8
+     - +18.5 / +11.1
+     - 10,945
+     - 28,605
+
+FIFO entries 1 and 3 decided the choice. One level up their branch, their
+gates hang on a net with 27.7 ps of wire to them, and their registers came
+out +10 ps at SS but +21 ps at FF: wire delay does not scale with the
+corner as cell delay does, so no size meets both corners there. A tap on a
+leaf buffer of the free tree nearby met both. The same freedom for every
+gate cost hold cells: two table builder gates moved to another branch lost
+common clock path with the registers that feed them, and the paths into
+them took 756 more hold cells. Looking up the own branch first, and taking
+the lowest tap that suffices, kept those gates on their branch.
+
+The release run of commit 9786a8c built the trial's layout again, byte for
+byte, and meets the bound at both corners:
+
+.. list-table:: Clock arrivals of the release-1.3 top (sign-off's parasitics)
+   :header-rows: 1
+
+   * - Class
+     - SS mean (range), ps
+     - FF mean (range), ps
+   * - Free registers (5,876)
+     - 541.7 (507.1 to 568.1)
+     - 345.5 (322.7 to 370.1)
+   * - Each gate's mean against the free mean
+     - -9.3 to +7.3
+     - -9.8 to +8.9
+   * - Each gate's latest against the free mean
+     - up to +18.5
+     - up to +11.1
+   * - The gates' own clock pins
+     - 379.3 to 495.7
+     - 251.3 to 325.8
+   * - Tiles' clock pins plus 191.8 / 112.3 ps inside
+     - 544.5 (526.4 to 562.7)
+     - 346.5 (330.4 to 356.1)
+   * - Lockup latches on ``clk`` (64)
+     - 351.5 (332.5 to 370.5)
+     - 232.9 (215.8 to 243.9)
+   * - Lockup latches on ``axil_clk`` (8)
+     - 568.7
+     - 336.6
+   * - ``axil_clk`` registers (66)
+     - 572.2 (570.2 to 575.1)
+     - 338.6 (336.9 to 341.1)
+
+Its balancing put 16 delay buffers beside early gates (14 BUFx12f in SLVT,
+2 BUFx6f) and gave 11 gates another tap. The free registers still spread
+over 61 ps at SS (47 at FF): the balancing moves the gates to the free mean
+and leaves the free tree as routed.
+
+On the layout of commit 9786a8c the hold cells (10,945) are within release
+1.0's 10,958 by 13, which is no margin: the key and value inputs' hold cells
+alone varied between 6,061 and 8,211 over these trials, with the register
+that the port budgets count from (``at_mean_arrival`` picks it on each
+extraction).
+
 Not done
 --------
 
-* The bound on the gated registers is not met (see above).
+* Release 1.2's layout did not meet the bound; release 1.3 meets it by
+  balancing after routing (see above), with the release run's figures in
+  run record Release runs.
+* The balancing works on the layout as routed and moves gates by taps and
+  delay buffers, not by a tree built to the routed wire delays: the tree
+  builder's estimates stay 1.7 times short on the trunk.
 * Ordering the chains so that neighbouring groups join where their clocks
   arrive closest was not done: the order is fixed before the tree exists.
 * The flow's extraction still leaves out via resistance; the routed hold

@@ -227,3 +227,70 @@ detailed routing.
      - 0
      - 84,341 cells, unit 167.5 mW
      - release
+   * - b39d0e2 with the chains stitched after the last global placement
+       (trial)
+     - atu_top
+     - placement
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+     - 14,319 buffers added by setup repair (13,539 at b39d0e2)
+     - Top repair buffers
+   * - b39d0e2 with a placement margin of 50 ps (trial)
+     - atu_top
+     - routed, the flow's own report
+     - 0.0
+     - 0
+     - +17.0 (FF, the flow's own)
+     - n/a
+     - 0
+     - 33,758 repair buffers, 9,192 for hold
+     - Top repair buffers
+   * - 8dbc79e (trial)
+     - atu_top
+     - routed, sign-off parasitics and slack
+     - 0.0
+     - 0
+     - +5.5 (FF)
+     - n/a
+     - 0
+     - 27,687 repair buffers, 10,025 for hold; gated registers +41.5 /
+       +34.8 ps (SS / FF)
+     - Top repair buffers; Clock gates, hold cells and the top's clock tree
+   * - 8dbc79e with the tree built on estimates from the extraction rules
+       (trial)
+     - atu_top
+     - routed, sign-off parasitics and slack
+     - +1.8
+     - 0
+     - +16.3 (FF)
+     - n/a
+     - 0
+     - 29,857 repair buffers, 12,331 for hold; gated registers -21.8 to
+       +22.9 ps at SS
+     - Clock gates, hold cells and the top's clock tree
+   * - 8dbc79e with the gates balanced after routing, three variants
+       (trials)
+     - atu_top
+     - routed, sign-off parasitics and slack
+     - 0.0
+     - 0
+     - +6.5 to +7.3 (FF)
+     - n/a
+     - 0
+     - 28,622 to 29,384 repair buffers, 10,952 to 11,715 for hold; see the
+       record's table
+     - Clock gates, hold cells and the top's clock tree
+   * - 9786a8c (trial, the release's layout)
+     - atu_top
+     - routed, sign-off parasitics and slack
+     - 0.0
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - 0
+     - 28,605 repair buffers, 10,945 for hold; gated registers -9.3 / -9.8
+       ps (SS / FF)
+     - Clock gates, hold cells and the top's clock tree
