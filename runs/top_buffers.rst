@@ -253,3 +253,85 @@ routed hold margin of 16 ps (10 ps more than at release 1.1) pads scan and
 spine paths with BUFx2 cells. At margins of 6 and 10 ps the trials had
 7,512 and 8,028 hold cells, and sign-off read the stream inputs' hold at 0.9
 and -0.3 ps.
+
+
+Release 1.3
+-----------
+
+The rebuffers of release 1.2 came from the order of the setup repair at
+placement, not from the placement. We read its table on the release-1.2
+layout and on trials:
+
+* In one call, the repair took one round of sizes and one of rebuilt logic
+  and then a buffering pass with 417 ends still missing the 80 ps target by
+  up to 62 ps; that pass added 13,224 buffers. Release 1.1's run had closed
+  all but 207 ends by sizes first and added 4,396.
+* Scan chains stitched after the last global placement, so that the chains
+  cannot pull cells (our first guess, since release 1.2 had changed the scan
+  order): 14,319 buffers added and 1,361 taken out, no better.
+* A placement margin of 50 ps in place of 80: 13,495 added; routed, 33,758
+  repair buffers and 9,192 hold cells, still above the aim.
+* Sizes first (``PLACE_SIZE_FIRST``, commit 8dbc79e): a repair call without
+  buffering, then the full call. The first met the same 80 ps target on
+  placement estimates with 1,656 buffers, and the second found nothing
+  to do. Routed, 27,687 repair buffers (1,435 rebuffers, 11,833 slew
+  buffers, 10,025 hold cells).
+
+Release 1.2 is the routed top of the release run at commit 618fecb (the
+layout of e1e47dc); release 1.3 is that of the release run at commit
+9786a8c, which also balances the clock gates after routing (16 delay
+buffers of its own, run record Clock gates, hold cells and the top's clock
+tree). Both counted with ``make repair-buffers``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Release 1.3
+   * - Hold buffers: key and value ports
+     - 6,159
+     - 6,800
+   * - Hold buffers: scan
+     - 1,475
+     - 1,909
+   * - Hold buffers: spine to spine
+     - 1,834
+     - 1,597
+   * - Hold buffers: tile to spine
+     - 308
+     - 218
+   * - Hold buffers: query and context ports
+     - 293
+     - 328
+   * - Hold buffers: spine to tile
+     - 23
+     - 2
+   * - Hold buffers: clk, axil_clk and AXI4-Lite ports
+     - 83
+     - 91
+   * - Hold buffers, all
+     - 10,175
+     - 10,945
+   * - Rebuffers (setup)
+     - 11,965
+     - 1,437
+   * - Slew, length and port buffers
+     - 12,669
+     - 16,223
+   * - Repair buffers, all
+     - 34,809
+     - 28,605
+   * - Placed cells of the top
+     - 84,341
+     - 79,023
+
+The repair buffers fell by 6,204, to 28,605 against the aim of fewer than
+release 1.1's 33,616, and the hold cells (10,945) stay within release 1.0's
+10,958, by 13 cells. Without rebuffers, 3,400 more slew buffers stand on
+the long nets that the rebuffers used to drive. The key and value inputs took
+641 more hold cells: their count follows the register that the port budgets
+count from, which ``at_mean_arrival`` picks again on each extraction (6,061
+to 8,211 over the trial layouts of this release). The sizes that did the
+work of the rebuffers took the top from 6.70% to 15.39% SLVT cells (limit
+32%).
