@@ -282,9 +282,12 @@ eleven runs passed at both levels.
        within 25 ps, at SS and FF. The hold cells that release 1.1 added
        came from the scan order and from hold padding before routing, not
        from late gated leaves (their means lay within the free range), and
-       both were fixed. The bound itself is not met on the routed top, where
-       the tree builder's balance through the gates does not survive
-       routing; six attempts are recorded, and it stays open.
+       both were fixed. Release 1.2's routed top missed the bound at SS
+       (+15.8 ps), since the tree builder's balance through the gates does
+       not survive routing. From release 1.3 the routed repair stage
+       balances the gates on the open tools' extraction, and the release run
+       at commit 9786a8c meets the bound at both corners (worst mean -9.3 ps
+       at SS and -9.8 ps at FF, latest +18.5 ps). Closed.
      - The release targets (gated leaves, tile insertion and alignment),
        port skew in sign-off, flat timing of both levels, and the run record
        Clock gates, hold cells and the top's clock tree

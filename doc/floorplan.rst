@@ -149,15 +149,17 @@ beside their pins.
 
 The specification estimates 30,000 cells in the top. Synthesis gives
 46,529 with the clock gates of release 1.1 (45,595 before), with the
-normalizer the largest unit, and the routed top holds about 84,000 placed
-cells (83,884 in the release-1.1 run, 80,803 at release 1.0), of which about
-33,600 are buffers put in by repair. Some 14,000 of those are for hold: 5,773
-at the 2,304 stream inputs, whose budgets count from the mean clock arrival
-with the full 5% derate on both clock paths, and most of the rest on scan
-and spine paths into the gated flops. About 17,000 are repeaters for setup,
-slew and length, most on nets that span a tile pitch (146 um) or more of the
-spine, and 2,600 are port buffers (run record Top repair buffers). We therefore plan the top at about
-84,000 placed cells.
+normalizer the largest unit, and the routed top holds about 79,000 placed
+cells (79,023 in the release-1.3 run, 84,341 at release 1.2, 80,803 at
+release 1.0), of which 28,605 are buffers put in by repair. 10,945 of those
+are for hold: 6,800 at the 2,304 stream inputs, whose budgets count from the
+mean clock arrival with the full 5% derate on both clock paths, and most of
+the rest on scan and spine paths. About 15,000 are repeaters for setup, slew
+and length, most on nets that span a tile pitch (146 um) or more of the
+spine, and 2,600 are port buffers. Setup repair at placement sizes cells
+before it buffers, which took its rebuffers from about 12,000 to 1,437 at
+release 1.3 (run record Top repair buffers). We therefore plan the top at
+about 80,000 placed cells.
 
 Central units in the spine
 --------------------------
@@ -303,12 +305,18 @@ needs about half a hold cell more at FF (an HB2xp67 gives about 20 ps), and
 25 ps is the skew that the tree builder may leave between any two registers
 of one tree. ``make signoff`` measures it on sign-off's parasitics
 (``make targets``). The tree builder meets it on placement estimates, where
-every gate lies within 9 ps, but not on the routed top, where the free
-registers themselves spread over 40 to 60 ps against 12 ps on the estimates.
-At release 1.2 three gates lie beyond 10 ps at SS, the worst the first
-entry of the normalizer's FIFO at +15.8 ps, while FF meets the bound (run
-record Clock gates, hold cells and the top's clock tree). The bound is
-listed as unmet.
+every gate lies within 9 ps, but routing does not keep it: the trunk's wires
+carry about 1.7 times their estimated delay, unevenly from branch to branch,
+and the free registers themselves spread over 40 to 60 ps against 12 ps on
+the estimates. Release 1.2 missed it at SS (+15.8 ps at the first entry of
+the normalizer's FIFO). From release 1.3 the routed repair stage balances
+the gates on the open tools' extraction, which reproduces sign-off's clock
+arrivals, in four rounds: a gate further than 8 ps off takes a size, a delay
+buffer beside it or, where neither suffices, another tap on the tree, first
+higher up its own branch so that it keeps its common clock path with the
+registers that feed it. Each round's new wires are routed and measured
+before the next (run record Clock gates, hold cells and the top's clock
+tree).
 
 The scan chains keep each gate's flops together. Each gate's flops go
 whole to one chain, and the free flops fill each chain up to its share, so

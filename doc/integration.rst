@@ -94,9 +94,9 @@ Clocks
 
 The chip's clock tree must reach the block's ``clk`` pin earlier than its own
 flops by the block's insertion delay, as the top does for its tiles. The
-top's sign-off run of release 1.2 measured the mean arrival at the block's
-``clk`` registers, midway between early and late, as 518 ps at SS, 398 ps at
-TT and 330 ps at FF (540, 413 and 341 ps at release 1.1). Inside the block, a chain of buffers at the
+top's sign-off run of release 1.3 measured the mean arrival at the block's
+``clk`` registers, midway between early and late, as 542 ps at SS, 416 ps at
+TT and 345 ps at FF (518, 398 and 330 ps at release 1.2). Inside the block, a chain of buffers at the
 root of ``axil_clk`` balances its registers to those of ``clk`` (Granite-ATU
 floorplan, section Clocks), so the chip feeds both pins with the same latency.
 
@@ -384,9 +384,9 @@ must change it only while both clocks are stopped.
 Sign-off state
 --------------
 
-The release run of ``make signoff`` from a clean checkout of commit 618fecb
-(release 1.2) gave SIGNOFF PASS at both levels and passed every project
-check but the bound on the top's gated registers at SS (README, Targets and
+The release run of ``make signoff`` from a clean checkout of commit 9786a8c
+(release 1.3) gave SIGNOFF PASS at both levels and passed every project
+check, the bound on the top's gated registers included (README, Targets and
 results). Its hand-off was built from the databases that the run signed,
 and ``make handoff-check`` passed. The port figures above are those of
 release 1.1.1; ``make handoff-check`` writes those of the current layout.

@@ -421,6 +421,30 @@ corners hold VSS bumps; it is not a hot spot and was left as it is.
      - .. image:: images/hotspots_tile_VDD_release12.png
      - .. image:: images/hotspots_tile_VSS_release12.png
 
+Release 1.3
+-----------
+
+Release 1.3 changed the top's placement and clock tree, not its grid or
+bumps, and left the tile as it was. The same search with ``--factor 2.5`` on
+the top's IR runs of the release run at commit 9786a8c finds no hot spot:
+
+.. code-block:: text
+
+    top VDD: worst 6.093 mV (0.870%), median window 1.828 mV, hot spot from 4.569 mV
+    top VSS: worst 5.316 mV (0.759%), median window 1.878 mV, hot spot from 4.695 mV
+
+Against release 1.2 the worst pins moved from 6.076 to 6.093 mV on VDD and
+from 5.105 to 5.316 mV on VSS. The tile's search stands as in release 1.2,
+on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top VDD, release 1.3
+     - Top VSS, release 1.3
+   * - .. image:: images/hotspots_top_VDD_release13.png
+     - .. image:: images/hotspots_top_VSS_release13.png
+
 Not checked
 -----------
 

@@ -9,6 +9,110 @@ locked limits, with an empty build folder, an empty HOME and
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record``, so that sign-off wrote its
 figures into the clone's ``runs/signoff.csv``.
 
+Release 1.3, commit 9786a8c
+---------------------------
+
+Release 1.3 changes the order of the top's setup repair at placement (sizes
+first, then buffers) and balances the top's clock gates on the routed
+layout (run records Top repair buffers, and Clock gates, hold cells and the
+top's clock tree). The tile is the layout of release 1.0, byte for byte.
+The run took 86 minutes on 8 threads::
+
+    signoff atu_tile               PASS     SIGNOFF PASS, setup 33.5 ps, hold 9.2 ps, IR 0.32%, power 17.8 mW
+    signoff atu_top                PASS     SIGNOFF PASS, setup 0.0 ps, hold 6.0 ps, IR 0.87%, power 167.9 mW
+    scan-shift                     PASS     scan-shift: 32 passed, 0 failed, shifted 8 tile and 8 top chains
+    flat-timing                    PASS     flat WNS setup 0.0 ps (func slow), hold 6.5 ps (func fast), flat-timing: 12 passed, 0 failed
+    ir-tiles                       PASS     ir_tiles: PASS: 8 instances, 2 rails
+    target alignment SS            PASS     axil_clk 572.2 ps at 66 registers, clk 557.9 ps at 81 partners, offset +14.3 ps, allowed 25
+    target insertion tree SS       PASS     tree leaves 180.6 to 201.6 ps for 8 tiles against the tile's own 191.8 ps, worst u_tile_6 -11.2 ps, allowed 25
+    target alignment FF            PASS     axil_clk 338.6 ps at 66 registers, clk 360.1 ps at 81 partners, offset -21.5 ps, allowed 25
+    target insertion tree FF       PASS     tree leaves 103.9 to 116.2 ps for 8 tiles against the tile's own 112.3 ps, worst u_tile_3 -8.4 ps, allowed 25
+    target gated leaves SS         PASS     53 gates, leaves' mean -9.3 ps from the free mean at u_readout_chain.u_south_near_gate.u_icg (allowed 10), latest +18.5 ps at u_normalize.u_beat_gate.u_icg (allowed 25)
+    target gated leaves FF         PASS     53 gates, leaves' mean -9.8 ps from the free mean at g_tile\[1\].u_spine.u_table_gate.u_icg (allowed 10), latest +11.1 ps at u_normalize.g_entry\[0\].u_gate.u_icg (allowed 25)
+    targets (sessions)             PASS     targets: 17 passed, 0 failed
+    repair-buffers                 PASS     exit code 0
+    power-split                    PASS     exit code 0
+    mutant-proofs                  PASS     exit code 0
+    Top at SS: worst setup between edge-triggered registers 18.2 ps (lockup latches apart), worst hold 43.0 ps.
+    Top at FF: worst setup between edge-triggered registers 348.9 ps (lockup latches apart), worst hold 6.5 ps.
+    RELEASE PASS: 30 of 30 checks passed
+
+Every line passed. Against release 1.2 the top's repair buffers fell from
+34,809 to 28,605 and its placed cells from 84,341 to 79,023, while its hold
+cells rose from 10,175 to 10,945 (release 1.0: 10,958). Margins fell: the
+top's hold at FF from 11.8 to 6.0 ps (a value input; flat timing 6.5 ps), its
+setup between edge-triggered registers at SS from 24.8 to 18.2 ps, and
+sign-off's port skew at SS from 20.8 to 34.9 ps of the 41.7 allowed (a key
+capture register 34.9 ps before the mean). Its worst setup is 0.0 ps at a
+lockup latch that borrows, as before. The top's SLVT share rose from 6.70%
+to 15.39% (the design's from 7.89% to 9.54%, limit 32%). The unit draws
+167.9 mW at power-virus activity (167.5 mW at 1.2): the top's own cells
+25.7 mW (25.3 mW), the eight tiles 142.2 mW. The gated registers meet their
+bound at both corners, and the IR search finds no hot spot at the top (run
+record IR hot spots). ``make handoff`` and ``make handoff-check`` ran in the
+same clone afterwards and passed (run record Hand-off views).
+
+The layout is the one of the trial at the same commit, byte for byte, as is
+the tile's of release 1.2. CI (``.ci/run``) passed from a clean clone of
+9786a8c on 6 threads beside the release run (14 passed, 42 minutes, with final DEF files of both levels equal to the release run's).
+
+Its IR table per tile instance (mV at 1.25 times power, top + tile, and the
+sum in % of the supply):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - VDD top + tile (mV)
+     - VDD (%)
+     - VSS top + tile (mV)
+     - VSS (%)
+   * - u_tile_0
+     - 7.50 + 3.21
+     - 1.531
+     - 5.74 + 2.82
+     - 1.222
+   * - u_tile_1
+     - 6.03 + 3.21
+     - 1.319
+     - 6.56 + 2.83
+     - 1.341
+   * - u_tile_2
+     - 6.46 + 3.21
+     - 1.381
+     - 6.00 + 2.84
+     - 1.262
+   * - u_tile_3
+     - 6.46 + 3.21
+     - 1.382
+     - 6.41 + 2.81
+     - 1.317
+   * - u_tile_4
+     - 6.35 + 3.21
+     - 1.366
+     - 6.32 + 2.85
+     - 1.310
+   * - u_tile_5
+     - 6.40 + 3.18
+     - 1.368
+     - 6.29 + 2.82
+     - 1.302
+   * - u_tile_6
+     - 6.15 + 3.21
+     - 1.337
+     - 6.30 + 2.79
+     - 1.299
+   * - u_tile_7
+     - 7.56 + 3.21
+     - 1.538
+     - 5.75 + 2.84
+     - 1.227
+   * - top cells
+     - 7.62
+     - 1.088
+     - 6.65
+     - 0.949
+
 Release 1.2, commit 618fecb
 ---------------------------
 
