@@ -601,3 +601,75 @@ the power, it rose by 0.5 and 0.3 mW: the cells removed sat on scan paths and
 on paths into gated registers, which hardly switch, while the key and value
 inputs, whose hold cells switch on every beat, took 386 more (6,159), and
 the setup repair at placement put in about 4,800 more rebuffers.
+
+Release 1.3
+-----------
+
+Release 1.3 changed the order of the top's setup repair at placement and
+balanced its clock gates after routing, not its logic. Its release run
+(commit 9786a8c; the sustained figures from ``make power-sustained`` in the
+same clone) against release 1.2, for the top's own cells in mW:
+
+.. list-table:: atu_top by class (mW)
+   :header-rows: 1
+
+   * - Class
+     - Cells 1.2 / 1.3
+     - Virus 1.2
+     - Virus 1.3
+     - Sustained 1.2
+     - Sustained 1.3
+   * - Flops and lockup latches
+     - 15,611 / 15,611
+     - 13.316
+     - 13.574
+     - 10.508
+     - 10.646
+   * - Clock tree buffers and inverters
+     - 1,440 / 1,641
+     - 5.579
+     - 6.084
+     - 5.583
+     - 6.089
+   * - Hold buffers and delay cells
+     - 10,175 / 10,945
+     - 2.456
+     - 2.556
+     - 1.187
+     - 1.237
+   * - Port buffers
+     - 2,627 / 2,649
+     - 1.134
+     - 1.072
+     - 0.547
+     - 0.517
+   * - Setup, slew and cap buffers
+     - 22,007 / 15,011
+     - 1.148
+     - 0.651
+     - 0.811
+     - 0.553
+   * - Other logic and clock gates
+     - 32,481 / 33,166
+     - 1.671
+     - 1.757
+     - 0.875
+     - 0.973
+   * - Total
+     -
+     - 25.304
+     - 25.693
+     - 19.512
+     - 20.015
+
+The unit draws 167.9 mW at virus activity (167.5 mW at 1.2) and 141.7 mW at
+the sustained workload (141.2 mW). The 6,996 fewer setup, slew and cap
+buffers saved 0.5 mW at virus activity, but the clock tree, built on the new
+placement with 201 more cells (1,620 buffers from the tree builder against
+1,432, and 16 delay buffers of the gates' balancing), took 0.5 mW more, the
+flops 0.26 mW more with it, and the 641 more hold cells on the key and value
+inputs 0.1 mW. Leakage, which sign-off reports apart, rose from 0.13 to
+0.21 mW with the top's SLVT share (6.70% to 15.39%). Against release 1.1,
+whose figures the release-1.2 work was asked to lower, the unit draws
+0.9 mW more at virus activity (167.0 mW) and 0.8 mW more sustained
+(140.9 mW).
