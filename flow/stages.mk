@@ -103,7 +103,7 @@ LATE := CORNERS="slow fast" MACRO_LIBS="$(LATE_MACRO_LIBS)" MACRO_FAST_LIBS="$(L
 LATE_LOAD := flow/load.tcl tools/layout.tcl $(SDC) $(MACRO_LEFS) $(LATE_MACRO_LIBS) $(LATE_MACRO_FAST_LIBS)
 
 # Clock tree, then setup and hold repair
-$(OUT)/4_cts.sig: $(OUT)/3_place.odb $(LATE_LOAD) flow/clock_tree.tcl flow/$(LEVEL)/clock_tree.tcl $(wildcard flow/$(LEVEL)/clock_alignment.tcl) $(filter %.insertion,$(TILE_INSERTION_FILES)) flow/report.tcl FORCE
+$(OUT)/4_cts.sig: $(OUT)/3_place.odb $(LATE_LOAD) flow/clock_tree.tcl flow/$(LEVEL)/clock_tree.tcl $(wildcard flow/$(LEVEL)/clock_alignment.tcl flow/$(LEVEL)/clock_trunk.tcl) $(filter %.insertion,$(TILE_INSERTION_FILES)) flow/report.tcl FORCE
 	$(call signature,$(filter-out FORCE,$^),$(CTS_SETTINGS))
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.sig

@@ -110,7 +110,7 @@ proc add_tile_delay {name count cell} {
 # The delay buffer nearest a tile's clock pin comes out, count times
 proc remove_tile_delay {name count} {
     set block [ord::get_db_block]
-    set touched {}
+    if {$count == 0} { return {} }
     for {set i 0} {$i < $count} {incr i} {
         set output [[[$block findInst $name] findITerm clk] getNet]
         set buffer NULL
@@ -129,9 +129,9 @@ proc remove_tile_delay {name count} {
         }
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output
-        lappend touched $input
     }
-    return $touched
+    # Each removal destroys the net that fed the one before
+    return [list $input]
 }
 
 # Delay buffers now ahead of a tile's clock pin
@@ -242,6 +242,8 @@ proc free_tree_buffers {} {
     set found {}
     foreach buffer [[ord::get_db_block] getInsts] {
         if {[[$buffer getMaster] getName] ni $::env(CTS_BUFFERS) || [string match *_clock_delay* [$buffer getName]]} continue
+        # Nor a delay buffer ahead of a trunk tap, whose load would move the tap
+        if {[string match clk_trunk_* [$buffer getName]]} continue
         set output [[$buffer findITerm Y] getNet]
         if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
         if {[clock_gate_of [$buffer findITerm A]] ne "none"} continue
@@ -282,6 +284,16 @@ proc gate_taps {gate} {
         set above [$net getFirstOutput]
         if {$above eq "NULL"} break
         set tap [$above getInst]
+        # Up to the trunk's tap that drives the local tree, no further
+        if {[string match clk_trunk_*_tap [$tap getName]] || [string match clk_trunk_*_gates [$tap getName]]} {
+            set near inf
+            foreach iterm [$net getITerms] {
+                lassign [lmap coordinate [[$iterm getInst] getLocation] { expr {$coordinate / 1000.0} }] px py
+                set near [expr {min($near, abs($px - $x) + abs($py - $y))}]
+            }
+            if {$near <= $::env(ROUTED_GATE_TAP_REACH)} { lappend taps $tap }
+            break
+        }
         if {[[$tap getMaster] getName] ni $::env(CTS_BUFFERS) || [string match *_clock_delay* [$tap getName]]} break
         set near inf
         foreach iterm [$net getITerms] {
@@ -396,7 +408,7 @@ proc balance_gates {corners retap} {
                     set output [timer_pin $buffer Y]
                     set after [worst_gap [dict map {corner gap} $gaps {
                         expr {$gap + [pin_arrival $output $corner] + $::env(ROUTED_GATE_TAP_WIRE) - [dict get $now $corner]} }]]
-                    if {$after < $best_worst - 1.0} { set best [list tap $buffer]; set best_worst $after }
+                    if {$after < $best_worst - 1.0} { set best [list tap [$buffer getName]]; set best_worst $after }
                     # Up its own branch, the lowest tap that comes within the
                     # tolerance, for the most common path
                     if {$best_worst <= $::env(ROUTED_GATE_TOLERANCE)} break
@@ -425,7 +437,17 @@ proc balance_gates {corners retap} {
             }
             delay { set nets [add_gate_delay $gate [lindex $best 1]]; set move "+1 [lindex $best 1]" }
             undelay { set nets [remove_gate_delay $gate]; set move "-1 delay buffer" }
-            tap { set nets [tap_gate $gate [lindex $best 1]]; set move "clock from [[lindex $best 1] getName]" }
+            tap {
+                # A buffer that an earlier move in this round left without
+                # loads is gone
+                set buffer [[ord::get_db_block] findInst [lindex $best 1]]
+                if {$buffer eq "NULL"} {
+                    puts "$gate: [format_gaps $gaps], tap [lindex $best 1] gone, left for the next round"
+                    continue
+                }
+                set nets [tap_gate $gate $buffer]
+                set move "clock from [lindex $best 1]"
+            }
         }
         if {[lindex $best 0] ne "size"} { lappend touched {*}[lmap net $nets { $net getName }] }
         puts [format "%s: %s, %s, worst gap expected %.1f ps" $gate [format_gaps $gaps] $move $best_worst]
@@ -453,4 +475,114 @@ proc report_gates {corners label} {
         if {[worst_gap $gaps] > $::env(ROUTED_GATE_TOLERANCE)} { puts "$gate $label: [format_gaps $gaps]" }
     }
     puts [format "clock gates %s: worst mean %.1f ps from the free registers' mean" $label $worst]
+}
+
+# clk taps
+#
+# Registers below a tap of the clk trunk, through clock buffers and gates
+proc tap_registers {net} {
+    set registers [dict create]
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            set output [$inst findITerm Y]
+            if {[string match $::env(CLOCK_GATE_CELL) [$master getName]]} { set output [$inst findITerm GCLK] }
+            if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                lappend nets [$output getNet]
+            } else {
+                dict set registers [string map {\\ {}} [$inst getName]] 1
+            }
+        }
+    }
+    return $registers
+}
+
+# One delay buffer ahead of the buffer that a tap net's driver is
+proc add_tap_delay {net cell} {
+    set tap [[$net getFirstOutput] getInst]
+    set location [lmap coordinate [$tap getLocation] { expr {$coordinate / 1000.0} }]
+    set input [[$tap findITerm A] getNet]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [$tap getName]/A] -location $location \
+        -buffer_name [$net getName]_delay -net_name [$net getName]_delay
+    [[$tap findITerm A] getNet] setSigType CLOCK
+}
+
+# The delay buffer nearest a tap comes out again
+proc remove_tap_delay {net} {
+    set tap [[$net getFirstOutput] getInst]
+    set delay_net [[$tap findITerm A] getNet]
+    set buffer [[$delay_net getFirstOutput] getInst]
+    set input [[$buffer findITerm A] getNet]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $input
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $delay_net
+}
+
+# Nets that the taps of the clk trunk drive
+proc tap_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clk_trunk_*_tap [$inst getName]] || [string match clk_trunk_*_gates [$inst getName]]} {
+            lappend nets [[$inst findITerm Y] getNet]
+        }
+    }
+    if {![llength $nets]} { error "no tap of the clk trunk" }
+    return $nets
+}
+
+# Delay buffers ahead of a tap, nearest first
+proc tap_delays {net} {
+    set found {}
+    set input [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    while 1 {
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL" || ![string match clk_trunk_*_net_delay* [[$driver getInst] getName]]} break
+        lappend found [$driver getInst]
+        set input [[[$driver getInst] findITerm A] getNet]
+    }
+    return $found
+}
+
+# Delay of one tap delay buffer of each cell at each corner, the mean over
+# the taps' chains
+proc tap_delay_steps {corners} {
+    set cells {}
+    foreach net [tap_nets] {
+        foreach inst [tap_delays $net] { dict lappend cells [[$inst getMaster] getName] $inst }
+    }
+    if {![dict exists $cells $::env(ROUTED_TAP_DELAY_CELL)]} { error "no tap delay buffer of $::env(ROUTED_TAP_DELAY_CELL) to measure" }
+    set steps {}
+    dict for {cell insts} $cells {
+        foreach corner $corners {
+            set sum 0.0
+            foreach inst $insts {
+                set sum [expr {$sum + [pin_arrival [timer_pin $inst Y] $corner] - [pin_arrival [timer_pin $inst A] $corner]}]
+            }
+            dict set steps $cell $corner [expr {$sum / [llength $insts]}]
+        }
+    }
+    return $steps
+}
+
+# Buffers of one cell (from minimum to 8, each moving a corner's gap by its
+# step in main) and at most one of another cell (steps by cell in extras)
+# that bring the gaps at all corners nearest to 0
+proc best_change {gaps main extras minimum} {
+    set best [list 0 {} inf]
+    foreach extra [concat {{}} [dict keys $extras]] {
+        for {set count $minimum} {$count <= 8} {incr count} {
+            if {$extra ne "" && $count < 0} continue
+            set worst [tcl::mathfunc::max {*}[lmap {corner gap} $gaps {
+                expr {abs($gap + $count * [dict get $main $corner] + ($extra eq "" ? 0 : [dict get $extras $extra $corner]))}
+            }]]
+            if {$worst < [lindex $best 2] - 0.5} { set best [list $count $extra $worst] }
+        }
+    }
+    return $best
 }

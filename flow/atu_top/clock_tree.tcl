@@ -1,11 +1,25 @@
-# Top clock trees. clk enters at the middle channel and runs both ways along
-# the spine, and each tile's clock pin is a sink with the insertion delay of
-# its timing view.
+# Top clock trees. clk runs from the middle channel along the spine in a
+# trunk of fixed drivers (clock_trunk.tcl), and the tree builder builds the
+# local trees below its taps.
 
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+source flow/atu_top/clock_trunk.tcl
+
+# Local trees below the taps. The gates' own trees come first, so that each
+# gate is a sink with the insertion delay of its tree when the taps' trees
+# are balanced.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match $::env(CLOCK_GATE_CELL) [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] ne "NULL"} { lappend gated_nets [[$output getNet] getName] }
+}
+set axil_net [[[$block findBTerm axil_clk] getNet] getName]
+set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -apply_ndr none {*}[clock_tree_limits]
+    -apply_ndr none {*}[clock_tree_limits]]
+clock_tree_synthesis -clk_nets [concat $gated_nets $axil_net] -no_tree_balance {*}$tree_options
+clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -no_tree_balance {*}$tree_options
 
 # Lockup latches behind a tile
 #
@@ -50,6 +64,57 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "lockup latches on the clock net of the tile before them: $moved"
 
+# Taps to one another
+#
+# The tree builder balances each tap's tree on its own, and a gate tap's
+# registers sit a gate and its tree below the gate, later than a register
+# tap's. Delay buffers ahead of each earlier tap, picked one at a time from
+# TAP_DELAY_CELLS for the least worst gap at both corners, bring the mean
+# arrival of its registers to that of the latest tap, on placement estimates.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/atu_top/clock_alignment.tcl
+set members [dict create]
+foreach net $tap_nets { dict set members [$net getName] [tap_registers $net] }
+set corners [dict keys [::clock_arrival::sinks clk]]
+proc tap_means {registers} {
+    global corners
+    lmap corner $corners { mean_arrival clk $corner $registers }
+}
+set means [dict map {name registers} $members { tap_means $registers }]
+set targets [lmap index [lsearch -all $corners *] {
+    tcl::mathfunc::max {*}[lmap {name mean} $means { lindex $mean $index }]
+}]
+proc tap_cost {means} {
+    global targets
+    tcl::mathfunc::max {*}[lmap target $targets mean $means { expr {abs($target - $mean)} }]
+}
+foreach net $tap_nets {
+    set name [$net getName]
+    set inserted {}
+    set cost [tap_cost [dict get $means $name]]
+    while {$cost > $::env(TAP_TOLERANCE) && [llength $inserted] < 8} {
+        set best ""
+        foreach cell $::env(TAP_DELAY_CELLS) {
+            add_tap_delay $net $cell
+            estimate_parasitics -placement
+            set trial [tap_cost [tap_means [dict get $members $name]]]
+            remove_tap_delay $net
+            if {$best eq "" || $trial < $best_cost} { set best $cell; set best_cost $trial }
+        }
+        if {$best_cost >= $cost} break
+        add_tap_delay $net $best
+        lappend inserted $best
+        set cost $best_cost
+    }
+    estimate_parasitics -placement
+    puts [format "%s: delay %s, mean arrival %s against %s" $name \
+        [expr {[llength $inserted] ? [join $inserted] : "none"}] \
+        [join [lmap corner $corners mean [tap_means [dict get $members $name]] { format "%.1f ps at %s" $mean $corner }] ", "] \
+        [join [lmap target $targets { format "%.1f" $target }] "/"]]
+}
+
 # axil_clk to the arrival of clk
 #
 # The small axil_clk tree comes out far earlier than clk, whose tree spans the
@@ -57,8 +122,10 @@ puts "lockup latches on the clock net of the tile before them: $moved"
 # a chain of buffers at its root delays it to the mean arrival of clk at
 # those core registers, at the slow corner, on placement estimates. The two
 # trees share no cell, so both latencies carry the full derate on these
-# paths. The routed layout's repair stage sets the chain's length again on
-# extracted parasitics (flow/atu_top/route_eco.tcl).
+# paths. The chain is of SLVT buffers, whose delay at FF against SS comes
+# nearest that of the wire-laden clk trunk (LVT chains left axil_clk 30 ps
+# early at FF in a trial). The routed layout's repair stage sets the chain's
+# length again on extracted parasitics (flow/atu_top/route_eco.tcl).
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -70,7 +137,7 @@ set target [mean_arrival clk slow $core_partners]
 set port_net [[[ord::get_db_block] findBTerm axil_clk] getNet]
 set box [[[ord::get_db_block] findBTerm axil_clk] getBBox]
 set location [list [expr {[$box xMin] / 1000.0}] 2.0]
-set delay_cell [lindex $::env(CTS_BUFFERS) 0]
+set delay_cell $::env(AXIL_DELAY_CELL)
 set inserted 0
 while {[set arrival [mean_arrival axil_clk slow]] < $target - 10 && $inserted < 64} {
     insert_buffer -buffer_cell $delay_cell -net [$port_net getName] -location $location \
@@ -113,3 +180,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         [join [lmap {corner gap} $gaps { format "%+.1f ps at %s" $gap $corner }] ", "] $count $worst]
 }
 estimate_parasitics -placement
+
+# The trunk's drivers and the taps' delay buffers get the clock buffers'
+# padding as well, so that the large drivers draw their current from rail
+# that their neighbours leave them
+set_placement_padding -instances [get_cells clk_trunk*] -left $::env(CTS_PADDING) -right $::env(CTS_PADDING)

@@ -66,13 +66,26 @@ export SETUP_MARGIN = 15
 export REPAIR_EFFORT = high
 export VT_SWAP = 1
 
-# Clock tree. The tiles' clock pins are sinks with the insertion delay of
-# the tile's timing view, so the tree reaches each pin that much earlier than
-# the spine flops beside it.
+# Clock tree. clk runs in a trunk of TRUNK_BUFFER from the middle channel,
+# with a repeater where a branch is longer than TRUNK_SEGMENT (um), to a
+# register tap and a gate tap beside each tile and a driver at each tile's
+# clock pin. A gated register further than GATE_REACH (um) from its gate's
+# median moves to the gate. Taps are delayed to the latest within
+# TAP_TOLERANCE (ps) by cells of TAP_DELAY_CELLS, and the chain at the
+# axil_clk root is of AXIL_DELAY_CELL.
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export TRUNK_SEGMENT = 160
+export GATE_REACH = 150
+export TILE_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export TAP_TOLERANCE = 8
+export TAP_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export AXIL_DELAY_CELL = BUFx4_ASAP7_75t_SL
+# Local trees: leaf clusters of at most 24 registers within 30 um, larger
+# than release 1.3's 16 within 20 um, for fewer levels
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 16
-export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 30
 export CTS_MAX_SKEW = 25
 export CTS_WIRE_LAYER = M5
 export CTS_PADDING = 2
@@ -98,6 +111,8 @@ export ROUTE_ECO = 1
 # takes a size, a delay buffer or another tap on the tree (see
 # flow/atu_top/route_eco.tcl). The tolerance keeps 2 ps inside the bound of
 # 10 ps that the release checks; taps are allowed in all rounds but the last.
+# Taps of the clk trunk evened out again on the routed layout with this cell
+export ROUTED_TAP_DELAY_CELL = BUFx4_ASAP7_75t_L
 export ROUTED_GATE_TOLERANCE = 8
 export ROUTED_GATE_ROUNDS = 4
 # A new tap for a gate: clock buffers of the free tree this near (um), the
@@ -128,9 +143,9 @@ FLOORPLAN_SETTINGS := SPINE_WIDTH CHANNEL TILE_HALO EAST_MARGIN CORE_MARGIN \
 GLOBAL_SETTINGS := REPAIR_EFFORT PLACE_REPAIR_OVERFLOW PLACE_GUIDE CENTRAL_CELLS CENTRAL_DENSITY PLACE_DENSITY SCAN_CHAINS SCAN_PARTITION SCAN_CLOCK_ORDER LOCKUP_CELL \
     SCAN_GATE_GROUPS CLOCK_GATE_CELL
 PLACE_SETTINGS := REPAIR_EFFORT VT_SWAP PLACE_SETUP_MARGIN PLACE_SIZE_FIRST SETUP_MARGIN
-CTS_SETTINGS := REPAIR_EFFORT VT_SWAP LOCKUP_CELL CLOCK_GATE_CELL CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
+CTS_SETTINGS := AXIL_DELAY_CELL TILE_CLOCK_BUFFER TILE_HALO TRUNK_BUFFER TRUNK_SEGMENT GATE_REACH TAP_TOLERANCE TAP_DELAY_CELLS REPAIR_EFFORT VT_SWAP LOCKUP_CELL CLOCK_GATE_CELL CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
     CTS_WIRE_LAYER CTS_PADDING MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
-ECO_SETTINGS := ROUTED_GATE_TOLERANCE ROUTED_GATE_ROUNDS ROUTED_GATE_TAP_REACH ROUTED_GATE_TAP_WIRE ROUTED_GATE_CELLS ROUTED_GATE_DELAY_CELLS
+ECO_SETTINGS := ROUTED_TAP_DELAY_CELL ROUTED_GATE_TOLERANCE ROUTED_GATE_ROUNDS ROUTED_GATE_TAP_REACH ROUTED_GATE_TAP_WIRE ROUTED_GATE_CELLS ROUTED_GATE_DELAY_CELLS
 ROUTE_SETTINGS := ROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_MARGIN_ESTIMATED GRT_READ_CONSTRAINTS
 
 # The tile's placed views up to placement, its final views and GDS after

@@ -1,12 +1,13 @@
 # Clock arrivals on the routed layout
 #
-# The clock tree stage set two things on placement estimates, and the routed
-# spine puts clk 30 to 40 ps later than those at both corners:
+# The clock tree stage set three things on placement estimates, and the
+# routed spine puts clk 30 to 90 ps later than those at both corners:
+# - the delay chains ahead of the clk trunk's taps (below);
 # - the chain at the axil_clk root, which brings axil_clk to the mean arrival
 #   of its clk partners;
 # - the delay buffers ahead of each tile's clock pin, which bring the tile's
 #   registers to the top's registers that exchange data with it.
-# Both are set again here on extracted parasitics, each to the number of
+# All three are set again here on extracted parasitics, each to the number of
 # buffers that brings it nearest at the slow and the fast corner alike.
 # The open tools extract here, with the kit's via resistances, since the
 # layout tool's extraction leaves those out and read clk about 18 ps early.
@@ -29,6 +30,81 @@ source flow/atu_top/clock_alignment.tcl
 set block [ord::get_db_block]
 set delay_cell [lindex $::env(CTS_BUFFERS) 0]
 
+# Taps of the clk trunk
+#
+# The clock tree stage evens the taps out on placement estimates, but the
+# routed trunk and the crowded middle taps' trees came out 30 to 65 ps apart
+# in trials. Each tap's delay chain is set again here: the number of
+# ROUTED_TAP_DELAY_CELL, and at most one other cell of those already in the
+# chains, that brings its registers nearest the latest tap's at both
+# corners. The new wires are routed and extracted before the axil_clk chain
+# and the tiles are aligned to the registers below.
+set taps [tap_nets]
+set members [dict create]
+foreach net $taps { dict set members [$net getName] [tap_registers $net] }
+set means [dict map {name registers} $members {
+    set corner_means {}
+    foreach corner $corners { dict set corner_means $corner [mean_arrival clk $corner $registers] }
+    set corner_means
+}]
+set targets {}
+foreach corner $corners {
+    dict set targets $corner [tcl::mathfunc::max {*}[lmap {name mean} $means { dict get $mean $corner }]]
+}
+set tap_steps [tap_delay_steps $corners]
+set tap_changes {}
+foreach net $taps {
+    set name [$net getName]
+    set gaps [dict map {corner mean} [dict get $means $name] { expr {$mean - [dict get $targets $corner]} }]
+    lassign [best_change $gaps [dict get $tap_steps $::env(ROUTED_TAP_DELAY_CELL)] $tap_steps \
+        [expr {-[llength [tap_delays $net]]}]] count extra worst
+    puts [format "%s: %s, %+d delay buffers%s, worst gap expected %.1f ps" $name [format_gaps $gaps] $count \
+        [expr {$extra eq "" ? "" : " and one $extra"}] $worst]
+    if {$count != 0 || $extra ne ""} { dict set tap_changes $name [list $count $extra] }
+}
+if {[dict size $tap_changes]} {
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked [$inst getName]
+        }
+    }
+    set touched {}
+    dict for {name change} $tap_changes {
+        lassign $change count extra
+        set net [$block findNet $name]
+        for {set i 0} {$i < abs($count)} {incr i} {
+            if {$count > 0} {
+                add_tap_delay $net $::env(ROUTED_TAP_DELAY_CELL)
+            } else {
+                remove_tap_delay $net
+            }
+        }
+        if {$extra ne ""} { add_tap_delay $net $extra }
+        # Every net of the chain, from the pair driver's output to the tap
+        lappend touched [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        foreach inst [tap_delays $net] { lappend touched [[$inst findITerm A] getNet] }
+    }
+    detailed_placement
+    foreach name $locked {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+    }
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -droute_end_iter 64
+    clock_parasitics
+    foreach net $taps {
+        set registers [dict get $members [$net getName]]
+        puts "[$net getName] as routed: [join [lmap corner $corners { format "%.1f ps at %s" [mean_arrival clk $corner $registers] $corner }] {, }]"
+    }
+}
+
 # axil_clk chain: gap and delay of one chain buffer at each corner
 set core_partners [axil_core_partners]
 set chain [get_cells axil_clk_delay*]
@@ -46,8 +122,12 @@ foreach corner $corners {
     puts [format "axil_clk at %s: %+.1f ps from its clk partners, %.1f ps a chain buffer" \
         $corner [dict get $gaps $corner] [dict get $steps $corner]]
 }
-lassign [best_count $gaps $steps [expr {1 - [llength $chain]}]] chain_change worst
-puts [format "axil_clk: %+d chain buffers, worst gap expected %.1f ps" $chain_change $worst]
+# The chain's buffers scale between the corners more than the wire-laden
+# clk trunk does, so one buffer of another cell from the taps' chains may
+# trim the last step
+lassign [best_change $gaps $steps $tap_steps [expr {1 - [llength $chain]}]] chain_change chain_extra worst
+puts [format "axil_clk: %+d chain buffers%s, worst gap expected %.1f ps" $chain_change \
+    [expr {$chain_extra eq "" ? "" : " and one $chain_extra"}] $worst]
 
 # Tiles
 set insertion [tile_insertion]
@@ -66,7 +146,7 @@ foreach name $tiles {
 
 # Edits, then detailed placement of the new cells alone and routing of the
 # touched nets
-if {$chain_change != 0 || [dict size $tile_changes]} {
+if {$chain_change != 0 || $chain_extra ne "" || [dict size $tile_changes]} {
     global_route -start_incremental
     set locked {}
     foreach inst [$block getInsts] {
@@ -81,7 +161,7 @@ if {$chain_change != 0 || [dict size $tile_changes]} {
     set location [lmap coordinate [$head getLocation] { expr {$coordinate / 1000.0} }]
     for {set i 0} {$i < $chain_change} {incr i} {
         lappend touched $port_net
-        insert_buffer -buffer_cell $delay_cell -net [$port_net getName] -location $location \
+        insert_buffer -buffer_cell $::env(AXIL_DELAY_CELL) -net [$port_net getName] -location $location \
             -buffer_name axil_clk_delay -net_name axil_clk_delay
         foreach iterm [$port_net getITerms] {
             set net [[[$iterm getInst] findITerm Y] getNet]
@@ -101,6 +181,16 @@ if {$chain_change != 0 || [dict size $tile_changes]} {
         odb::dbInst_destroy $head
         odb::dbNet_destroy $output
         lappend touched $port_net
+    }
+    if {$chain_extra ne ""} {
+        lappend touched $port_net
+        insert_buffer -buffer_cell $chain_extra -net [$port_net getName] -location $location \
+            -buffer_name axil_clk_delay -net_name axil_clk_delay
+        foreach iterm [$port_net getITerms] {
+            set net [[[$iterm getInst] findITerm Y] getNet]
+            $net setSigType CLOCK
+            lappend touched $net
+        }
     }
 
     dict for {name count} $tile_changes {
