@@ -94,6 +94,9 @@ release-checks:
 # of it, at SS and FF (floorplan and clocking document, Clock gates).
 GATED_MEAN_BOUND ?= 10
 GATED_LATEST_BOUND ?= 25
+# The free registers of clk lie within the tree's own skew limit of one
+# another, at SS and FF (floorplan and clocking document, Clocks)
+FREE_SPREAD_BOUND ?= 25
 UTILIZATION_TARGET ?= 72
 UTILIZATION_TOLERANCE ?= 2
 SLVT_LIMIT ?= 32
@@ -118,7 +121,8 @@ TARGETS_INSERTION_FF ?= build/atu_tile/final/atu_tile_fast.insertion
 TARGETS_ENV = THREADS=$(TARGETS_THREADS) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
     UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) SLVT_LIMIT=$(SLVT_LIMIT) CHANNEL_MAX=$(CHANNEL_MAX) \
     INSERTION_TOLERANCE=$(INSERTION_TOLERANCE) ALIGNMENT_TOLERANCE=$(ALIGNMENT_TOLERANCE) \
-    GATED_MEAN_BOUND=$(GATED_MEAN_BOUND) GATED_LATEST_BOUND=$(GATED_LATEST_BOUND)
+    GATED_MEAN_BOUND=$(GATED_MEAN_BOUND) GATED_LATEST_BOUND=$(GATED_LATEST_BOUND) \
+    FREE_SPREAD_BOUND=$(FREE_SPREAD_BOUND)
 
 # $(call targets_session,LOG,ENVIRONMENT): make goes on after a failed
 # session, whose log then holds its FAIL line

@@ -338,9 +338,10 @@ if {[catch {
                 dict lappend leaves $gate [mean $pair]
             }
             if {![dict exists $leaves ""]} { error "no register of clk is free of clock gates" }
-            lassign [spread [dict get $leaves ""]] count free_mean free_min free_max
-            puts [format "class free: %d registers, mean %.1f ps, %.1f to %.1f ps" $count $free_mean $free_min $free_max]
+            lassign [spread [dict get $leaves ""]] free_count free_mean free_min free_max
+            puts [format "class free: %d registers, mean %.1f ps, %.1f to %.1f ps" $free_count $free_mean $free_min $free_max]
             puts [format "figure free_mean_ps %.1f" $free_mean]
+            puts [format "figure free_spread_ps %.1f" [expr {$free_max - $free_min}]]
 
             # Each gate: its own clock pin, and its leaves against the free mean
             set worst_mean {0.0 -}
@@ -402,6 +403,11 @@ if {[catch {
                 [expr {abs($off_mean) <= $::env(GATED_MEAN_BOUND) && $off_latest <= $::env(GATED_LATEST_BOUND)}] \
                 [format "%d gates, leaves' mean %+.1f ps from the free mean at %s (allowed %s), latest %+.1f ps at %s (allowed %s)" \
                 $gates $off_mean $mean_gate $::env(GATED_MEAN_BOUND) $off_latest $latest_gate $::env(GATED_LATEST_BOUND)]
+
+            # Spread of the free registers
+            verdict "free registers $::env(CORNER)" [expr {$free_max - $free_min <= $::env(FREE_SPREAD_BOUND)}] \
+                [format "%d registers from %.1f to %.1f ps, %.1f ps apart (allowed %s)" \
+                $free_count $free_min $free_max [expr {$free_max - $free_min}] $::env(FREE_SPREAD_BOUND)]
         }
 
         default { error "no target group '$group'" }
