@@ -36,3 +36,17 @@ proc routed_hold_repair {} {
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
         -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 }
+
+# laypnr's tree builder may build a tree later than it could, so that paths
+# into a later tree need fewer hold cells. Below the clk trunk's taps each
+# tree is built as early as it can be, and the taps are evened out by the
+# flow's own delay buffers.
+proc local_tree_options {} {
+    list -no_tree_balance
+}
+
+# laypnr's clock arrivals: for each corner, a dict of each register clock
+# pin of the clock to its latency, midway between early and late
+proc clock_arrivals {clock} {
+    ::clock_arrival::sinks $clock
+}
