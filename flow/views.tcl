@@ -19,7 +19,7 @@ if {$corner eq "slow"} {
 # Mean clock arrival at the block's registers, which the top aligns its
 # registers to
 if {[info exists ::clock_tree_built]} {
-    set arrivals [lindex [::clock_arrival::sinks clk] 1]
+    set arrivals [lindex [clock_arrivals clk] 1]
     set insertion [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     set file [open $views/$::env(TOP)_$corner.insertion w]
     puts $file [format %.2f $insertion]

@@ -22,7 +22,7 @@ proc axil_core_partners {} {
 proc mean_arrival {clock corner {instances {}}} {
     set sum 0.0
     set count 0
-    set sinks [::clock_arrival::sinks $clock]
+    set sinks [clock_arrivals $clock]
     if {![dict exists $sinks $corner]} { error "mean_arrival: no arrivals of $clock at corner $corner" }
     dict for {pin latency} [dict get $sinks $corner] {
         if {[llength $instances] && ![dict exists $instances [get_full_name [get_cells -of_objects $pin]]]} continue

@@ -18,8 +18,8 @@ set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_B
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -apply_ndr none {*}[clock_tree_limits]]
-clock_tree_synthesis -clk_nets [concat $gated_nets $axil_net] -no_tree_balance {*}$tree_options
-clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -no_tree_balance {*}$tree_options
+clock_tree_synthesis -clk_nets [concat $gated_nets $axil_net] {*}[local_tree_options] {*}$tree_options
+clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] {*}[local_tree_options] {*}$tree_options
 
 # Lockup latches behind a tile
 #
@@ -77,7 +77,7 @@ estimate_parasitics -placement
 source flow/atu_top/clock_alignment.tcl
 set members [dict create]
 foreach net $tap_nets { dict set members [$net getName] [tap_registers $net] }
-set corners [dict keys [::clock_arrival::sinks clk]]
+set corners [dict keys [clock_arrivals clk]]
 proc tap_means {registers} {
     global corners
     lmap corner $corners { mean_arrival clk $corner $registers }
@@ -161,7 +161,7 @@ puts [format "axil_clk: %d delay buffers, mean arrival %.0f ps against %.0f ps o
 # with it, at both corners alike, before hold repair sees the tile.
 set insertion [tile_insertion]
 set steps {}
-foreach corner [dict keys [::clock_arrival::sinks clk]] {
+foreach corner [dict keys [clock_arrivals clk]] {
     set step 0.0
     set chain [get_cells axil_clk_delay*]
     foreach cell $chain {
