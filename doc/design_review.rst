@@ -16,7 +16,12 @@ check, flat timing and the targets passed, and the CI run from a clean
 checkout of that commit, which ran ``make lockstep`` (8 of 8 seed lines) and
 the power-virus probe. The top's hold at FF came out at 8.7 ps, the tiles'
 insertion within 19.5 ps of the top's registers at SS and 10.9 ps at FF,
-and the unit at 167.0 mW.
+and the unit at 167.0 mW. Rows 27 to 32 come from the review of the top's
+clock trunk (release 1.4), made on the Clocks section of the floorplan and
+clocking document before the trunk was built into the flow, and rows 33 to
+36 from a second review of the changes that trials then brought (gate taps,
+gates moved to their registers, the routed trim). The runs that cover them
+are those of the release-1.4 release run.
 
 The last column names the run that covers each row and the commit it ran on.
 A bench run is one of the runs listed in the Granite-ATU verification plan,
@@ -333,3 +338,111 @@ eleven runs passed at both levels.
      - The lanes hold anyway: with a zero word every row of the product is
        zero and the packed beat is zero, whatever r is. The comment says so.
      - The normalizer's gate assertions in every bench run
+   * - 27
+     - The plan gave delay buffers to the outer taps only, on the ground that
+       the middle taps carry the central units and the gates. Gated
+       registers also sit beside the outer tiles, and a tap beside tile 2 or
+       5 that came out 100 ps early at SS would have had nothing to trim it.
+     - high
+     - Every tap but the latest gets delay buffers, chosen for both corners,
+       on placement estimates and again on the routed layout. Gates have
+       taps of their own, evened out with the rest.
+     - Release run: the tree stage's and the routed repair's tap lines, and
+       the free registers' spread in ``make targets`` at SS and FF
+   * - 28
+     - A tile's clock can only be made later, and its insertion scales
+       1.71 times between the corners while delay buffers scale about 1.8
+       times, so one setting may leave a tile early at FF.
+     - medium
+     - Feeding the tile drivers one level higher was tried and made every
+       register about 50 ps later (four more loads and 440 um more wire on
+       each branch net), so the drivers stay on the pair nets. The tiles
+       come out early at both corners, and their delay buffers are set for
+       both corners on the routed layout. The alignment check in ``make
+       signoff`` bounds what is left.
+     - Release run: ``make targets`` (tiles' insertion against the top's
+       registers at SS and FF), flat timing
+   * - 29
+     - The trunk's north and south halves part at 584.3 um, inside the band
+       of central units, so two flops at 580 and 590 um share only the port
+       and the root, which costs about 38 ps of setup at SS and 23 ps of
+       hold at FF on paths between them.
+     - medium
+     - None in the structure: the release-1.3 tree also parted at the middle
+       channel at its first level. Sign-off and flat timing time these paths
+       with their real common path, and hold repair covers them.
+     - Release run: both sign-offs, flat timing, and ``make
+       repair-buffers`` (hold cells by class)
+   * - 30
+     - The plan counted shift hops between gates' subtrees but not those
+       between taps, which share only the top of the trunk and lose up to
+       23 ps of common-path credit at FF each.
+     - low
+     - Hops between taps were counted on the placed chains (304 at the
+       release-1.3 placement). Chains cut in bands along the spine took
+       them to 194, but the chain from the southern tile to a northern band
+       then failed setup through its lockup latch, so the columns stay
+       (run record The top's clock trunk).
+     - Release run: scan shift through every chain, ``make repair-buffers``
+   * - 31
+     - ``axil_clk`` was aligned at SS only, and would arrive about 25 ps
+       early at FF.
+     - low
+     - The routed repair stage sets the chain at the ``axil_clk`` root to
+       the length that brings it nearest at SS and FF alike, and ``make
+       signoff`` checks the alignment at both corners.
+     - Release run: ``make targets`` (``axil_clk`` against its partners)
+   * - 32
+     - The plan's reason for a wide trunk rule (the wire carries most of a
+       stage's delay) was wrong: at 147 um the wire is about a third of a
+       52 ps stage.
+     - low
+     - The rule is gone: the router draws such wires at the least width in
+       this kit, so it had no effect. The routed trunk's stage delays are
+       in the run record The top's clock trunk.
+     - Release run: the top's final DEF (trunk nets without a rule)
+   * - 33
+     - With the taps 21 ps apart after the routed trim (a trial), a local
+       tree has 4 ps left of the free registers' 25 ps bound, and delay
+       buffers scale about 1.8 times between the corners where the routed
+       growth, mostly wire, scales about 1.1 times, so whole buffers cannot
+       close the gap at both corners.
+     - high
+     - The routed trim may add one buffer of another cell from the taps'
+       chains to the whole buffers, chosen for both corners; the next trial
+       put the taps within 16 ps at SS and 14 ps at FF, and the free
+       registers within 22.4 and 18.7 ps. ``make signoff`` checks the
+       spread at both corners.
+     - Release run: ``make targets`` (free registers at SS and FF)
+   * - 34
+     - A tile that comes out late cannot be matched, since only delay can
+       be added; the document gives the tile's insertion at SS as 191.8 ps
+       (timing view), 223 ps (its sign-off table) and 125 to 182 ps (an
+       earlier extraction).
+     - medium
+     - The alignment uses the timing view's insertion (191.8 ps at SS,
+       112.3 ps at FF), as the top's timing does. The other two figures come
+       from other measures and layouts and were not reconciled here. In the
+       trials the tiles came out within 8 ps of their neighbours at both
+       corners, so the taps are not made to wait for them.
+     - Release run: ``make targets`` (tiles' insertion), flat timing
+   * - 35
+     - A shift hop from a gated register into a free one in the same
+       stretch has no lockup latch, and at FF its clock paths part at the
+       pair net, so the hop needs hold cells.
+     - low
+     - None in the structure: lockup latches stay where a chain changes
+       clock tree (tiles, ``axil_clk``), and hold repair covers the about
+       100 hops between gates' subtrees and the free registers. The scan
+       paragraph now says where the paths part.
+     - Release run: scan shift through every chain, shift-mode sign-off,
+       ``make repair-buffers`` (scan class)
+   * - 36
+     - The document said that every enable comes from flops beside its
+       gate, but the gates now stand among their registers, and an enable
+       has the cycle less the gate's lead (about 525 ps at SS), not a whole
+       cycle, over up to about 500 um.
+     - low
+     - The wording is corrected. Sign-off times the enables at SS with
+       their real wires.
+     - Release run: the top's sign-off (setup at SS)

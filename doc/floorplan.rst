@@ -274,55 +274,155 @@ constrained only in the shift mode.
 Clocks
 ------
 
-``clk`` enters at the middle channel and its tree runs north and south along
-the spine, branching beside each tile. Starting from the middle halves the
-trunk. That matters at the ports, because their budgets count from the mean
-arrival, and the 5% derates on a port path apply to the whole clock latency.
-``axil_clk`` enters at the south end with the AXI4-Lite pins. The top's tree reaches each
-tile's ``clk`` pin earlier than the spine flops beside it by the tile's
-insertion delay, taken from the tile's timing view. The flops on both sides of
-the boundary then see the same edge. The key and value capture flops are port
-registers spread over 1,142 um, so the taps are balanced along the trunk to keep
-their arrivals close to the mean.
+``clk`` enters at the middle channel, between tiles 3 and 4, and is
+distributed by a trunk of fixed drivers that halves the column of tiles at
+each level. The root drives one branch north and one south, each 294 um
+long with a repeater halfway. Each branch ends in a driver at the middle of
+its four tiles, which feeds two drivers at the middles of the tile pairs,
+147 um away, and each of those feeds the taps of its two tiles, 74 um away,
+beside the middle of each tile. Every tap therefore lies 514 um of wire and
+four drivers from the root, north and south alike, and the taps see the
+same trunk delay by construction rather than by the tree builder's choice.
+The trunk stands in the middle of the spine (x = 16 um), its drivers are
+BUFx16f, and it is routed on M7 at the layer's own width. A rule of twice
+the width and spacing was tried, but the router draws such wires at the
+least width in this kit, since the kit's wider widths need cuts as wide as
+the metal, so the rule gained nothing. The script
+(flow/atu_top/clock_trunk.tcl) finds the tiles, the spine and the port by
+query and builds the trunk before the tree builder runs.
+
+Beside the middle of each tile stand two taps fed from the pair driver's
+net. One drives the free registers and lockup latches of that stretch of
+spine, which is the tile's height and half of each channel beside it. The
+other drives the clock gates of the same stretch alone. A gated register
+sits one gate and the gate's own tree below the gate's pin, so the gates
+must be reached near the top of the local tree. In a shared tree the
+builder put them among the registers' leaf clusters, and the middle taps'
+trees came out eight levels deep. The tree builder builds the gates' own
+trees first, then a tree below every tap, with leaf clusters of at most 24
+registers within 30 um (16 within 20 um at release 1.3), for fewer
+levels. Below a gate tap each gate is a sink with the insertion delay of
+its own tree, so the builder balances the gates against one another there.
+
+Placement leaves a gate beside the flops that make its enable. For the
+tiles' table payload and the far stages of the readout and table buses
+that was up to 280 um from the registers it clocks, so each gate moves to
+the median of its registers before the trees are built, and the enable takes
+the long wire. A register more than 150 um from the rest of its gate's
+registers moves to the gate as well, since the tree would otherwise stretch
+for it alone. A trial placement had two such registers, one of them 380 um
+from the other 184 behind its gate, whose registers then came 140 ps late.
+
+Delay buffers ahead of each tap except the latest bring the mean arrival of
+its registers to that of the latest tap, at SS and at FF, first on placement
+estimates and again on the routed layout. The routed layout needs the
+second pass, since the trunk's and the crowded middle taps' wires come out
+slower than their estimates, and unevenly.
+
+Each tile's ``clk`` pin has a driver of its own (BUFx6f) beside the pin,
+fed from the pair driver's net, since the tile's insertion delay (191.8 ps
+at SS, 112.3 ps at FF in its timing view) is longer than a top tap's tree.
+The flops on both sides of the boundary then see the same edge. Delay
+buffers between the driver and the pin bring each tile's mean register
+arrival to that of the top's registers that exchange data with it, at both
+corners, first on placement estimates and again on the routed layout.
+Feeding the tile drivers one level higher, from the pair driver's input,
+would leave room to move a tile either way, but it put four more loads and
+440 um more wire on each branch net, and every register came out about
+50 ps later in a trial.
+
+The insertion estimate below was made before the build, from a trial on
+placement estimates (mean of early and late arrival, ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS
+     - FF
+   * - Port to the root's input
+     - 17
+     - 9
+   * - Root and 147 um to the repeater
+     - 52
+     - 32
+   * - Repeater and 147 um to the branch driver
+     - 48
+     - 31
+   * - Branch driver and 147 um to the pair driver
+     - 53
+     - 35
+   * - Pair driver and 74 um to the tap
+     - 44
+     - 26
+   * - Tap
+     - 26
+     - 15
+   * - Local tree below a middle tap, to the registers
+     - 196
+     - 116
+   * - Mean register arrival
+     - 436
+     - 265
+   * - Pair driver to a tile's pin, with its driver
+     - about 40
+     - about 22
+   * - Tile's own insertion (timing view)
+     - 192
+     - 112
+
+The aim for this release was 420 ps at SS, and the estimate says otherwise.
+A tile's registers cannot come earlier than the pair driver's output
+(207 ps), its own driver and wire (about 40 ps) and the tile's insertion
+(192 ps), or about 440 ps, and the top's registers must come as late for
+the flops on both sides of the boundary to see one edge. The estimate was
+therefore 440 to 460 ps at SS and about 275 ps at FF, against 541.7 ps and
+345.5 ps in release 1.3. The routed figures are in the run record The
+top's clock trunk. In short, the routed trunk's wires carry two to three
+times their estimated delay, which no per-layer estimate within the tree
+stage corrected without also re-pricing the local trees.
 
 Units that hold still while keys and values stream have their clocks gated
 (release 1.1): the readout chain, the normalizer's lanes, divider,
 reciprocal and FIFO, the table builder, and the table payload of each tile's
-spine registers, about 8,700 flops behind 45 gates of the kit's ICG. Each
-gate sits beside its registers and is a sink of the ``clk`` tree, which
-builds a small tree below it. A gate opens either on the load condition that
+spine registers, about 8,700 flops behind 53 gates of the kit's ICG. Each
+gate sits at the median of its registers and is a sink of its stretch's gate
+tap, and the tree builder builds a small tree below it. A gate opens either on the load condition that
 its registers already have, or in a window from the request that reaches
 them until the zeros behind the data have passed, so a closed gate never
 holds a value that the ungated register would have changed. Every enable
-comes from flops beside its gate, and every gate is open during a reset and
-in shift mode (its test enable is ``scan_en``). Port registers and flops
-with a reset are not gated.
+comes from flops of the gate's own unit. Since the gates stand among their
+registers, an enable from the central units crosses up to about 500 um to
+a gate beside an outer tile, and it has the cycle less the gate's lead over
+its registers (about 525 ps at SS) to do so. Every gate is open during a
+reset and in shift mode (its test enable is ``scan_en``). Port registers and
+flops with a reset are not gated.
 
 The registers behind each gate must arrive, on average, within 10 ps of the
 free registers' mean at SS and at FF, and their latest within 25 ps of it.
 A hop from a free register into a gated one that comes later by that much
 needs about half a hold cell more at FF (an HB2xp67 gives about 20 ps), and
 25 ps is the skew that the tree builder may leave between any two registers
-of one tree. ``make signoff`` measures it on sign-off's parasitics
-(``make targets``). The tree builder meets it on placement estimates, where
-every gate lies within 9 ps, but routing does not keep it: the trunk's wires
-carry about 1.7 times their estimated delay, unevenly from branch to branch,
-and the free registers themselves spread over 40 to 60 ps against 12 ps on
-the estimates. Release 1.2 missed it at SS (+15.8 ps at the first entry of
-the normalizer's FIFO). From release 1.3 the routed repair stage balances
-the gates on the open tools' extraction, which reproduces sign-off's clock
-arrivals, in four rounds: a gate further than 8 ps off takes a size, a delay
-buffer beside it or, where neither suffices, another tap on the tree, first
-higher up its own branch so that it keeps its common clock path with the
-registers that feed it. Each round's new wires are routed and measured
-before the next (run record Clock gates, hold cells and the top's clock
-tree).
+of one tree. The free registers themselves must lie within 25 ps of one
+another at SS and at FF. ``make signoff`` measures both on sign-off's
+parasitics (``make targets``). On the routed layout the repair stage
+balances the gates as a last trim on the open tools' extraction, which
+reproduces sign-off's clock arrivals, in up to four rounds: a gate further
+than 8 ps off takes a size, a delay buffer beside it or another tap, first
+higher up its own branch (run record Clock gates, hold cells and the top's
+clock tree).
 
 The scan chains keep each gate's flops together. Each gate's flops go
 whole to one chain, and the free flops fill each chain up to its share, so
 only about 100 of 15,500 shift paths pass from one gate's subtree to
-another's or to the free tree, where the two clock paths share only the
-trunk's first levels.
+another's or to the free tree. Those two clock paths part at the stretch's
+pair net. The chains run along the spine in columns, so about 300 shift
+paths pass from one tap's stretch to another's, where the clock paths share
+only the trunk above their taps. Hold repair covers both kinds. Chains cut
+in bands along the spine took the hops between taps from 304 to 194 at
+placement, but the chain from the southern tile into a northern band then
+failed setup through its lockup latch, so the columns stay (run record The
+top's clock trunk).
 
 The ``axil_clk`` tree is small and local to the AXI4-Lite slave. We balance its
 arrival to that of ``clk`` at the registers that it exchanges data with, by a
@@ -433,16 +533,17 @@ Top clock tree and routing
 --------------------------
 
 The top reads the tile's final timing views from the clock tree on, so each
-tile's clock pin is a sink with the insertion delay of its view.
+tile's clock pin has the insertion delay of its view. The ``clk`` trunk,
+its taps and the tile drivers are described under Clocks above.
 
 The ``axil_clk`` tree is small. With ``clk`` still entering at the south it
 came out at 94 ps of latency against 477 to 692 ps for ``clk``, which cost
 404 ps of setup on the paths between the two clocks. After the trees are
 built, the clock script finds the ``clk`` registers that exchange data with
-the ``axil_clk`` registers (81 of them), takes their mean latency at the slow
-corner, and puts a chain of BUFx4 at the ``axil_clk`` root until its
-registers arrive within 10 ps of that mean. With ``clk`` entering at the
-middle that takes 11 buffers.
+the ``axil_clk`` registers (about 80 of them), takes their mean latency at
+the slow corner, and puts a chain of BUFx4 at the ``axil_clk`` root until
+its registers arrive within 10 ps of that mean. The routed repair stage sets
+the chain's length again for both corners on extracted parasitics.
 
 Global routing first failed with overflow on 28% of the die, in the spine
 and over the tiles next to their west edges. The cause and the fixes are in

@@ -1,0 +1,190 @@
+The top's clock trunk
+=====================
+
+Release 1.4 replaces the top's ``clk`` tree, which one call of the tree
+builder had built from the middle channel with stock settings, by a trunk
+of fixed drivers that halves the column of tiles, with taps beside each
+tile (floorplan and clocking document, Clocks). This record gives what the
+old tree was, the trials that led to the trunk as built, and the release
+figures.
+
+What the stock tree built
+-------------------------
+
+Read on sign-off's parasitics of the release-1.3 top (release run at
+9786a8c), with a walk from the ``clk`` port through every buffer
+(``arrival`` is the mean of early and late at each level's inputs, ps).
+
+The tree had 776 buffers between the port and the registers and gates
+(553 BUFx4, 89 BUFx6f, 55 BUFx8, 79 BUFx12f), on twelve levels below the
+root, and the free registers sat at depth 12 (1,120) or 13 (4,756). The
+buffers' input nets held 4,206 um of M7, 1,361 um of M6, 1,657 um of M5,
+898 um of M4 and under 100 um below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Arrival SS
+     - Arrival FF
+     - Wire into the level
+   * - Root
+     - 1
+     - 18.4
+     - 9.2
+     - 25 um
+   * - 1
+     - 2
+     - 80.0
+     - 51.2
+     - 202 um M7
+   * - 2
+     - 3
+     - 138.0
+     - 92.6
+     - 134 um M7
+   * - 3
+     - 5
+     - 206.6
+     - 143.7
+     - 384 um M7
+   * - 4
+     - 8
+     - 259.8
+     - 178.4
+     - 480 um M7
+   * - 5 to 8
+     - 60
+     - 293 to 398
+     - 200 to 263
+     - mostly M7
+   * - 9 to 12
+     - 697
+     - 427 to 504
+     - 280 to 329
+     - M4 to M7
+   * - Free registers
+     - 5,876
+     - 541.7 (507.1 to 568.1)
+     - 345.5 (322.7 to 370.1)
+     -
+
+Every level cost 31 to 38 ps of cell at SS, and the wires between the upper
+levels another 20 to 60 ps. Of the 61.0 ps spread at SS, 31.4 ps lay
+between the two halves below the first split: the north half's 2,421 free
+registers averaged 523.2 ps (507.1 to 539.2) and the south half's 3,455,
+which hold the central units, 554.6 ps (540.6 to 568.1). The rest lay
+within each half. At FF the halves averaged 332.5 and 354.7 ps.
+
+Trials
+------
+
+Each trial ran the top from the tree stage to the final database on the
+release-1.3 placement (``4_cts`` onwards), and was read on the open tools'
+extraction of the final DEF (``flow/extract.tcl``, which reproduces
+sign-off's clock arrivals) with the gates session of ``make targets``.
+Figures are mean free register arrival and spread, ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - SS
+     - FF
+     - Result
+   * - 1
+     - Trunk of BUFx16f, one tap a tile, tile pins on the pair nets, local
+       trees with stock clusters, taps trimmed at SS on estimates
+     - not routed
+     - 
+     - The routed stage stopped on a net that it had destroyed itself (two
+       tile delay buffers removed in one step); fixed. On estimates the
+       taps lay 40 ps apart after trimming, since whole buffers of 30 ps
+       overshot.
+   * - 2
+     - Clusters of 24 within 30 um, taps trimmed at both corners with a
+       choice of cells, each tile pin with a driver of its own
+     - 518.4, 59.0
+     - 338.4, 42.0
+     - The middle taps came out 30 to 45 ps later than the outer ones when
+       routed; the gates 34 ps late at SS, 53 ps at FF.
+   * - 3
+     - Tile drivers fed one level higher; taps trimmed again on the routed
+       layout
+     - 577, 31.6
+     - 383.9, 15.8
+     - Four more loads and 440 um more wire on each branch net made every
+       register about 50 ps later. Not kept.
+   * - 4
+     - Scan chains cut in bands along the spine (hops between taps 154 to
+       53 at stitching, 304 to 194 at placement)
+     -
+     -
+     - Setup failed (-127.5 ps) where the chain from the southern tile
+       runs to a northern band through its lockup latch. Not kept.
+   * - 5
+     - Gates moved to the median of their registers, and registers more
+       than 150 um from the rest of their gate's to the gate; gates on taps
+       of their own
+     - 506.2, 39.9
+     - 326.9, 34.7
+     - One tap 35 ps late: two gates had taken their clock from its delay
+       chain in the routed gate balancing, which is no longer allowed.
+   * - 6
+     - As 5 on the columns placement, with the routed trim allowed one
+       buffer of another cell
+     - 534.1, 22.4
+     - 348.5, 18.7
+     - Gates within 6.6 ps (SS) and 7.4 ps (FF) of the free mean. The
+       ``axil_clk`` chain came 30 ps early at FF; its last step may now be
+       one buffer of another cell.
+
+The tap trim moved the mean: in trial 5 the register taps needed no more
+than one buffer, in trial 6 three or four, since with the columns
+placement the gate taps, whose registers sit one gate and a subtree below
+the gate, set the latest tap.
+
+Trunk estimates against the extraction
+--------------------------------------
+
+Trunk stages on the placement estimates of trial 3's tree stage and on the
+open tools' extraction of its routed layout (SS, ps, wire delay of each
+stage from the driver's output to the next driver's input):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Kit's layer values
+     - 0.040 kilohm, 0.17 fF a um on M4 to M7
+     - Extracted
+   * - Root to repeater (147 um)
+     - 14.5
+     - 34.0
+     - 39.2
+   * - Repeater to branch driver (147 um)
+     - 12.2
+     - 30.5
+     - 32.1
+   * - Branch driver to pair driver (147 um)
+     - 35.4
+     - 87.8
+     - 72.4
+   * - Pair driver to tap (74 um)
+     - 5.6
+     - 11.9
+     - 12.4
+   * - Port to a middle tap's input
+     - 241.4
+     - 351.4
+     - 338.5
+
+The kit's layer values put the trunk's wires at a third of their extracted
+delay. The fitted values come within 4% at the tap's input and within 21%
+stage by stage, but in the tree stage they also re-price the local trees:
+with them the first tap's registers came out at 779 ps at SS on estimates,
+and the trial was stopped. The flow keeps the kit's values and trims the
+taps again on the routed layout. The aim of estimates within 10% of the
+extraction at every trunk stage is not met.
