@@ -137,14 +137,24 @@ Figures are mean free register arrival and spread, ps.
        buffer of another cell
      - 534.1, 22.4
      - 348.5, 18.7
-     - Gates within 6.6 ps (SS) and 7.4 ps (FF) of the free mean. The
-       ``axil_clk`` chain came 30 ps early at FF; its last step may now be
-       one buffer of another cell.
+     - Gates within 6.6 ps (SS) and 7.4 ps (FF) of the free mean.
+       ``axil_clk`` came 30.3 ps early at FF: its chain's LVT buffers scale
+       1.72 times between the corners, the wire-laden clk trunk about 1.5.
+   * - 7
+     - As 6, with the ``axil_clk`` chain of SLVT buffers and its last step
+       allowed one buffer of another cell (commit 4acee93)
+     - 545.1, 19.6
+     - 355.8, 18.8
+     - ``axil_clk`` +2.1 / -9.4 ps; gates within -8.1 / -9.8 ps; no gated
+       register moved (none lay 150 um from its gate's others on this
+       placement); the flow's final report 0.0 ps setup at a lockup latch,
+       +18.6 ps hold at FF; SLVT 4.9% of the top's cells.
 
-The tap trim moved the mean: in trial 5 the register taps needed no more
-than one buffer, in trial 6 three or four, since with the columns
-placement the gate taps, whose registers sit one gate and a subtree below
-the gate, set the latest tap.
+The tap trim sets the mean: the latest tap is a gate tap, whose registers
+sit one gate and a subtree below the gate, and every register tap takes
+three or four delay buffers (75 to 100 ps at SS) to meet it. Trial 2
+without the routed trim came out 27 ps lower at SS, with its taps 45 ps
+apart.
 
 Trunk estimates against the extraction
 --------------------------------------

@@ -294,3 +294,26 @@ detailed routing.
      - 28,605 repair buffers, 10,945 for hold; gated registers -9.3 / -9.8
        ps (SS / FF)
      - Clock gates, hold cells and the top's clock tree
+   * - 9786a8c with the clk trunk, trials 2 to 5 (working trees)
+     - atu_top
+     - routed, the open tools' extraction and the flow's final report
+     - +11.5 to -56.4
+     - 0 to n/a
+     - +15.5 to +16.7 (FF)
+     - n/a
+     - 0
+     - free registers 506 to 577 ps at SS, 31.6 to 59.0 ps apart; see the
+       record's table
+     - The top's clock trunk
+   * - 9786a8c with the clk trunk as committed at 4acee93 (trial 7,
+       working tree)
+     - atu_top
+     - routed, the open tools' extraction and the flow's final report
+     - 0.0
+     - 0
+     - +18.6 (FF)
+     - n/a
+     - 0
+     - free registers 545.1 ps at SS (19.6 apart), 355.8 ps at FF (18.8);
+       gated registers -8.1 / -9.8 ps; SLVT 4.9% of the top's cells
+     - The top's clock trunk
