@@ -80,6 +80,14 @@ include tests/virus/virus.mk
 # Repair buffers of the routed top by class
 include scripts/buffers.mk
 
+# The top's clk trunk, drawn from the routed DEF (Python with KLayout's module)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+TRUNK_IMAGE := doc/images/atu_top_trunk.png
+.PHONY: trunk-picture
+trunk-picture: $(TRUNK_IMAGE)
+$(TRUNK_IMAGE): build/atu_top/6_final.def scripts/trunk_picture.py
+	$(KLAYOUT_PYTHON) scripts/trunk_picture.py --def build/atu_top/6_final.def --output $@ --width 260
+
 # Power by unit and class at both levels, at virus and sustained activity
 include scripts/power.mk
 
