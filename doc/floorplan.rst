@@ -291,6 +291,13 @@ the metal, so the rule gained nothing. The script
 (flow/atu_top/clock_trunk.tcl) finds the tiles, the spine and the port by
 query and builds the trunk before the tree builder runs.
 
+.. figure:: images/atu_top_trunk.png
+   :width: 20%
+
+   The routed ``clk`` trunk of the top (red), its drivers (black), the
+   delay buffers ahead of the taps (green) and the tiles' clock drivers
+   (blue), beside the tiles' outlines (``make trunk-picture``).
+
 Beside the middle of each tile stand two taps fed from the pair driver's
 net. One drives the free registers and lockup latches of that stretch of
 spine, which is the tile's height and half of each channel beside it. The

@@ -198,3 +198,41 @@ with them the first tap's registers came out at 779 ps at SS on estimates,
 and the trial was stopped. The flow keeps the kit's values and trims the
 taps again on the routed layout. The aim of estimates within 10% of the
 extraction at every trunk stage is not met.
+
+On the release layout (commit 4acee93's flow, trial 7, whose final DEF is
+the release run's), the trunk's wires came out 14 to 19% later than their
+estimates up to the pair drivers at SS and 18 to 25% at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (north half)
+     - Estimated SS
+     - Extracted SS
+     - Estimated FF
+     - Extracted FF
+   * - Port to the root's input
+     - 18.5
+     - 15.3
+     - 9.4
+     - 7.6
+   * - Root and its wire to the repeater
+     - 60.9
+     - 77.9
+     - 42.0
+     - 59.1
+   * - Repeater and its wire to the branch driver
+     - 59.1
+     - 75.1
+     - 42.6
+     - 55.2
+   * - Branch driver and its wire to the pair drivers
+     - 65.4
+     - 64.5 and 73.7
+     - 46.4
+     - 44.2 and 53.0
+   * - Port to the pair drivers' inputs
+     - 204
+     - 233 and 242
+     - 140
+     - 166 and 175
