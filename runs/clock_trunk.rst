@@ -201,7 +201,7 @@ extraction at every trunk stage is not met.
 
 On the release layout (commit 4acee93's flow, trial 7, whose final DEF is
 the release run's), the trunk's wires came out 14 to 19% later than their
-estimates up to the pair drivers at SS and 18 to 25% at FF:
+estimates up to the pair drivers at SS and 19 to 25% at FF:
 
 .. list-table::
    :header-rows: 1
