@@ -11,6 +11,11 @@ if {[file exists flow/$::env(TOP)/route_eco.tcl]} {
     source flow/$::env(TOP)/route_eco.tcl
 }
 routed_timing_repair
+
+# Hold cells that the routed clock steps left with more hold than they need
+if {[info exists ::env(HOLD_RECOVERY_GUARD)]} {
+    source flow/hold_recovery.tcl
+}
 check_placement
 
 save_stage 5_3_eco

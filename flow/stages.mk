@@ -124,7 +124,7 @@ $(OUT)/5_2_route.odb: $(OUT)/5_2_route.sig
 	$(call layout,flow/route_detail.tcl,$(OUT)/5_2_route.log,STAGE_INPUT=$(OUT)/5_1_grt.odb $(LATE) CLOCK_TREE_BUILT=1)
 
 # Repair on extracted parasitics, routed again, where a level sets ROUTE_ECO
-$(OUT)/5_3_eco.sig: $(OUT)/5_2_route.odb $(LATE_LOAD) flow/route_eco.tcl flow/extract.tcl $(wildcard flow/$(LEVEL)/route_eco.tcl flow/$(LEVEL)/clock_alignment.tcl) $(filter %.insertion,$(TILE_INSERTION_FILES)) FORCE
+$(OUT)/5_3_eco.sig: $(OUT)/5_2_route.odb $(LATE_LOAD) flow/route_eco.tcl flow/hold_recovery.tcl flow/extract.tcl $(wildcard flow/$(LEVEL)/route_eco.tcl flow/$(LEVEL)/clock_alignment.tcl) $(filter %.insertion,$(TILE_INSERTION_FILES)) FORCE
 	$(call signature,$(filter-out FORCE,$^),$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
 
 $(OUT)/5_3_eco.odb: $(OUT)/5_3_eco.sig

@@ -154,7 +154,7 @@ targets:
 	    DB=$(TARGETS_TOP_DB) SPEF=$(TARGETS_TOP_SPEF_$(corner)) SDC=constraints/atu_top.func.sdc \
 	    LIB_FILES="$(TARGETS_LIBS_$(corner))" MACRO_LIBS=$(TARGETS_VIEW_$(corner)) CLOCK_GATE_CELL="$(CLOCK_GATE_CELL)" \
 	    LOCKUP_CELL=$(TARGETS_LOCKUP_CELL) TILE_INSERTION=$$(sed -n 's/^figure insertion_ps //p' $(TARGETS_DIR)/insertion_$(corner).log)))
-	@python3 scripts/check_lines.py --name targets --passes 17 \
+	@python3 scripts/check_lines.py --name targets --passes 19 \
 	    $(foreach session,area_atu_tile area_atu_top insertion_SS insertion_FF clocks_SS clocks_FF gates_SS gates_FF,$(TARGETS_DIR)/$(session).log)
 
 .DEFAULT_GOAL := $(release_default_goal)
