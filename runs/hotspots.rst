@@ -445,6 +445,32 @@ on the same layout.
    * - .. image:: images/hotspots_top_VDD_release13.png
      - .. image:: images/hotspots_top_VSS_release13.png
 
+Release 1.4
+-----------
+
+Release 1.4 replaced the top's clock tree by a trunk of BUFx16f drivers
+along the middle of the spine, with register and gate taps beside each
+tile, and left the grid, the bumps and the tile as they were. The trunk's
+drivers and the taps' delay buffers keep two free sites on either side,
+as the clock buffers do. The same search with ``--factor 2.5`` on the top's
+IR runs of the release run at commit ffaca75 finds no hot spot:
+
+.. code-block:: text
+
+    VDD: 218697 cell pins, worst 5.703 mV (0.815%), median window 1.839 mV, hot spot from 4.596 mV (5.4 um windows)
+    VSS: 218697 cell pins, worst 5.201 mV (0.743%), median window 1.889 mV, hot spot from 4.722 mV (5.4 um windows)
+
+Against release 1.3 the worst pins moved from 6.093 to 5.703 mV on VDD and
+from 5.316 to 5.201 mV on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top VDD, release 1.4
+     - Top VSS, release 1.4
+   * - .. image:: images/hotspots_top_VDD_release14.png
+     - .. image:: images/hotspots_top_VSS_release14.png
+
 Not checked
 -----------
 
