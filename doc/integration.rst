@@ -94,9 +94,10 @@ Clocks
 
 The chip's clock tree must reach the block's ``clk`` pin earlier than its own
 flops by the block's insertion delay, as the top does for its tiles. The
-top's sign-off run of release 1.3 measured the mean arrival at the block's
-``clk`` registers, midway between early and late, as 542 ps at SS, 416 ps at
-TT and 345 ps at FF (518, 398 and 330 ps at release 1.2). Inside the block, a chain of buffers at the
+top's sign-off run of release 1.4 measured the mean arrival at the block's
+``clk`` port registers, midway between early and late, as 544 ps at SS,
+424 ps at TT and 356 ps at FF (542, 416 and 345 ps at release 1.3), with
+every port register within 11 ps of that mean at each corner. Inside the block, a chain of buffers at the
 root of ``axil_clk`` balances its registers to those of ``clk`` (Granite-ATU
 floorplan, section Clocks), so the chip feeds both pins with the same latency.
 
@@ -205,8 +206,8 @@ At the pins, measured from the edge at ``clk`` or ``axil_clk``, the timing
 models give the following for the worst port of each interface, with the
 derates in, no uncertainty and an ideal transition at the clock pin (the
 models add the effect of the chip's own transition there). The figures are
-from ``make handoff-check`` of release 1.1.1, from a clean checkout of commit
-dedce4b on the release-1.1 layouts (run record Hand-off views).
+from ``make handoff-check`` of release 1.4, in the clone of its release run
+at commit ffaca75 (run record Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -217,43 +218,43 @@ dedce4b on the release-1.1 layouts (run record Hand-off views).
      - Clock to output, latest at SS
      - Clock to output, earliest at FF
    * - Key and value inputs
-     - -147 ps
-     - 284 ps
+     - -262 ps
+     - 287 ps
      -
      -
    * - Query input, context TREADY
-     - -180 ps
-     - 296 ps
+     - -264 ps
+     - 304 ps
      -
      -
    * - Context output
      -
      -
-     - 882 ps
-     - 378 ps
+     - 765 ps
+     - 426 ps
    * - Stream TREADY outputs
      -
      -
-     - 791 ps
-     - 398 ps
+     - 779 ps
+     - 403 ps
    * - AXI4-Lite
-     - 50 ps
+     - -101 ps
      - 293 ps
-     - 1,057 ps
-     - 386 ps
+     - 912 ps
+     - 457 ps
    * - ``scan_out`` (functional mode)
      -
      -
-     - 847 ps
-     - 402 ps
+     - 733 ps
+     - 396 ps
 
 These figures include the block's own insertion delay. A context output,
-for example, changes 882 ps after the edge at the ``clk`` pin at SS. With the
-chip's tree reaching that pin 540 ps before its own flops (the block's mean
-arrival at SS), the output changes 342 ps after the chip's edge, which leaves
-833.3 - 342 - 25 = 466 ps outside, more than the 330 ps budget. In the same
-way a key input needs 284 ps of hold after the edge at the pin at FF. With
-the pin fed 341 ps early, that hold ends 57 ps before the chip's own edge, so
+for example, changes 765 ps after the edge at the ``clk`` pin at SS. With the
+chip's tree reaching that pin 544 ps before its own flops (the block's mean
+arrival at SS), the output changes 221 ps after the chip's edge, which leaves
+833.3 - 221 - 25 = 587 ps outside, more than the 330 ps budget. In the same
+way a value input needs 287 ps of hold after the edge at the pin at FF. With
+the pin fed 356 ps early, that hold ends 69 ps before the chip's own edge, so
 data that the chip's flops launch on that edge meets it.
 
 Sign-off's report takes the reference register of each budget at the same
@@ -384,12 +385,12 @@ must change it only while both clocks are stopped.
 Sign-off state
 --------------
 
-The release run of ``make signoff`` from a clean checkout of commit 9786a8c
-(release 1.3) gave SIGNOFF PASS at both levels and passed every project
-check, the bound on the top's gated registers included (README, Targets and
-results). Its hand-off was built from the databases that the run signed,
-and ``make handoff-check`` passed. The port figures above are those of
-release 1.1.1; ``make handoff-check`` writes those of the current layout.
+The release run of ``make signoff`` from a clean checkout of commit ffaca75
+(release 1.4) gave SIGNOFF PASS at both levels and passed every project
+check, the bounds on the top's gated and free registers included (README,
+Targets and results). Its hand-off was built from the databases that the
+run signed, and ``make handoff-check`` passed at both levels; the port
+figures above are from it.
 
 Open for the hand-off itself:
 

@@ -236,3 +236,83 @@ estimates up to the pair drivers at SS and 19 to 25% at FF:
      - 233 and 242
      - 140
      - 166 and 175
+
+Release figures
+---------------
+
+The release run at commit ffaca75 (run record Release runs), on sign-off's
+parasitics (``make targets``) and in sign-off's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Aim
+   * - Free registers' spread, SS / FF
+     - 61.0 / 47.4 ps
+     - 20.3 / 18.8 ps
+     - at most 25 ps (met)
+   * - Mean insertion at SS (free registers)
+     - 541.7 ps
+     - 545.5 ps
+     - at most 420 ps, or the written estimate of 440 to 460 ps (missed)
+   * - Gated registers' worst mean, SS / FF
+     - -9.3 / -9.8 ps
+     - -8.1 / -9.5 ps
+     - within 10 ps (met)
+   * - Gates moved by the routed balancing
+     - 16 delay buffers, 11 taps
+     - 4 sizes in one round
+     - at most 5 of 53 (met)
+   * - ``axil_clk`` against its partners, SS / FF
+     - +14.3 / -21.5 ps
+     - +2.2 / -9.3 ps
+     - within 25 ps
+   * - Port skew at SS
+     - 34.9 of 41.7 ps
+     - 10.9 ps
+     - at most 20.8 ps (met)
+   * - Setup between edge-triggered registers at SS
+     - 18.2 ps
+     - 24.7 ps
+     - at least 24.8 ps (missed by 0.1 ps)
+   * - Hold at FF (sign-off)
+     - 6.0 ps
+     - 6.8 ps
+     - at least 11.8 ps (missed)
+   * - Hold cells; repair buffers
+     - 10,945; 28,605
+     - 8,408; 25,363
+     - at most 8,000 (missed); fewer than 28,605 (met)
+   * - Unit power at virus activity
+     - 167.87 mW
+     - 168.03 mW
+     - at most 167.9 mW (missed by 0.13 mW)
+   * - Top's SLVT share; leakage
+     - 15.39%; 0.209 mW
+     - 5.02%; 0.139 mW
+     -
+   * - IR hot spots at the top
+     - none
+     - none
+     - none (met)
+
+The mean insertion is held where it was by three things. The trunk's
+routed wires carry 14 to 25% more delay than their estimates, and the kit's
+M7 under the extraction rules is about three times the resistance that its
+layer values give. Every register tap waits three or four delay buffers for
+the gate taps, whose registers sit one gate and its tree (80 to 140 ps)
+below the gate. And the tiles' own insertion (191.8 ps at SS) behind the
+pair drivers puts a floor of about 440 ps under the top's registers. The
+trunk's estimates were not brought within 10% of the extraction in the
+flow, and the trunk is routed with the rest, not before the local trees.
+
+The hold at FF is set by the key and value inputs, whose budgets count from
+one reference register while their capture registers stand under every
+tap; the recovery of hold cells leaves them 20 ps in the flow's own reading,
+which sign-off reads lower. The SLVT share fell without a stage of its own:
+the repairs after the tree left 3,784 SLVT cells, against 6,256 at
+placement and 11,734 after release 1.3's tree stage. A stage that swaps
+SLVT cells to higher thresholds where slack allows was not written.

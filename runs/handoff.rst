@@ -109,6 +109,18 @@ passed::
 The largest difference left between the layout tool and sign-off at a port
 of the top is 0.7 ps (``scan_in[3]``, shift mode, TT setup).
 
+Release 1.4
+-----------
+
+``make handoff`` and ``make handoff-check`` ran in the clone of the release
+run at commit ffaca75, after ``make signoff``, and passed::
+
+    manifest: 60 files, 0 inputs not built, 0 differing from sign-off
+    PASS abstract atu_tile: 766 pins, 0 failures
+    PASS port timing atu_tile: 0 failures, tolerance 5 ps
+    PASS abstract atu_top: 2701 pins, 0 failures
+    PASS port timing atu_top: 0 failures, tolerance 5 ps
+
 Release 1.3
 -----------
 

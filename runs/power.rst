@@ -673,3 +673,60 @@ inputs 0.1 mW. Leakage, which sign-off reports apart, rose from 0.13 to
 whose figures the release-1.2 work was asked to lower, the unit draws
 0.9 mW more at virus activity (167.0 mW) and 0.8 mW more sustained
 (140.9 mW).
+
+Release 1.4
+-----------
+
+Release 1.4 replaced the top's clock tree by a trunk with taps and took out
+the hold cells that the routed clock steps left with more hold than they
+need; the top's logic is unchanged. Its release run (commit ffaca75, ``make
+power-split``) against release 1.3, for the top's own cells at power-virus
+activity in mW:
+
+.. list-table:: atu_top by class (mW)
+   :header-rows: 1
+
+   * - Class
+     - Cells 1.3 / 1.4
+     - Virus 1.3
+     - Virus 1.4
+   * - Flops and lockup latches
+     - 15,611 / 15,611
+     - 13.574
+     - 13.544
+   * - Clock gates
+     - 53 / 53
+     - 0.023
+     - 0.022
+   * - Clock tree buffers and inverters
+     - 1,641 / 1,320
+     - 6.084
+     - 6.147
+   * - Hold buffers and delay cells
+     - 10,945 / 8,408
+     - 2.556
+     - 2.737
+   * - Port buffers
+     - 2,649 / 2,641
+     - 1.072
+     - 1.088
+   * - Setup, slew and cap buffers
+     - 15,011 / 14,314
+     - 0.651
+     - 0.688
+   * - Other logic
+     - 33,113 / 33,034
+     - 1.734
+     - 1.626
+   * - Top, all
+     -
+     - 25.693
+     - 25.852
+
+The unit draws 168.03 mW (167.87 mW at 1.3), 0.13 mW over the aim of at
+most release 1.3's figure. The clock tree has 321 fewer buffers but draws
+0.06 mW more: the trunk's 24 BUFx16f drivers and the taps' delay chains
+switch every cycle. The hold cells are fewer but draw 0.18 mW more, since
+those left are mostly on the key and value inputs, which switch on every
+beat of the power virus (HB3xp67 and HB4xp67 there). The top's leakage fell
+from 0.209 to 0.139 mW with its SLVT share (15.39% to 5.02%).

@@ -9,6 +9,136 @@ locked limits, with an empty build folder, an empty HOME and
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record``, so that sign-off wrote its
 figures into the clone's ``runs/signoff.csv``.
 
+Release 1.4, commit ffaca75
+---------------------------
+
+Release 1.4 replaces the top's clock tree by a trunk of fixed drivers that
+halves the column of tiles, with a register tap and a gate tap beside each
+tile, moves the clock gates to their registers, evens the taps out on the
+routed layout, and after the routed repair takes out the hold cells that
+the routed clock steps left with more hold than they need (run record The
+top's clock trunk). The tile is the layout of release 1.0, byte for byte.
+The run took 79 minutes on 7 threads::
+
+    signoff atu_tile               PASS     SIGNOFF PASS, setup 33.5 ps, hold 9.2 ps, IR 0.32%, power 17.8 mW
+    signoff atu_top                PASS     SIGNOFF PASS, setup 0.0 ps, hold 6.8 ps, IR 0.86%, power 168.0 mW
+    ir-activity                    PASS     exit code 0
+    check atu_tile                 PASS     utilization 70.4% of 8967 um2 of rows, allowed 66 to 74%, 8 of 8 lines pass
+    check atu_top                  PASS     utilization 31.2% of 33925 um2 of rows, allowed 30 to 75%, 9 of 9 lines pass
+    scan-shift                     PASS     scan-shift: 32 passed, 0 failed, shifted 8 tile and 8 top chains
+    reset-x                        PASS     reset-x: 13 passed, 0 failed
+    flat-timing                    PASS     flat WNS setup 0.0 ps (func slow), hold 6.7 ps (func fast), flat-timing: 12 passed, 0 failed
+    ir-tiles                       PASS     ir_tiles: PASS: 8 instances, 2 rails
+    target utilization atu_tile    PASS     73.28% (6571 of 8967 um2 of rows), target 72%, allowed 70 to 74%
+    target slvt atu_tile           PASS     8.19% (3495 of 42691 cells), limit 32%
+    target slvt atu_top            PASS     5.02% (3784 of 75381 cells), limit 32%
+    target slvt design             PASS     7.61% (31744 of 416909 cells, with 8 tiles), limit 32%
+    target channels atu_top        PASS     7 channels, 9.912 to 9.912 um, widest between u_tile_6/u_tile_7, limit 10 um
+    target tile view SS            PASS     build/atu_tile/final/atu_tile.lib is the view of the top's clock tree (build/atu_top/4_cts.sig)
+    target tile insertion file SS  PASS     build/atu_tile/final/atu_tile_slow.insertion is the one that the top's routed clock step read (build/atu_top/5_3_eco.sig)
+    target insertion assumed SS    PASS     top assumed 192.7 ps against the mean 191.8 ps of 7331 registers on sign-off's parasitics (162.5 early to 224.8 late, view 171.1 to 214.9), error +1.0 ps, allowed 8
+    target tile view FF            PASS     build/atu_tile/final/atu_tile_fast.lib is the view of the top's clock tree (build/atu_top/4_cts.sig)
+    target tile insertion file FF  PASS     build/atu_tile/final/atu_tile_fast.insertion is the one that the top's routed clock step read (build/atu_top/5_3_eco.sig)
+    target insertion assumed FF    PASS     top assumed 112.4 ps against the mean 112.3 ps of 7331 registers on sign-off's parasitics (94.6 early to 128.5 late, view 100.0 to 124.1), error +0.1 ps, allowed 8
+    target alignment SS            PASS     axil_clk 550.0 ps at 66 registers, clk 547.8 ps at 81 partners, offset +2.2 ps, allowed 25
+    target insertion tree SS       PASS     tree leaves 175.8 to 197.9 ps for 8 tiles against the tile's own 191.8 ps, worst u_tile_6 -16.0 ps, allowed 25
+    target alignment FF            PASS     axil_clk 348.9 ps at 66 registers, clk 358.2 ps at 81 partners, offset -9.3 ps, allowed 25
+    target insertion tree FF       PASS     tree leaves 105.0 to 118.6 ps for 8 tiles against the tile's own 112.3 ps, worst u_tile_0 -7.3 ps, allowed 25
+    target gated leaves SS         PASS     53 gates, leaves' mean -8.1 ps from the free mean at u_table_build.u_qsum_gate.u_icg (allowed 10), latest +8.5 ps at g_tile\[0\].u_spine.u_table_gate.u_icg (allowed 25)
+    target free registers SS       PASS     5876 registers from 535.7 to 556.0 ps, 20.3 ps apart (allowed 25)
+    target gated leaves FF         PASS     53 gates, leaves' mean -9.5 ps from the free mean at u_table_build.g_stage\[0\].u_far_gate.u_icg (allowed 10), latest +12.0 ps at u_normalize.u_recip_gate.u_icg (allowed 25)
+    target free registers FF       PASS     5876 registers from 346.5 to 365.3 ps, 18.8 ps apart (allowed 25)
+    targets (sessions)             PASS     targets: 19 passed, 0 failed
+    repair-buffers                 PASS     exit code 0
+    power-split                    PASS     exit code 0
+    mutant-proofs                  PASS     exit code 0
+    Top at SS: worst setup between edge-triggered registers 24.7 ps (lockup latches apart), worst hold 19.8 ps.
+    Top at FF: worst setup between edge-triggered registers 369.3 ps (lockup latches apart), worst hold 6.7 ps.
+    RELEASE PASS: 32 of 32 checks passed
+
+Every line passed. Against release 1.3 the free registers of ``clk`` lie
+within 20.3 ps of one another at SS (61.0) and 18.8 ps at FF (47.4), the
+port registers within 10.9 ps of their mean at SS (34.9 of 41.7 allowed),
+and the setup between edge-triggered registers at SS is 24.7 ps (18.2).
+The top's hold at FF is 6.8 ps (6.0), at the key and value inputs; flat
+timing reads 6.7 ps. The mean insertion at SS is 544 ps at the port
+registers (542). The top holds 25,363 repair buffers (28,605), 8,408 of
+them for hold (10,945), and its SLVT share fell from 15.39% to 5.02%, its
+leakage from 0.209 to 0.139 mW. The unit draws 168.0 mW at power-virus
+activity (167.9 mW at 1.3): the top's own cells 25.85 mW (25.69), the
+eight tiles 142.18 mW. The search for IR hot spots finds none at the top
+(run record IR hot spots). ``make handoff`` and ``make handoff-check`` ran
+in the same clone afterwards and passed at both levels (run record Hand-off
+views). The working tree's two changed files are the routed picture and
+``runs/signoff.csv``, which the run writes.
+
+The first run of this release, at commit f8443a2, built the same layout
+without the hold-cell recovery and signed off the tile, but sign-off read
+the top's setup at SS 5.1 ps short at 37 key and value inputs of tiles 6
+and 7, which had 76 ps of hold at FF (RELEASE FAIL, 29 of 32 lines: the
+top's sign-off, flat timing at -5.9 ps, and the targets tally, which still
+counted 17 lines). Commit ffaca75 added the recovery and the tally. CI
+(``.ci/run``) passed from a clean clone of f8443a2 on 6 threads beside that
+run (14 passed, 36 minutes, with final DEF files of both levels equal to
+its own).
+
+Its IR table per tile instance (mV at 1.25 times power, top + tile, and the
+sum in % of the supply):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - VDD top + tile (mV)
+     - VDD (%)
+     - VSS top + tile (mV)
+     - VSS (%)
+   * - u_tile_0
+     - 7.51 + 3.21
+     - 1.531
+     - 5.74 + 2.82
+     - 1.223
+   * - u_tile_1
+     - 6.02 + 3.21
+     - 1.319
+     - 6.56 + 2.83
+     - 1.342
+   * - u_tile_2
+     - 6.46 + 3.21
+     - 1.381
+     - 5.99 + 2.84
+     - 1.262
+   * - u_tile_3
+     - 6.45 + 3.21
+     - 1.381
+     - 6.40 + 2.81
+     - 1.316
+   * - u_tile_4
+     - 6.35 + 3.21
+     - 1.365
+     - 6.31 + 2.85
+     - 1.309
+   * - u_tile_5
+     - 6.40 + 3.18
+     - 1.369
+     - 6.29 + 2.82
+     - 1.302
+   * - u_tile_6
+     - 6.16 + 3.21
+     - 1.338
+     - 6.32 + 2.79
+     - 1.301
+   * - u_tile_7
+     - 7.57 + 3.21
+     - 1.540
+     - 5.76 + 2.84
+     - 1.229
+   * - top cells
+     - 7.13 + 7.13
+     - 2.5
+     - 6.50 + 6.50
+     - 2.5
+
 Release 1.3, commit 9786a8c
 ---------------------------
 

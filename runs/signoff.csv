@@ -19,17 +19,17 @@ atu_top,bench_cycles_per_token,4.0239
 atu_top,bench_lanes,2
 atu_top,bench_virus_end_ns,13806
 atu_top,bench_virus_start_ns,100.913
-atu_top,cell_area_um2,11564.2
+atu_top,cell_area_um2,11385.5
 atu_top,core_area_um2,35020
 atu_top,cycles_per_token_times_lanes,8.0478
 atu_top,die_area_um2,120291
 atu_top,excepted_endpoints,8
 atu_top,exceptions,9
-atu_top,hold_slack_ns,0.005951
+atu_top,hold_slack_ns,0.006763
 atu_top,max_delays_ns,24.9998
 atu_top,period_ns,0.8333
-atu_top,power_mw,167.87
+atu_top,power_mw,168.03
 atu_top,setup_slack_ns,0
 atu_top,synth_cells,46529
 atu_top,timed_endpoints,70586
-atu_top,wire_length_um,1.03893e+06
+atu_top,wire_length_um,1.03132e+06

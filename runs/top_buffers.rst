@@ -335,3 +335,66 @@ count from, which ``at_mean_arrival`` picks again on each extraction (6,061
 to 8,211 over the trial layouts of this release). The sizes that did the
 work of the rebuffers took the top from 6.70% to 15.39% SLVT cells (limit
 32%).
+
+Release 1.4
+-----------
+
+Release 1.4 replaced the top's clock tree by a trunk with taps (run record
+The top's clock trunk) on the same placement, and after the routed repair
+takes out hold cells where the hold slack through them, less their own
+delay at FF, stays 4 ps above the 16 ps margin. In the release run at
+commit ffaca75 that took out 2,286 of 10,694 hold cells (``make
+repair-buffers``; the first run at f8443a2, without it, is the middle
+column).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3
+     - f8443a2, before recovery
+     - Release 1.4
+   * - Hold, key and value ports
+     - 6,800
+     - 8,713
+     - 7,176
+   * - Hold, scan
+     - 1,909
+     - 933
+     - 752
+   * - Hold, spine to spine
+     - 1,597
+     - 591
+     - 270
+   * - Hold, query and context ports
+     - 328
+     - 355
+     - 157
+   * - Hold, other
+     - 311
+     - 102
+     - 53
+   * - Hold buffers, all
+     - 10,945
+     - 10,694
+     - 8,408
+   * - Rebuffers (setup)
+     - 1,437
+     - 5,059
+     - 5,059
+   * - Slew, length and port buffers
+     - 16,223
+     - 11,896
+     - 11,896
+   * - Repair buffers, all
+     - 28,605
+     - 27,649
+     - 25,363
+
+The repair buffers fell to 25,363 against the aim of fewer than 28,605, and
+the hold cells to 8,408 against the aim of at most 8,000, which is missed by
+408. The scan and spine classes fell most, since the taps now arrive within
+20 ps of one another; the key and value inputs, whose budgets count from one
+reference register and whose capture registers lie under every tap, keep
+7,176. The routed repair put in 3,600 more rebuffers than at release 1.3
+and 4,300 fewer slew buffers.
