@@ -729,4 +729,7 @@ most release 1.3's figure. The clock tree has 321 fewer buffers but draws
 switch every cycle. The hold cells are fewer but draw 0.18 mW more, since
 those left are mostly on the key and value inputs, which switch on every
 beat of the power virus (HB3xp67 and HB4xp67 there). The top's leakage fell
-from 0.209 to 0.139 mW with its SLVT share (15.39% to 5.02%).
+from 0.209 to 0.139 mW with its SLVT share (15.39% to 5.02%). At the
+sustained workload (``make power-sustained`` in the same clone) the unit
+draws 141.70 mW, the top's own cells 20.01 mW, of them 6.15 mW in the clock
+tree and 1.32 mW in the hold cells.
