@@ -2,8 +2,21 @@
 # scripts call these procedures, so a change of tool touches only this file.
 
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
+# Where CTS_MAX_SLEW (ps) is set, its leaves and branches aim at that slew
+# in place of the one that it derives from the libraries.
 proc clock_tree_limits {} {
-    list -max_skew $::env(CTS_MAX_SKEW)
+    set limits [list -max_skew $::env(CTS_MAX_SKEW)]
+    if {[info exists ::env(CTS_MAX_SLEW)] && $::env(CTS_MAX_SLEW) ne ""} {
+        lappend limits -max_slew $::env(CTS_MAX_SLEW)
+    }
+    return $limits
+}
+
+# laypnr's design repair buffers the nets of ports under case analysis
+# (scan_en, held low in the functional constraints) only when asked; scan_en
+# needs its buffer tree to every scan flop and clock-gate test enable.
+proc repair_design_with_case_ports {} {
+    repair_design -case_ports
 }
 
 # laypnr's session effort. High runs more rounds of setup repair and places
