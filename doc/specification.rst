@@ -429,6 +429,66 @@ The sequencer keeps to these rules at the tile pins:
 * After a job's ``val_end`` the sequencer waits until ``busy`` is low before
   it reads the tile.
 
+Tile clock gates
+----------------
+
+A register that loads only in known cycles sits behind a clock gate of the
+kit (``atu_clock_gate``), whose test enable is ``scan_en``, so that every
+gated flop shifts in scan mode. In function, after a reset, a gate changes no
+pin's behaviour: its enable covers every cycle in which the register would
+load a value other than the one it holds, or one that is later read. After
+scan shift the registers hold what was shifted in, so both resets are
+applied before a job, as the integration notes require. The readout and
+table-input gates each have an assertion in the RTL that a closed gate holds
+what the ungated register would load, or that the table reads the bus of its
+write flag's cycle; the other gates open on their registers' own load
+conditions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flops a tile
+     - Gates
+     - Enable, in the cycle before the edge
+   * - Key buffer halves of each lane
+     - 144 + 128 a lane
+     - 2 a lane
+     - The lane's beat 0 or beat 1 write
+   * - Table groups, table head
+     - 1,280 + 22
+     - 16 + 1
+     - ``tbl_we`` for the group's pair; ``tbl_head_we``
+   * - Score FIFO entries of the softmax
+     - 22 an entry
+     - 32
+     - A score is written to the entry
+   * - Accumulators
+     - 2,048
+     - 16, four accumulators each
+     - The half's add, its shift for a correction, or the clear after
+       ``job_start``
+   * - Readout register ``rd_data``
+     - 256
+     - 2, on one enable
+     - ``rd_sel`` registered, the cycle after it (which loads the zeros
+       back), or reset
+   * - Table inputs ``tbl_pair``, ``tbl_entries``, ``tbl_qsum``, ``tbl_qexp``
+     - 185
+     - 2, on one enable
+     - ``tbl_we`` or ``tbl_head_we`` at the pins
+
+The readout register loads zeros whenever the tile is not selected. Its
+gate opens while the registered ``rd_sel`` is high, in the next cycle, which
+loads the zeros, and throughout reset, which takes it to zero once the
+registered ``rd_sel`` has cleared (reset lasts at least 8 cycles). While
+another tile is selected the register holds zero with its gate shut. The
+table inputs are read by the table only in the cycle after one of the write
+flags, so their gate opens on the flags as they reach the pins, and between
+writes they hold the bus of the last write rather than its current value.
+Gates that share an enable split a register whose clock tree below a single
+gate would take three levels of buffers.
+
 IR-drop hot spots
 -----------------
 

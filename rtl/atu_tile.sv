@@ -86,6 +86,7 @@ module atu_tile
 
   atu_tile_io u_io (
     .clk              (clk),
+    .scan_en          (scan_en),
     .rst_n            (rst_n),
     .job_start        (job_start),
     .key_valid        (key_valid),

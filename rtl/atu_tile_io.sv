@@ -3,6 +3,7 @@ module atu_tile_io
   import atu_pkg::*;
 (
   input  logic         clk,
+  input  logic         scan_en,
 
   // pins
   input  logic         rst_n,
@@ -100,11 +101,43 @@ module atu_tile_io
     val_beat_q    <= val_beat;
     val_data_q    <= val_data;
     val_scale_q   <= val_scale;
-    tbl_pair_q    <= tbl_pair;
-    tbl_entries_q <= tbl_entries;
-    tbl_qsum_q    <= tbl_qsum;
-    tbl_qexp_q    <= tbl_qexp;
     rd_addr_q     <= rd_addr;
+  end
+
+  // Table inputs. The table reads them only in the cycle after one of its
+  // write flags, so the gate opens on the flags at the pins.
+  logic table_enable;
+  logic table_clk;
+
+  assign table_enable = tbl_we || tbl_head_we;
+
+  // Two gates on one enable, each with about 90 flops, so that each gate's
+  // clock tree stays two levels deep
+  logic table_high_clk;
+
+  atu_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_enable),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  atu_clock_gate u_table_high_gate (
+    .clk         (clk),
+    .enable      (table_enable),
+    .test_enable (scan_en),
+    .gated_clk   (table_high_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    tbl_pair_q          <= tbl_pair;
+    tbl_entries_q[79:0] <= tbl_entries[79:0];
+    tbl_qsum_q          <= tbl_qsum;
+  end
+
+  always_ff @(posedge table_high_clk) begin
+    tbl_entries_q[159:80] <= tbl_entries[159:80];
+    tbl_qexp_q            <= tbl_qexp;
   end
 
   // readout select
@@ -122,9 +155,43 @@ module atu_tile_io
     end
   end
 
-  // output registers
+  // Readout register. It loads zeros while the tile is not selected, so its
+  // gate opens only while the tile is selected, in the cycle after (to load
+  // the zeros back) and in reset.
+  logic rd_was_selected;
+  logic readout_enable;
+  logic readout_clk;
+
   always_ff @(posedge clk) begin
-    rd_data <= rd_word;
+    rd_was_selected <= rd_sel_q;
+  end
+
+  assign readout_enable = rd_sel_q || rd_was_selected || rst;
+
+  // Two gates on one enable, 128 flops each, for a clock tree two levels
+  // deep below each
+  logic readout_high_clk;
+
+  atu_clock_gate u_readout_gate (
+    .clk         (clk),
+    .enable      (readout_enable),
+    .test_enable (scan_en),
+    .gated_clk   (readout_clk)
+  );
+
+  atu_clock_gate u_readout_high_gate (
+    .clk         (clk),
+    .enable      (readout_enable),
+    .test_enable (scan_en),
+    .gated_clk   (readout_high_clk)
+  );
+
+  always_ff @(posedge readout_clk) begin
+    rd_data[127:0] <= rd_word[127:0];
+  end
+
+  always_ff @(posedge readout_high_clk) begin
+    rd_data[255:128] <= rd_word[255:128];
   end
 
   always_ff @(posedge clk) begin
@@ -134,6 +201,39 @@ module atu_tile_io
     end else begin
       busy        <= busy_next;
       score_ready <= score_ready_next;
+    end
+  end
+
+  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  /* verilator lint_off PROCASSINIT */
+  logic [4:0] check_age = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (check_age != 5'd16) begin
+      check_age <= check_age + 5'd1;
+    end
+  end
+
+  // What the table inputs held before they were gated (simulation only)
+  logic [184:0] table_bus_last;
+
+  always_ff @(posedge clk) begin
+    table_bus_last <= {tbl_pair, tbl_entries, tbl_qsum, tbl_qexp};
+  end
+
+  // A closed readout gate must hold exactly what the ungated register would
+  // load, and the table must see the bus of the cycle of its write flag.
+  always_ff @(posedge clk) begin
+    if (check_age == 5'd16) begin
+      if (!readout_enable) begin
+        assert (rd_data === rd_word)
+          else $error("tile io: readout register changes with its gate closed");
+      end
+      if (!rst && (tbl_we_q || tbl_head_we_q)) begin
+        assert ({tbl_pair_q, tbl_entries_q, tbl_qsum_q, tbl_qexp_q} === table_bus_last)
+          else $error("tile io: table write without the bus of its flag's cycle");
+      end
     end
   end
 

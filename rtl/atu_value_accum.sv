@@ -353,19 +353,22 @@ module atu_value_accum
     end
   end
 
-  // accumulator registers, gated in groups of eight
+  // Accumulator registers, gated in groups of four: a gate's 128 flops take
+  // a clock tree of two levels below it, where 256 took three.
+  localparam int GROUP = 4;
+
   logic write_low;
   logic write_high;
 
   assign write_low  = add_low || shift_low || clear_acc;
   assign write_high = add_high || shift_high || clear_acc;
 
-  for (genvar g = 0; g < HEAD_SIZE / 8; g++) begin : g_acc_group
-    localparam bit HIGH = g >= HEAD_SIZE / 16;
+  for (genvar g = 0; g < HEAD_SIZE / GROUP; g++) begin : g_acc_group
+    localparam bit HIGH = g >= HEAD_SIZE / (2 * GROUP);
 
-    logic                     group_clk;
-    logic                     group_shift;
-    logic [7:0][ACC_BITS-1:0] group_acc;
+    logic                         group_clk;
+    logic                         group_shift;
+    logic [GROUP-1:0][ACC_BITS-1:0] group_acc;
 
     // local copy of the shift select
     always_ff @(posedge clk) begin
@@ -380,10 +383,10 @@ module atu_value_accum
     );
 
     always_ff @(posedge group_clk) begin
-      group_acc <= group_shift ? acc_shifted[(8*g) % HALF +: 8] : acc_result[(8*g) % HALF +: 8];
+      group_acc <= group_shift ? acc_shifted[(GROUP*g) % HALF +: GROUP] : acc_result[(GROUP*g) % HALF +: GROUP];
     end
 
-    assign acc[8*g +: 8] = group_acc;
+    assign acc[GROUP*g +: GROUP] = group_acc;
   end
 
   assign acc_flat  = acc;

@@ -53,3 +53,25 @@ survive that no port can show (Verification plan, Mutants).
 
 From here an RTL change needs a reason from a report, a review or a failing
 test, written in its commit message.
+
+Changes after the freeze
+------------------------
+
+Release 1.5 changes the tile's RTL, for power at the tile (run record Power
+by unit and class, and run record Tile clock tree and gates):
+
+* ``atu_tile_io``: the readout register ``rd_data`` behind two clock gates on
+  one enable (the registered ``rd_sel``, the cycle after it, or reset), and
+  the table inputs behind two gates on the write flags at the pins, with an
+  assertion for each enable. The readout register loaded zeros in every
+  cycle that its tile was not read, and the table inputs loaded the idle
+  bus; together 0.60 mW a tile at virus activity.
+* ``atu_value_accum``: the accumulators gated in groups of four instead of
+  eight, on the same enables, so that each gate's clock tree is two levels
+  deep rather than three.
+
+The specification's section Tile clock gates gives the enables. ``make
+lockstep`` shows the unit's ports unchanged against the release-1.0 RTL on
+random traffic, and ``make lockstep-fault`` shows each new assertion firing
+on a known fault.
+

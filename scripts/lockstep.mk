@@ -13,7 +13,7 @@ LOCKSTEP_THREADS ?= 3
 # the working RTL; LOCKSTEP_FAULT=NAME adds one of the harness's known faults.
 LOCKSTEP_OVERLAY ?=
 LOCKSTEP_FAULT ?=
-LOCKSTEP_FAULTS ?= ctx_bit pin_hold
+LOCKSTEP_FAULTS ?= ctx_bit pin_hold readout_gate readout_reset table_gate
 
 lockstep_options = --frozen $(LOCKSTEP_FROZEN) --threads $(LOCKSTEP_THREADS) --cycles $(LOCKSTEP_CYCLES) \
     $(if $(LOCKSTEP_OVERLAY),--overlay $(LOCKSTEP_OVERLAY))

@@ -18,6 +18,20 @@ HERE = pathlib.Path(__file__).resolve().parent
 # Known faults for the working copy: file, text found exactly once, its
 # replacement. Each must make the harness fail.
 FAULTS = {
+    # The tile's readout gate without the cycle after a selection, so the
+    # register keeps the last word read instead of going back to zero
+    "readout_gate": ("atu_tile_io.sv",
+                     "  assign readout_enable = rd_sel_q || rd_was_selected || rst;",
+                     "  assign readout_enable = rd_sel_q || rst;"),
+    # The tile's readout gate shut in reset, which leaves a register that
+    # starts unknown, or holds a word, until the tile is first read
+    "readout_reset": ("atu_tile_io.sv",
+                      "  assign readout_enable = rd_sel_q || rd_was_selected || rst;",
+                      "  assign readout_enable = rd_sel_q || rd_was_selected;"),
+    # The tile's table gate on the registered flags, a cycle late
+    "table_gate": ("atu_tile_io.sv",
+                   "  assign table_enable = tbl_we || tbl_head_we;",
+                   "  assign table_enable = tbl_we_q || tbl_head_we_q;"),
     # An output bit inverted
     "ctx_bit": ("atu_normalize.sv",
                 "      m_axis_ctx_tdata <= port_next[127:0];",
