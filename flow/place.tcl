@@ -8,7 +8,7 @@ source flow/load.tcl
 # enable and clock-gate test enable.
 buffer_ports
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_ports
 detailed_placement
 
 estimate_parasitics -placement

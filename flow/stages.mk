@@ -103,7 +103,7 @@ LATE := CORNERS="slow fast" MACRO_LIBS="$(LATE_MACRO_LIBS)" MACRO_FAST_LIBS="$(L
 LATE_LOAD := flow/load.tcl tools/layout.tcl $(SDC) $(MACRO_LEFS) $(LATE_MACRO_LIBS) $(LATE_MACRO_FAST_LIBS)
 
 # Clock tree, then setup and hold repair
-$(OUT)/4_cts.sig: $(OUT)/3_place.odb $(LATE_LOAD) flow/clock_tree.tcl flow/$(LEVEL)/clock_tree.tcl $(wildcard flow/$(LEVEL)/clock_alignment.tcl flow/$(LEVEL)/clock_trunk.tcl) $(filter %.insertion,$(TILE_INSERTION_FILES)) flow/report.tcl FORCE
+$(OUT)/4_cts.sig: $(OUT)/3_place.odb $(LATE_LOAD) flow/clock_tree.tcl flow/clock_alignment.tcl flow/$(LEVEL)/clock_tree.tcl $(wildcard flow/$(LEVEL)/clock_trunk.tcl) $(filter %.insertion,$(TILE_INSERTION_FILES)) flow/report.tcl FORCE
 	$(call signature,$(filter-out FORCE,$^),$(CTS_SETTINGS))
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.sig
@@ -124,7 +124,7 @@ $(OUT)/5_2_route.odb: $(OUT)/5_2_route.sig
 	$(call layout,flow/route_detail.tcl,$(OUT)/5_2_route.log,STAGE_INPUT=$(OUT)/5_1_grt.odb $(LATE) CLOCK_TREE_BUILT=1)
 
 # Repair on extracted parasitics, routed again, where a level sets ROUTE_ECO
-$(OUT)/5_3_eco.sig: $(OUT)/5_2_route.odb $(LATE_LOAD) flow/route_eco.tcl flow/hold_recovery.tcl flow/extract.tcl $(wildcard flow/$(LEVEL)/route_eco.tcl flow/$(LEVEL)/clock_alignment.tcl) $(filter %.insertion,$(TILE_INSERTION_FILES)) FORCE
+$(OUT)/5_3_eco.sig: $(OUT)/5_2_route.odb $(LATE_LOAD) flow/route_eco.tcl flow/hold_recovery.tcl flow/extract.tcl flow/clock_alignment.tcl $(wildcard flow/$(LEVEL)/route_eco.tcl) $(filter %.insertion,$(TILE_INSERTION_FILES)) FORCE
 	$(call signature,$(filter-out FORCE,$^),$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS))
 
 $(OUT)/5_3_eco.odb: $(OUT)/5_3_eco.sig

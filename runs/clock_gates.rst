@@ -298,7 +298,7 @@ gates in four rounds on the open tools' extraction (``flow/extract.tcl``),
 which reproduces sign-off's clock arrivals. In each round every gate
 further than 8 ps from the free registers' mean at either corner takes the
 move that brings its worse corner nearest (``balance_gates`` in
-``flow/atu_top/clock_alignment.tcl``):
+``flow/clock_alignment.tcl``):
 
 * a size and threshold among ICGx1 to ICGx3 in RVT and LVT, priced by the
   timer;

@@ -154,7 +154,7 @@ proc through_buffers {net} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {[regexp {^(BUF|INV|HB)} $master]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend found {*}[through_buffers [$out getNet]] }
             }
@@ -238,7 +238,7 @@ proc driven_from_port {iterm} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return "" }
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { return "" }
         set net [[$inst findITerm A] getNet]
     }
     return ""

@@ -1,12 +1,49 @@
-# Tile clock tree: one tree from the west clock pin, small leaf clusters so
-# that the leaf buffers follow the flops across the lanes, and a bound on skew
-# that the tree builder may not spend on data paths. The port registers need
-# their arrivals within 30 ps of the mean at sign-off.
+# Tile clock tree. clk runs from the west pin to a trunk of fixed drivers
+# (clock_trunk.tcl), and the tree builder builds the local trees below its
+# taps, within a bound on skew that it may not spend on data paths.
 
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+source flow/atu_tile/clock_trunk.tcl
+
+# Local trees below the gates, and below the register taps. The gate taps
+# drive their gates directly.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {![string match $::env(CLOCK_GATE_CELL) [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] ne "NULL"} { lappend gated_nets [[$output getNet] getName] }
+}
+set tree_options [list -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -apply_ndr none {*}[clock_tree_limits]
+    -apply_ndr none {*}[clock_tree_limits]]
+clock_tree_synthesis -clk_nets $gated_nets {*}[local_tree_options] {*}$tree_options
+clock_tree_synthesis -clk_nets [lmap net $register_taps { $net getName }] {*}[local_tree_options] {*}$tree_options
+
+# With CTS_COLLAPSE_ROOTS set, the tree builder's root buffer behind every
+# register tap and gate comes out (collapse_root in flow/clock_alignment.tcl)
+if {$::env(CTS_COLLAPSE_ROOTS)} {
+    set collapsed 0
+    foreach net [concat $register_taps [lmap name $gated_nets { $block findNet $name }]] {
+        incr collapsed [collapse_root $net]
+    }
+    puts "clock tree: $collapsed root buffers of the tree builder taken out behind taps and gates"
+}
+
+# Taps and gates to one another, on placement estimates
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/clock_alignment.tcl
+# The taps first, then each gate to the free registers: a late gate takes a
+# larger cell, an early one delay buffers. (Sizing the gates before the taps
+# were evened loaded the gate taps with the larger cells' pins and made every
+# gate later.)
+even_taps $tap_nets
+even_gates
+
+# The trunk's drivers and the taps' delay buffers keep free sites on either
+# side, as the clock buffers do
+set_placement_padding -instances [get_cells clk_trunk*] -left $::env(CTS_PADDING) -right $::env(CTS_PADDING)
 
 # Spread the large clock buffers
 #

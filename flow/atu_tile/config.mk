@@ -31,14 +31,30 @@ export LOCKUP_CELL = DLLx1_ASAP7_75t_L
 export PLACE_DENSITY = 0.75
 export SETUP_MARGIN = 0
 
-# Clock tree. Leaves of 16 flops at most within 20 um keep the leaf buffers
-# spread with the flops, and each clock buffer keeps two free sites on
-# either side.
+# Clock tree. clk runs from the west pin to a root driver at the core's
+# centre and a register tap and a gate tap at the centre of each quarter,
+# all of TRUNK_BUFFER. Taps are evened to TAP_TOLERANCE (ps) by cells of
+# TAP_DELAY_CELLS. Below the taps, leaves of CTS_CLUSTER_SIZE flops at most
+# within CTS_CLUSTER_DIAMETER um, and each clock buffer keeps CTS_PADDING
+# free sites on either side.
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export GATE_CELL = ICGx2_ASAP7_75t_L
+export GATE_TAP_SIZE = 64
+export GATE_TAP_REACH = 12
+export GATE_TOLERANCE = 6
+export GATE_COLLAPSE = 1
+export GATE_SIZE_CELLS = ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+export GATE_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export TAP_TOLERANCE = 5
+export TAP_TARGET = gates
+export TAP_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 16
-export CTS_CLUSTER_DIAMETER = 20
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 30
 export CTS_MAX_SKEW = 20
+export CTS_MAX_SLEW = 50
+export CTS_COLLAPSE_ROOTS = 0
 export CTS_WIRE_LAYER = M5
 export CTS_PADDING = 2
 export CTS_LARGE_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -48,6 +64,20 @@ export HOLD_MARGIN = 6
 # The tile keeps its release-1.1 repair: hold padded to the margin at global
 # route too, on constraints read once
 export HOLD_MARGIN_ESTIMATED = 6
+
+# The routed layout gets a round of repair on extracted parasitics. Before
+# it, in rounds, each clock gate whose registers lie further than the
+# tolerance (ps) from the free registers' mean at either corner takes a size,
+# a delay buffer or another tap on the tree (flow/atu_tile/route_eco.tcl);
+# the tolerance keeps 4 ps inside the bound of 10 ps that the release
+# checks.
+export ROUTE_ECO = 1
+export ROUTED_GATE_TOLERANCE = 6
+export ROUTED_GATE_ROUNDS = 3
+export ROUTED_GATE_TAP_REACH = 0
+export ROUTED_GATE_TAP_WIRE = 3
+export ROUTED_GATE_CELLS = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+export ROUTED_GATE_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -67,6 +97,7 @@ FLOORPLAN_SETTINGS := TILE_WIDTH CORE_MARGIN PIN_LAYERS TAP_DISTANCE \
     PDN_PORT_STRAP_OFFSET PDN_PORT_STRAP_SPACING SCAN_CHAINS SCAN_EXCLUDE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 GLOBAL_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_PARTITION SCAN_CLOCK_ORDER LOCKUP_CELL CLOCK_GATE_CELL
 PLACE_SETTINGS := SETUP_MARGIN
-CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
+CTS_SETTINGS := TRUNK_BUFFER GATE_CELL GATE_TAP_SIZE GATE_TAP_REACH TAP_TARGET GATE_TOLERANCE GATE_COLLAPSE GATE_SIZE_CELLS GATE_DELAY_CELLS TAP_TOLERANCE TAP_DELAY_CELLS CLOCK_GATE_CELL CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW CTS_COLLAPSE_ROOTS \
     CTS_WIRE_LAYER CTS_PADDING CTS_LARGE_BUFFERS CTS_LARGE_SPACING MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN
+ECO_SETTINGS := ROUTED_GATE_TOLERANCE ROUTED_GATE_ROUNDS ROUTED_GATE_TAP_REACH ROUTED_GATE_TAP_WIRE ROUTED_GATE_CELLS ROUTED_GATE_DELAY_CELLS
 ROUTE_SETTINGS := ROUTE_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_MARGIN_ESTIMATED

@@ -68,52 +68,14 @@ puts "lockup latches on the clock net of the tile before them: $moved"
 #
 # The tree builder balances each tap's tree on its own, and a gate tap's
 # registers sit a gate and its tree below the gate, later than a register
-# tap's. Delay buffers ahead of each earlier tap, picked one at a time from
-# TAP_DELAY_CELLS for the least worst gap at both corners, bring the mean
-# arrival of its registers to that of the latest tap, on placement estimates.
+# tap's. Delay buffers ahead of each earlier tap bring the mean arrival of
+# its registers to that of the latest tap, on placement estimates
+# (even_taps in flow/clock_alignment.tcl).
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source flow/atu_top/clock_alignment.tcl
-set members [dict create]
-foreach net $tap_nets { dict set members [$net getName] [tap_registers $net] }
-set corners [dict keys [clock_arrivals clk]]
-proc tap_means {registers} {
-    global corners
-    lmap corner $corners { mean_arrival clk $corner $registers }
-}
-set means [dict map {name registers} $members { tap_means $registers }]
-set targets [lmap index [lsearch -all $corners *] {
-    tcl::mathfunc::max {*}[lmap {name mean} $means { lindex $mean $index }]
-}]
-proc tap_cost {means} {
-    global targets
-    tcl::mathfunc::max {*}[lmap target $targets mean $means { expr {abs($target - $mean)} }]
-}
-foreach net $tap_nets {
-    set name [$net getName]
-    set inserted {}
-    set cost [tap_cost [dict get $means $name]]
-    while {$cost > $::env(TAP_TOLERANCE) && [llength $inserted] < 8} {
-        set best ""
-        foreach cell $::env(TAP_DELAY_CELLS) {
-            add_tap_delay $net $cell
-            estimate_parasitics -placement
-            set trial [tap_cost [tap_means [dict get $members $name]]]
-            remove_tap_delay $net
-            if {$best eq "" || $trial < $best_cost} { set best $cell; set best_cost $trial }
-        }
-        if {$best_cost >= $cost} break
-        add_tap_delay $net $best
-        lappend inserted $best
-        set cost $best_cost
-    }
-    estimate_parasitics -placement
-    puts [format "%s: delay %s, mean arrival %s against %s" $name \
-        [expr {[llength $inserted] ? [join $inserted] : "none"}] \
-        [join [lmap corner $corners mean [tap_means [dict get $members $name]] { format "%.1f ps at %s" $mean $corner }] ", "] \
-        [join [lmap target $targets { format "%.1f" $target }] "/"]]
-}
+source flow/clock_alignment.tcl
+even_taps $tap_nets
 
 # axil_clk to the arrival of clk
 #
@@ -130,7 +92,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-source flow/atu_top/clock_alignment.tcl
+source flow/clock_alignment.tcl
 set core_partners [axil_core_partners]
 set target [mean_arrival clk slow $core_partners]
 

@@ -12,21 +12,8 @@
 # The open tools extract here, with the kit's via resistances, since the
 # layout tool's extraction leaves those out and read clk about 18 ps early.
 
-# Parasitics of the routed layout by the open tools' extraction
-# (flow/extract.tcl), for every corner
-proc clock_parasitics {} {
-    write_def $::env(OUT)/5_3_balance.def
-    set ::env(DEF) $::env(OUT)/5_3_balance.def
-    set ::env(SPEF) $::env(OUT)/5_3_balance.spef
-    exec openroad -exit flow/extract.tcl > $::env(OUT)/5_3_balance_extract.log 2>@1
-    read_clock_parasitics
-}
-proc read_clock_parasitics {} {
-    foreach corner $::corners { read_spef -corner $corner $::env(OUT)/5_3_balance.spef }
-}
+source flow/clock_alignment.tcl
 clock_parasitics
-
-source flow/atu_top/clock_alignment.tcl
 set block [ord::get_db_block]
 set delay_cell [lindex $::env(CTS_BUFFERS) 0]
 
@@ -235,29 +222,4 @@ if {$chain_change != 0 || $chain_extra ne "" || [dict size $tile_changes]} {
 # ROUTED_GATE_TOLERANCE takes the move that brings it nearest (see
 # balance_gates); its new wires are routed and measured before the next
 # round. Only the last round leaves a gate's place in the tree as it is.
-set rounds $::env(ROUTED_GATE_ROUNDS)
-for {set round 1} {$round <= $rounds} {incr round} {
-    set before {}
-    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-    global_route -start_incremental
-    lassign [balance_gates $corners [expr {$round < $rounds}]] touched resized
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] && [lsearch -exact $resized $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked [$inst getName]
-        }
-    }
-    detailed_placement
-    foreach name $locked { [$block findInst $name] setPlacementStatus PLACED }
-    foreach name [lsort -unique $touched] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental
-    if {![llength $touched]} break
-    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -droute_end_iter 64
-    clock_parasitics
-    report_gates $corners "as routed, round $round"
-}
+balance_gates_routed

@@ -1,3 +1,7 @@
+# Clock alignment procedures of both levels: arrivals, taps of a clock trunk,
+# clock gates against the free registers, and for the top its tiles and
+# axil_clk.
+
 # Mean clock arrivals of the AXI4-Lite registers and of the core registers
 # that they exchange data with
 
@@ -585,4 +589,210 @@ proc best_change {gaps main extras minimum} {
         }
     }
     return $best
+}
+
+# Taps evened on placement estimates
+#
+# Delay buffers ahead of each earlier tap, picked one at a time from
+# TAP_DELAY_CELLS for the least worst gap at both corners, bring the mean
+# arrival of its registers to that of the latest tap, within TAP_TOLERANCE.
+proc tap_means {registers} {
+    global corners
+    lmap corner $corners { mean_arrival clk $corner $registers }
+}
+proc tap_cost {means} {
+    global targets
+    tcl::mathfunc::max {*}[lmap target $targets mean $means { expr {abs($target - $mean)} }]
+}
+proc even_taps {tap_nets} {
+    global corners targets
+    set members [dict create]
+    foreach net $tap_nets { dict set members [$net getName] [tap_registers $net] }
+    set corners [dict keys [clock_arrivals clk]]
+    set means [dict map {name registers} $members { tap_means $registers }]
+    # The latest tap sets the target, or, where TAP_TARGET is gates, the
+    # mean of the gate taps, which then take no delay buffers themselves
+    set to_gates [expr {[info exists ::env(TAP_TARGET)] && $::env(TAP_TARGET) eq "gates"}]
+    set reference [expr {$to_gates ? [dict filter $means key *_gates_net] : $means}]
+    if {![dict size $reference]} { error "even_taps: no tap to even to" }
+    set targets [lmap index [lsearch -all $corners *] {
+        set values [lmap {name mean} $reference { lindex $mean $index }]
+        expr {$to_gates ? [tcl::mathop::+ {*}$values] / [llength $values] : [tcl::mathfunc::max {*}$values]}
+    }]
+    dict for {name mean} $means {
+        puts [format "%s: mean arrival %s before evening" $name \
+            [join [lmap corner $corners value $mean { format "%.1f ps at %s" $value $corner }] ", "]]
+    }
+    foreach net $tap_nets {
+        set name [$net getName]
+        set inserted {}
+        if {$to_gates && [string match *_gates_net $name]} continue
+        set cost [tap_cost [dict get $means $name]]
+        while {$cost > $::env(TAP_TOLERANCE) && [llength $inserted] < 8} {
+            set best ""
+            foreach cell $::env(TAP_DELAY_CELLS) {
+                add_tap_delay $net $cell
+                estimate_parasitics -placement
+                set trial [tap_cost [tap_means [dict get $members $name]]]
+                remove_tap_delay $net
+                if {$best eq "" || $trial < $best_cost} { set best $cell; set best_cost $trial }
+            }
+            if {$best_cost >= $cost} break
+            add_tap_delay $net $best
+            lappend inserted $best
+            set cost $best_cost
+        }
+        estimate_parasitics -placement
+        puts [format "%s: delay %s, mean arrival %s against %s" $name \
+            [expr {[llength $inserted] ? [join $inserted] : "none"}] \
+            [join [lmap corner $corners mean [tap_means [dict get $members $name]] { format "%.1f ps at %s" $mean $corner }] ", "] \
+            [join [lmap target $targets { format "%.1f" $target }] "/"]]
+    }
+}
+
+# Gates evened on placement estimates
+#
+# Each gate whose registers' mean arrival lies earlier than the free
+# registers' mean by more than GATE_TOLERANCE at a corner takes delay buffers
+# ahead of its clock pin, one at a time from GATE_DELAY_CELLS for the least
+# worst gap at both corners. A gate that is late by more than GATE_TOLERANCE
+# tries the larger cells of GATE_SIZE_CELLS first.
+# The tree builder starts every tree with a root buffer of its own, which
+# behind a trunk tap or a gate only repeats that driver. Where it is the
+# driver's only load it comes out, and the driver takes its loads.
+proc collapse_root {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { return 0 }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$inst getName]]} { return 0 }
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    return 1
+}
+proc even_gates {} {
+    set corners [dict keys [clock_arrivals clk]]
+    set groups [gate_groups]
+    if {![dict exists $groups none]} { error "even_gates: no free register of clk" }
+    set free [dict create]
+    foreach corner $corners { dict set free $corner [mean_of_pins [dict get $groups none] $corner] }
+    set delayed 0
+    dict for {gate pins} $groups {
+        if {$gate eq "none"} continue
+        set gaps [gate_gaps $pins $free $corners]
+        set before $gaps
+        # A late gate takes the cell of GATE_SIZE_CELLS that brings it
+        # nearest, where one does
+        set resized ""
+        if {[tcl::mathfunc::max {*}[dict values $gaps]] > $::env(GATE_TOLERANCE)} {
+            set inst [gate_inst $gate]
+            set original [$inst getMaster]
+            set best_master $original
+            set best_gaps $gaps
+            foreach cell $::env(GATE_SIZE_CELLS) {
+                set master [[ord::get_db] findMaster $cell]
+                if {$master eq "NULL" || ![$inst swapMaster $master]} { error "even_gates: $gate cannot take $cell" }
+                estimate_parasitics -placement
+                set trial [gate_gaps $pins $free $corners]
+                if {[worst_gap $trial] < [worst_gap $best_gaps]} { set best_master $master; set best_gaps $trial }
+            }
+            $inst swapMaster $best_master
+            estimate_parasitics -placement
+            set gaps $best_gaps
+            if {$best_master ne $original} { set resized " as [$best_master getName]" }
+            # Still late, and with GATE_COLLAPSE set: the tree builder's root
+            # buffer below the gate comes out, and the gate, earlier then,
+            # takes delay buffers below
+            if {[info exists ::env(GATE_COLLAPSE)] && $::env(GATE_COLLAPSE)
+                && [tcl::mathfunc::max {*}[dict values $gaps]] > $::env(GATE_TOLERANCE)
+                && [collapse_root [[$inst findITerm GCLK] getNet]]} {
+                estimate_parasitics -placement
+                set gaps [gate_gaps $pins $free $corners]
+                append resized ", its tree's root buffer out"
+            }
+        }
+        set inserted {}
+        while {[worst_gap $gaps] > $::env(GATE_TOLERANCE) && [llength $inserted] < 4
+               && [tcl::mathfunc::min {*}[dict values $gaps]] < 0} {
+            set best ""
+            foreach cell $::env(GATE_DELAY_CELLS) {
+                add_gate_delay $gate $cell
+                estimate_parasitics -placement
+                set trial [gate_gaps $pins $free $corners]
+                remove_gate_delay $gate
+                if {$best eq "" || [worst_gap $trial] < [worst_gap $best_gaps]} { set best $cell; set best_gaps $trial }
+            }
+            if {[worst_gap $best_gaps] >= [worst_gap $gaps]} break
+            add_gate_delay $gate $best
+            lappend inserted $best
+            set gaps $best_gaps
+        }
+        if {[llength $inserted]} {
+            incr delayed
+            estimate_parasitics -placement
+        }
+        puts [format "gate %s%s: %d registers, %s from the free mean, delay %s, then %s" $gate $resized [llength $pins] \
+            [format_gaps $before] [expr {[llength $inserted] ? [join $inserted] : "none"}] [format_gaps $gaps]]
+    }
+    puts "even_gates: $delayed of [expr {[dict size $groups] - 1}] gates delayed"
+}
+
+# Routed layout
+#
+# Parasitics of the routed layout by the open tools' extraction
+# (flow/extract.tcl), for every corner
+proc clock_parasitics {} {
+    write_def $::env(OUT)/5_3_balance.def
+    set ::env(DEF) $::env(OUT)/5_3_balance.def
+    set ::env(SPEF) $::env(OUT)/5_3_balance.spef
+    exec openroad -exit flow/extract.tcl > $::env(OUT)/5_3_balance_extract.log 2>@1
+    read_clock_parasitics
+}
+proc read_clock_parasitics {} {
+    foreach corner $::corners { read_spef -corner $corner $::env(OUT)/5_3_balance.spef }
+}
+
+# Gates balanced on the routed layout, in ROUTED_GATE_ROUNDS rounds on the
+# open tools' extraction: each gate further off than ROUTED_GATE_TOLERANCE
+# takes the move that brings it nearest (see balance_gates), and its new
+# wires are routed and measured before the next round. Only the last round
+# leaves a gate's place in the tree as it is.
+proc balance_gates_routed {} {
+    global corners
+    set block [ord::get_db_block]
+    set rounds $::env(ROUTED_GATE_ROUNDS)
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set before {}
+        foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+        global_route -start_incremental
+        lassign [balance_gates $corners [expr {$round < $rounds}]] touched resized
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] && [lsearch -exact $resized $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked [$inst getName]
+            }
+        }
+        detailed_placement
+        foreach name $locked { [$block findInst $name] setPlacementStatus PLACED }
+        foreach name [lsort -unique $touched] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+        if {![llength $touched]} break
+        detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -droute_end_iter 64
+        clock_parasitics
+        report_gates $corners "as routed, round $round"
+    }
 }
