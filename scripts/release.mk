@@ -133,8 +133,9 @@ endef
 
 TILE_FIGURE = $$(sed -n 's/^figure $(1) //p' $(TARGETS_DIR)/area_atu_tile.log)
 
-# Cells and channels of each level, the tile's insertion delay and the
-# alignment of axil_clk at the top, one corner a session. The tile's own
+# Cells and channels of each level, the tile's insertion delay, the
+# alignment of axil_clk at the top, and the free and gated registers' arrivals
+# at both levels, one corner a session. The tile's own
 # constraints leave out the driving cells here, as its timing view does.
 targets:
 	@rm -rf $(TARGETS_DIR) && mkdir -p $(TARGETS_DIR)
@@ -154,7 +155,10 @@ targets:
 	    DB=$(TARGETS_TOP_DB) SPEF=$(TARGETS_TOP_SPEF_$(corner)) SDC=constraints/atu_top.func.sdc \
 	    LIB_FILES="$(TARGETS_LIBS_$(corner))" MACRO_LIBS=$(TARGETS_VIEW_$(corner)) CLOCK_GATE_CELL="$(CLOCK_GATE_CELL)" \
 	    LOCKUP_CELL=$(TARGETS_LOCKUP_CELL) TILE_INSERTION=$$(sed -n 's/^figure insertion_ps //p' $(TARGETS_DIR)/insertion_$(corner).log)))
-	@python3 scripts/check_lines.py --name targets --passes 19 \
-	    $(foreach session,area_atu_tile area_atu_top insertion_SS insertion_FF clocks_SS clocks_FF gates_SS gates_FF,$(TARGETS_DIR)/$(session).log)
+	$(foreach corner,SS FF,$(call targets_session,tile_gates_$(corner),TARGET=gates CORNER=$(corner) LEVEL=atu_tile \
+	    DB=$(TARGETS_TILE_DB) SPEF=$(TARGETS_TILE_SPEF_$(corner)) SDC=$(TARGETS_DIR)/atu_tile.view.sdc \
+	    LIB_FILES="$(TARGETS_LIBS_$(corner))" MACRO_LIBS= CLOCK_GATE_CELL="$(CLOCK_GATE_CELL)" LOCKUP_CELL=$(TARGETS_LOCKUP_CELL)))
+	@python3 scripts/check_lines.py --name targets --passes 23 \
+	    $(foreach session,area_atu_tile area_atu_top insertion_SS insertion_FF clocks_SS clocks_FF gates_SS gates_FF tile_gates_SS tile_gates_FF,$(TARGETS_DIR)/$(session).log)
 
 .DEFAULT_GOAL := $(release_default_goal)

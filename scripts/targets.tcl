@@ -365,7 +365,9 @@ if {[catch {
             }
             if {!$gates} { error "no register of clk sits behind a clock gate" }
 
-            # Tiles: the clock pin plus the tile's own mean insertion delay
+            # Tiles: the clock pin plus the tile's own mean insertion delay.
+            # The tile itself has neither tiles nor axil_clk.
+            if {$level eq "atu_top"} {
             if {![string is double -strict $::env(TILE_INSERTION)]} { error "no insertion delay of the tile" }
             set tiles {}
             foreach inst [$block getInsts] {
@@ -377,6 +379,9 @@ if {[catch {
             if {![llength $tiles]} { error "no tile instance" }
             puts [format "class tiles: %d clock pins with %.1f ps inside, mean %.1f ps, %.1f to %.1f ps" \
                 [llength $tiles] $::env(TILE_INSERTION) {*}[lrange [spread $tiles] 1 end]]
+            } elseif {$level ne "atu_tile"} {
+                error "no clock classes for level $level"
+            }
 
             # Lockup latches, at their clock pins, by clock
             set latches {}
@@ -391,8 +396,10 @@ if {[catch {
             dict for {clock times} $latches {
                 puts [format "class lockup %s: %d latches, mean %.1f ps, %.1f to %.1f ps" $clock {*}[spread $times]]
             }
-            set axil [lmap {name pair} [register_latencies axil_clk] { mean $pair }]
-            puts [format "class axil_clk: %d registers, mean %.1f ps, %.1f to %.1f ps" {*}[spread $axil]]
+            if {$level eq "atu_top"} {
+                set axil [lmap {name pair} [register_latencies axil_clk] { mean $pair }]
+                puts [format "class axil_clk: %d registers, mean %.1f ps, %.1f to %.1f ps" {*}[spread $axil]]
+            }
 
             # Bound on the gated leaves against the free mean
             lassign $worst_mean off_mean mean_gate
