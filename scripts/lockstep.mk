@@ -14,6 +14,8 @@ LOCKSTEP_THREADS ?= 3
 LOCKSTEP_OVERLAY ?=
 LOCKSTEP_FAULT ?=
 LOCKSTEP_FAULTS ?= ctx_bit pin_hold readout_gate readout_reset table_gate
+# Faults that only a random start state shows run from one
+LOCKSTEP_FAULTS_RANDOM_START ?= readout_reset
 
 lockstep_options = --frozen $(LOCKSTEP_FROZEN) --threads $(LOCKSTEP_THREADS) --cycles $(LOCKSTEP_CYCLES) \
     $(if $(LOCKSTEP_OVERLAY),--overlay $(LOCKSTEP_OVERLAY))
@@ -42,9 +44,13 @@ lockstep-bench:
 lockstep-fault:
 	mkdir -p $(LOCKSTEP_DIR)
 	@for fault in $(LOCKSTEP_FAULTS); do \
-	    python3 tests/lockstep/lockstep.py --out $(LOCKSTEP_DIR)/fault_$$fault $(lockstep_options) --seeds 1 \
+	    case " $(LOCKSTEP_FAULTS_RANDOM_START) " in \
+	        *" $$fault "*) start='--seeds "" --random-start 4'; run=random_start_4;; \
+	        *) start='--seeds 1'; run=seed_1;; \
+	    esac; \
+	    eval python3 tests/lockstep/lockstep.py --out $(LOCKSTEP_DIR)/fault_$$fault $(lockstep_options) $$start \
 	        --fault $$fault > $(LOCKSTEP_DIR)/fault_$$fault.log 2>&1; \
-	    log=$(LOCKSTEP_DIR)/fault_$$fault/seed_1.log; \
+	    log=$(LOCKSTEP_DIR)/fault_$$fault/$$run.log; \
 	    if grep -q '^LOCKSTEP \(INTERNAL \)\?MISMATCH\|Assertion failed' $$log && grep -q '^FAIL ' $$log; then \
 	        echo "PASS lockstep-fault $$fault: seen as $$( { grep -m1 -A1 '^LOCKSTEP MISMATCH' $$log; \
 	            grep -m1 '^LOCKSTEP INTERNAL MISMATCH' $$log; grep -m1 'Assertion failed' $$log; } | tr -s ' \n' ' ')"; \
