@@ -94,6 +94,30 @@ proc clock_gate {inst} {
     return none
 }
 
+# With SCAN_BRANCH_UNITS a chain's flops are walked unit by unit, a unit
+# being the flops behind one clock gate or the free flops of one half of the
+# core (the tile's register taps take a quarter each), units west to east,
+# so that a shift path between two flops shares the branch of the clock tree
+# below their gate or tap; only the hops between units part near the root.
+proc branch_walk {flops axis} {
+    set block_box [$::block getCoreArea]
+    set middle [expr {([$block_box xMin] + [$block_box xMax]) / 2}]
+    set units {}
+    foreach flop $flops {
+        set gate [clock_gate $flop]
+        if {$gate eq "none"} { set gate [expr {[lindex [centre $flop] 0] < $middle ? "free west" : "free east"}] }
+        dict lappend units $gate $flop
+    }
+    set keyed [lmap {unit members} $units {
+        list [expr {[tcl::mathop::+ {*}[lmap flop $members { lindex [centre $flop] 0 }]] / [llength $members]}] $unit
+    }]
+    set order {}
+    foreach item [lsort -integer -index 0 $keyed] {
+        lappend order {*}[walk [dict get $units [lindex $item 1]] $axis]
+    }
+    return $order
+}
+
 # With SCAN_GATE_GROUPS the flops behind each clock gate form one unit that
 # goes whole to one chain, so that a shift path between two of them shares
 # the gate's subtree. Each unit is walked out and back from its south end and
@@ -166,7 +190,12 @@ foreach clock $::env(SCAN_CLOCK_ORDER) {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $count / $chains}]
         set last [expr {($chain + 1) * $count / $chains - 1}]
-        dict set groups $clock $chain [walk [lrange $sorted $first $last] $axis]
+        set members [lrange $sorted $first $last]
+        if {[info exists ::env(SCAN_BRANCH_UNITS)] && $::env(SCAN_BRANCH_UNITS)} {
+            dict set groups $clock $chain [branch_walk $members $axis]
+        } else {
+            dict set groups $clock $chain [walk $members $axis]
+        }
     }
 }
 

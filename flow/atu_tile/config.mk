@@ -24,6 +24,7 @@ export PDN_PORT_STRAP_SPACING = 0.78
 export SCAN_CHAINS = 8
 export SCAN_EXCLUDE =
 export SCAN_PARTITION = rows
+export SCAN_BRANCH_UNITS = 1
 export SCAN_CLOCK_ORDER = clk
 export LOCKUP_CELL = DLLx1_ASAP7_75t_L
 
@@ -67,8 +68,8 @@ export HOLD_MARGIN_ESTIMATED = 6
 
 # The routed layout gets a round of repair on extracted parasitics. Before
 # it, in rounds, each clock gate whose registers lie further than the
-# tolerance (ps) from the free registers' mean at either corner takes a size,
-# a delay buffer or another tap on the tree (flow/atu_tile/route_eco.tcl);
+# tolerance (ps) from the free registers' mean at either corner takes a
+# delay buffer more or fewer (flow/atu_tile/route_eco.tcl);
 # the tolerance keeps 4 ps inside the bound of 10 ps that the release
 # checks.
 export ROUTE_ECO = 1
@@ -76,7 +77,9 @@ export ROUTED_GATE_TOLERANCE = 6
 export ROUTED_GATE_ROUNDS = 3
 export ROUTED_GATE_TAP_REACH = 0
 export ROUTED_GATE_TAP_WIRE = 3
-export ROUTED_GATE_CELLS = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+# No sizes on the routed layout: a gate's larger cell loads its gate tap, and
+# in a trial every other gate on that tap came 17 ps later in the next round.
+export ROUTED_GATE_CELLS =
 export ROUTED_GATE_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # Routing
@@ -95,7 +98,7 @@ export EQUIV_CLOCKS = clk
 FLOORPLAN_SETTINGS := TILE_WIDTH CORE_MARGIN PIN_LAYERS TAP_DISTANCE \
     PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_M6_WIDTH PDN_M6_PITCH PDN_M6_OFFSET \
     PDN_PORT_STRAP_OFFSET PDN_PORT_STRAP_SPACING SCAN_CHAINS SCAN_EXCLUDE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-GLOBAL_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_PARTITION SCAN_CLOCK_ORDER LOCKUP_CELL CLOCK_GATE_CELL
+GLOBAL_SETTINGS := PLACE_DENSITY SCAN_CHAINS SCAN_PARTITION SCAN_BRANCH_UNITS SCAN_CLOCK_ORDER LOCKUP_CELL CLOCK_GATE_CELL
 PLACE_SETTINGS := SETUP_MARGIN
 CTS_SETTINGS := TRUNK_BUFFER GATE_CELL GATE_TAP_SIZE GATE_TAP_REACH TAP_TARGET GATE_TOLERANCE GATE_COLLAPSE GATE_SIZE_CELLS GATE_DELAY_CELLS TAP_TOLERANCE TAP_DELAY_CELLS CLOCK_GATE_CELL CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW CTS_COLLAPSE_ROOTS \
     CTS_WIRE_LAYER CTS_PADDING CTS_LARGE_BUFFERS CTS_LARGE_SPACING MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN
