@@ -4,6 +4,14 @@
 source flow/load.tcl
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Where a level sets SHIFT_HOLD_MARGIN, shift mode keeps that hold margin
+# instead of the functional one. At the top, shift mode read the key and
+# value capture registers at 1.8 ps of hold, and repair to the functional
+# 16 ps put 4,894 hold buffers on those inputs and the sequencer's, which
+# then missed functional setup at SS by up to 72 ps.
+if {[info exists ::env(SHIFT_HOLD_MARGIN)] && $::env(SHIFT_HOLD_MARGIN) ne ""} {
+    set ::env(HOLD_MARGIN) $::env(SHIFT_HOLD_MARGIN)
+}
 routed_hold_repair
 check_placement
 

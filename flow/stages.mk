@@ -135,7 +135,7 @@ ROUTED_FUNC := $(OUT)/$(if $(ROUTE_ECO),5_3_eco,5_2_route).odb
 # Shift mode: timed and repaired for hold with its own constraints
 SHIFT_SDC := constraints/$(LEVEL).shift.sdc
 $(OUT)/5_4_shift.sig: $(ROUTED_FUNC) $(LATE_LOAD) $(SHIFT_SDC) flow/route_shift.tcl FORCE
-	$(call signature,$(filter-out FORCE,$^),$(CTS_SETTINGS) $(ROUTE_SETTINGS))
+	$(call signature,$(filter-out FORCE,$^),$(CTS_SETTINGS) $(ROUTE_SETTINGS) $(SHIFT_SETTINGS))
 
 $(OUT)/5_4_shift.odb: $(OUT)/5_4_shift.sig
 	$(call layout,flow/route_shift.tcl,$(OUT)/5_4_shift.log,STAGE_INPUT=$(ROUTED_FUNC) $(LATE) CLOCK_TREE_BUILT=1 SDC=$(SHIFT_SDC))

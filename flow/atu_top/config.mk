@@ -98,6 +98,9 @@ export HOLD_MARGIN = 16
 # After the routed repair, a hold cell comes out where the hold slack
 # through it, less its own delay at FF, stays 4 ps above HOLD_MARGIN
 export HOLD_RECOVERY_GUARD = 4
+# Shift mode's own hold margin (flow/route_shift.tcl): hold is repaired
+# there only where it is missed
+export SHIFT_HOLD_MARGIN = 0
 export HOLD_MARGIN_ESTIMATED = -1
 export GRT_READ_CONSTRAINTS = 1
 # About 2,300 stream inputs need 50 to 70 ps each at the fast corner, mostly
@@ -158,3 +161,4 @@ LATE_MACRO_LIBS := build/atu_tile/final/atu_tile.lib
 LATE_MACRO_FAST_LIBS := build/atu_tile/final/atu_tile_fast.lib
 export TILE_INSERTION_FILES = slow build/atu_tile/final/atu_tile_slow.insertion fast build/atu_tile/final/atu_tile_fast.insertion
 STREAM_GDS = build/atu_tile/6_final.gds $(CELL_GDS)
+SHIFT_SETTINGS := SHIFT_HOLD_MARGIN
