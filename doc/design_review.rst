@@ -21,7 +21,12 @@ clock trunk (release 1.4), made on the Clocks section of the floorplan and
 clocking document before the trunk was built into the flow, and rows 33 to
 36 from a second review of the changes that trials then brought (gate taps,
 gates moved to their registers, the routed trim). The runs that cover them
-are those of the release-1.4 release run.
+are those of the release-1.4 release run. Rows 37 to 47 come from the
+review of the tile's clock gates and clock tree (release 1.5), made on the
+specification's sections Tile boundary and Tile clock gates, the floorplan
+and clocking document's section Tile clock tree and routing, the RTL and the
+flow scripts, after the first trials of the trunk; the runs that cover them
+are those of the release-1.5 release run unless the row names another.
 
 The last column names the run that covers each row and the commit it ran on.
 A bench run is one of the runs listed in the Granite-ATU verification plan,
@@ -446,3 +451,110 @@ eleven runs passed at both levels.
      - The wording is corrected. Sign-off times the enables at SS with
        their real wires.
      - Release run: the top's sign-off (setup at SS)
+   * - 37
+     - A gate tap drives its quarter's gates directly and no tool buffers
+       that net: with the 32 softmax gates at their registers, the slew at
+       their clock pins comes to 86 ps at SS and 63 ps at TT by hand (no
+       wire resistance), over sign-off's 60 ps at TT.
+     - high
+     - Confirmed on the flow's estimates (101 ps at SS). Each gate now moves
+       to within 12 um of its gate tap (GATE_TAP_REACH), which shortens the
+       tap's net; the worst gate clock pin came to 53 ps at SS on
+       estimates.
+     - Release run: the tile's sign-off (clocks, electrical)
+   * - 38
+     - Gates are evened only through their tap's mean: a gate of 22 flops
+       (one level of buffers below it) and one of 128 (three) on one tap lie
+       about 30 ps apart, and nothing balances gates again on the routed
+       tile.
+     - high
+     - Each gate is evened at the tree stage (a late gate takes a larger
+       cell and then loses the tree builder's root buffer, an early one
+       delay buffers), and again on the routed layout in rounds on the open
+       tools' extraction (``flow/atu_tile/route_eco.tcl``). ``make signoff``
+       checks the tile's gates at SS and FF.
+     - Release run: ``make targets`` (tile gates at SS and FF)
+   * - 39
+     - The free registers hang from four trees evened by their means alone,
+       against the 25 ps bound; release 1.4's single tree had 28 ps of skew.
+     - medium
+     - No change to the structure; ``make signoff`` now checks the tile's
+       free registers at both corners. Release 1.4's free registers alone
+       spread 13.8 ps at SS.
+     - Release run: ``make targets`` (tile free registers)
+   * - 40
+     - The readout register and the table inputs are port registers, now
+       gated, and the table gate's enable comes from pins; the documents
+       said port registers are not gated and enables come from flops.
+     - medium
+     - The documents now say which port registers are gated; the rule that
+       port registers are not gated stays the top's. Sign-off's check that
+       the port registers lie within 30 ps of the mean passed on a trial
+       layout with these gates (clocks 10 of 10), and the table gate's
+       enable path is timed at SS.
+     - Release run: the tile's sign-off (clocks, slack); flat timing
+   * - 41
+     - The tile's chains are stitched by rows across gates: about half the
+       shift hops cross between trees that now share only the root, which
+       needs shift hold cells in a tile at 73% of its rows.
+     - low
+     - None in the structure; shift hold is repaired like any other.
+     - Release run: scan shift, the tile's shift-mode sign-off, the tile's
+       hold cell count
+   * - 42
+     - The free taps wait for the gated registers, so the tile's insertion
+       may rise by about 40 ps at SS, and the top's tile alignment then
+       changes.
+     - medium
+     - The gate taps are evened to their own mean and take no delay; the
+       tile's insertion came out lower than release 1.4's. The top's tile
+       alignment runs as before.
+     - Release run: ``make targets`` (tile insertion, alignment), flat
+       timing
+   * - 43
+     - IR drop: sixteen accumulator gates each start a tree with a BUFx12f
+       where hot spot T1 sat, leaves of 40 flops switch about three times
+       the current of the old leaves, and the BUFx16f trunk drivers and tap
+       delay buffers are not spread; the document said the large buffers
+       move a strap pitch apart, where the script moves them 2.7 um.
+     - medium
+     - The trunk drivers and delay buffers take the clock buffers' padding;
+       the text now says 2.7 um. The IR hot-spot search and the IR of each
+       tile instance run on the new tile.
+     - Release run: IR of each tile instance; the hot-spot search
+       (``scripts/ir_map.py``) on the tile's sign-off IR run
+   * - 44
+     - The tap evening neither fails nor reports a tap that it leaves
+       outside its tolerance, and it runs before the moved gates and trunk
+       drivers are legalized.
+     - low
+     - It prints each tap's mean before and after against the target, and
+       the release checks judge the outcome on sign-off's parasitics; it is
+       not made to fail, since the routed stage trims the gates again.
+     - Release run: ``make targets``
+   * - 45
+     - The specification said every gate has an assertion, and that no gate
+       changes a pin's behaviour; after scan shift without a reset the
+       readout register holds a shifted word that the ungated register would
+       have cleared.
+     - low
+     - The wording is corrected: the readout and table-input gates have
+       assertions, and both resets are applied after scan shift, as the
+       integration notes require.
+     - Release run: bench runs with the gate assertions
+   * - 46
+     - A mutant that drops reset from the readout enable shows only from an
+       unknown or nonzero start state.
+     - low
+     - A known fault ``readout_reset`` joins the lockstep faults.
+     - ``make lockstep-fault``: 5 of 5 faults seen, readout_reset from a
+       random start state
+   * - 47
+     - The RTL changes after the freeze with no entry in the freeze record;
+       the tile's flop count named no run; the root's input slew is 62 ps at
+       SS behind the constraints' BUFx2 driving cell.
+     - low
+     - The run record RTL freeze lists the change; the count comes from the
+       release run's layout. The driving cell models the spine's buffer; the
+       top drives the pin from a BUFx6f.
+     - Release run: the tile's sign-off (clocks)

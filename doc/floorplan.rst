@@ -445,16 +445,122 @@ tile's last scan flop one insertion delay after the pin. Flat timing across both
 Tile clock tree and routing
 ---------------------------
 
-The tile has one clock tree from its ``clk`` pin, with 7,331 flops and 61
-clock gates as sinks. The flops sit densest in the key lanes, so a stock tree
-there would stack its leaf buffers in a few rows and draw their current from
-a short stretch of rail. The tree is built with leaf clusters of at most 16
-flops within 20 um, so that each leaf buffer stands among its own flops
-across the lane array. Every clock buffer then gets two free sites on either
-side before it is legalized. Clock wires are estimated on M5 and routed on M4
-to M6. The skew that the tree builder may spend on data paths is bounded at
-20 ps, because sign-off wants the port registers within 30 ps of the mean
-arrival.
+The tile's ``clk`` reaches 7,340 registers, 5,039 of them behind the 73
+clock gates of the specification's section Tile clock gates. A gated register sits
+a gate and the gate's own tree below the point where the gate is fed, where
+a free register sits a tree below its tap, so the gates are fed from the
+trunk, not from the leaves of a shared tree. The structure follows the data
+flow: the key lanes and the table fill the north half, the value
+accumulators and the readout the south half, and the softmax's 32 gated
+entries crowd the north-east quarter.
+
+``flow/atu_tile/clock_trunk.tcl`` builds the trunk by query before the tree
+builder runs:
+
+* A root driver (BUFx16f) at the centre of the core, fed from the ``clk`` pin
+  on the middle of the west edge over about 34 um of wire.
+* In each quarter of the core a register tap (BUFx16f) at the median of the
+  quarter's free registers, and a gate tap (BUFx16f) at the median of its
+  clock gates, both on the root's net. Gates in groups of more than
+  GATE_TAP_SIZE would get a tap for each group; at 64 every quarter has one.
+* Each clock gate takes the kit's ICGx2 in LVT in place of the RTL's ICGx1 in
+  RVT, and moves to the median of its registers, then towards its gate tap
+  until it is within GATE_TAP_REACH (12 um) of it. The gate tap's own net
+  stays short, and the gate's tree takes the rest of the way.
+
+The tree builder then builds each gate's tree, and the four register taps'
+trees, with leaves of at most 40 flops within 30 um and a slew aim of 50 ps
+at the slow corner (sign-off's limit is 60 ps at the typical corner), within
+a skew bound of 20 ps. It gives a gate of 22 flops one level of buffers, one
+of 80 to 144 flops two, and some of the accumulators' gates of 128 flops
+three; a free tap's tree has three.
+
+The taps and gates are then evened on placement estimates, at both corners:
+
+#. The register taps take delay buffers (TAP_DELAY_CELLS) until their
+   registers' mean arrival lies within 5 ps of the mean of the four gate
+   taps' (TAP_TARGET = gates). The gate taps take none.
+#. Each gate is then set against the free registers' mean: a gate later by
+   more than GATE_TOLERANCE (6 ps) takes the larger cell of GATE_SIZE_CELLS
+   that brings it nearest, and, if it is still late, loses the tree
+   builder's root buffer below it (GATE_COLLAPSE); an early gate takes delay
+   buffers of GATE_DELAY_CELLS ahead of its clock pin.
+
+Two of the tile's gated groups are port registers: the readout register
+``rd_data`` and the table inputs. Sign-off holds every port register within
+30 ps of the mean arrival, which the gates' balance keeps them within, and
+the table inputs' gate takes its enable from the write flags at the pins,
+with the period less its lead over its registers to arrive (setup at the
+gate is timed like any other path).
+
+On the routed layout, before the repair on extracted parasitics, each gate
+further than 6 ps from the free mean takes a delay buffer more or fewer, in
+up to three rounds on the open tools' extraction
+(``flow/atu_tile/route_eco.tcl``). It takes no other size there: a larger
+gate loads its gate tap, and in a trial every other gate on that tap came
+17 ps later in the next round. Nor does it move to another tap: a gate moved
+onto the root's net in a trial loaded the root and made every other branch
+later.
+
+The tile's eight scan chains are cut across rows as before, but each chain
+walks its flops unit by unit, a unit being the flops behind one gate or the
+free flops of one half of the core, so that a shift path shares the branch
+below its gate or tap, and only the 157 hops between units (3,715 when the
+chains ran straight along the rows) part near the root. The hold cells
+toward scan inputs fell from 1,003 to 83 in the trial that showed it.
+
+Insertion delay as estimated at the clock tree stage, by stage, in ps, with
+the view's constraints (no driving cell at the pin), from the layout of the
+release run's tile (run record Tile clock tree and gates gives the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Free register, SS / FF
+     - Gated register (accumulators), SS / FF
+   * - Pin to the root's input
+     - 5.2 / 5.7
+     - 5.2 / 5.7
+   * - Root driver
+     - 30.1 / 16.9
+     - 30.1 / 16.9
+   * - Wire to the tap
+     - 8.6 / 8.3
+     - 8.8 / 8.7
+   * - Delay buffer ahead of the tap
+     - 38.0 / 21.6
+     - none
+   * - Tap
+     - 21.1 / 12.3
+     - 37.7 / 20.9
+   * - Wire to the gate, gate
+     - none
+     - 2.8 + 29.4 / 3.3 + 15.2
+   * - Tree builder's levels
+     - 23.7 + 28.6 / 13.6 + 17.4
+     - 36.9 / 22.9
+   * - Leaf buffer and its net
+     - 31.7 / 17.9
+     - 29.6 / 16.3
+   * - Register
+     - 187.1 / 116.2
+     - 181.5 / 110.0
+
+The aim of the release was a mean insertion of at most 150 ps at SS. The
+estimate above is about 185 ps, and the routed tile measures less (run
+record Tile clock tree and gates). What holds it there is the gated
+registers: a gate tap that drives 20 to 40 gates takes 38 ps, the gate 29,
+and the tree builder puts its own root buffer below every gate and tap, so
+that a gated register sits five cells below the pin, and the free registers
+wait for them behind a delay buffer.
+
+Clock wires are estimated on M5 and routed on M4 to M6. The large buffers
+(BUFx8 and BUFx12f) of the local trees are moved apart by 2.7 um where two
+would stand closer in x and y, and every clock buffer and trunk driver keeps
+two free sites on either side, so that the leaf buffers, larger than release
+1.4's, do not draw their current from one short stretch of rail in the lane
+rows.
 
 After the tree the constraints are read again with the tree marked as
 built, so that the port budgets count from the propagated mean arrival. Setup

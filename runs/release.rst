@@ -9,6 +9,116 @@ locked limits, with an empty build folder, an empty HOME and
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record``, so that sign-off wrote its
 figures into the clone's ``runs/signoff.csv``.
 
+Release history
+---------------
+
+Release 1.4 is signed off, and every line of its release run passed. The
+release run (``make signoff`` from a clean checkout of commit ffaca75,
+section Release 1.4 below) gave SIGNOFF PASS at both levels, the tile
+(``atu_tile``) on its own and the top (``atu_top``) with its eight tiles as
+hardened blocks, and all 32 of its lines passed. Release 1.4 replaces the
+top's ``clk`` tree, which the tree builder had built with stock settings, by
+a trunk of fixed drivers that halves the column of tiles, with a tap for the
+registers and one for the clock gates beside each tile, the gates moved to
+their registers, and the taps evened out on the routed layout (floorplan
+and clocking document, Clocks; run record The top's clock trunk). The free
+registers now lie within 20.3 ps of one another at SS and 18.8 ps at FF (61.0
+and 47.4 at release 1.3), the port registers within 10.9 ps of their mean
+(34.9), and the routed balancing moved 4 of the 53 gates. The mean insertion
+at SS stayed at 545.5 ps (541.7), against the aim of 420 ps and the written
+estimate of 440 to 460 ps. Hold cells fell to 8,408 (10,945; aim 8,000) and
+repair buffers to 25,363 (28,605), the top's SLVT share to 5.02% (15.39%).
+Setup between edge-triggered registers at SS is 24.7 ps (18.2), hold at FF
+6.8 ps (6.0), and the unit draws 168.0 mW at power-virus activity against
+the specification's goal of at most 172.0 mW (167.9 at release 1.3). The
+tile is the layout of releases 1.0 to 1.3.
+
+Release 1.3 ordered the top's setup repair at placement so that sizes come
+before buffers and balanced the top's clock gates on the routed layout.
+Release 1.2 reordered the scan chains by clock gate, mended hold before
+routing only where it missed, timed and repaired shift mode in the flow and
+cleared the IR hot spots. Release 1.1 gated the clocks of the top's units
+that hold still while keys and values stream (184.1 to 167.0 mW, run record
+Power by unit and class). Releases 1.0.1 and 1.1.1 changed the hand-off
+only: its timing views and SPEF come from the parasitics that sign-off
+extracted, each input of a cell is timed alone as sign-off does, and
+``make handoff-check`` reads back both levels (run record Hand-off views).
+The commits after ffaca75 change records, documents, pictures and the
+pending list only.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run that stands for it
+   * - 1.0
+     - 470e1a8
+     - ``make signoff`` from a clean checkout of b119337 (this record)
+   * - 1.0.1
+     - ccbe270
+     - The 1.0 release run for sign-off; ``make handoff`` and ``make
+       handoff-check`` from a clean checkout of ccbe270 (Hand-off views)
+   * - 1.1
+     - b8a69c7
+     - ``make signoff``, then ``make handoff`` and ``make handoff-check``,
+       from a clean checkout of b8a69c7 (this record, Hand-off views)
+   * - 1.1.1
+     - dedce4b
+     - The 1.1 release run for sign-off; ``make handoff`` and ``make
+       handoff-check`` from a clean checkout of dedce4b, which passed
+       (Hand-off views)
+   * - 1.2
+     - 618fecb
+     - ``make signoff``, then ``make handoff`` and ``make handoff-check``,
+       from a clean checkout of 618fecb (this record, Hand-off views)
+   * - 1.3
+     - 9786a8c
+     - ``make signoff``, then ``make handoff`` and ``make handoff-check``,
+       from a clean checkout of 9786a8c (this record, Hand-off views)
+   * - 1.4
+     - ffaca75
+     - ``make signoff``, then ``make handoff`` and ``make handoff-check``,
+       from a clean checkout of ffaca75 (this record, Hand-off views)
+
+The RTL was frozen at commit fd34bdd, and the outlines with it: the tile is
+68.58 by 137.16 um and the top die 102.92 by 1,168.74 um (run record RTL
+freeze). A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit. The one since is the clock gates of
+release 1.1 (commit 444326a and the two after it), for sign-off's power
+report, after the review of rows 18 to 26 of the design review; the lockstep
+run and the bench show the function unchanged at the ports.
+
+Releases 1.1 to 1.4 closed these items:
+
+* Release 1.1: the clock gates with their review, assertions and the
+  lockstep run against the release-1.0 RTL (``make lockstep``). The bench
+  is held fixed during the power work of release 1.1, so a bench test that
+  kills the two surviving mutants (``total_known`` stuck at 0 in the
+  softmax, and the lost reset of ``u_io.tbl_head_we_q`` in the tile) waits
+  for a later release.
+* Release 1.2: the clock arrivals by class and the bound on the gated
+  registers checked in the release run (``make targets``), the scan chains
+  ordered by clock gate (101 hops between gates, 4,030 at release 1.1), the
+  flow's shift-mode timing and repair with its check that every register
+  sees a clock edge, and the IR hot spots of both levels (run records Clock
+  gates, hold cells and the top's clock tree, and IR hot spots).
+* Release 1.3: the setup repair at placement sized before it buffers, the
+  clock gates balanced on the routed layout to their bound, and the
+  repair-buffer and hold-cell aims of release 1.2 met (run records Top
+  repair buffers, and Clock gates, hold cells and the top's clock tree).
+* Release 1.4: the top's clock trunk with its review (rows 27 to 36 of the
+  design review), the free registers within 25 ps checked in the release
+  run, the port skew and the repair buffers below release 1.3's, and no IR
+  hot spot under the trunk's drivers (run records The top's clock trunk,
+  Top repair buffers, IR hot spots).
+
+CI (``make ci``) at release 1.4 took 36 minutes from a clean checkout of
+commit f8443a2 with an empty HOME on 6 threads beside a release run (14
+passed, and its final DEF files of both levels equal that run's), and 35
+minutes from a clean checkout of b2e9123 on 6 threads beside the release's
+power run (14 passed, its top's final DEF equal to the release run's).
+
 Release 1.4, commit ffaca75
 ---------------------------
 

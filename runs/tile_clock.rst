@@ -1,0 +1,217 @@
+Tile clock tree and gates
+=========================
+
+Release 1.5 gates the tile's idle port registers and replaces its stock
+clock tree with a trunk of fixed drivers and taps (floorplan and clocking
+document, section Tile clock tree and routing; specification, section Tile
+clock gates). This record gives the measurement that came first, the
+estimate, the trials and the release figures.
+
+Release 1.4's tree, measured
+----------------------------
+
+The routed tile of the release-1.4 release run (commit ffaca75) was walked
+from the ``clk`` pin through every buffer and gate to its 7,331 registers,
+with arrivals read at each pin on sign-off's own parasitics
+(``build/signoff/atu_tile/parasitics``, one set of RC rules for SS and FF)
+and the tile's functional constraints, midway between early and late
+arrival, as sign-off takes them. The mean, minimum and maximum agree with
+sign-off's own list of register arrivals to 0.02 ps. The constraints' BUFx2
+driving cell on ``clk`` adds 31.7 ps at SS and 12.7 ps at FF to every
+register; the tile's timing view leaves it out, which gives the 191.8 ps at
+SS of the pending row ``clock_insertion``.
+
+.. list-table:: Arrivals, ps (with the driving cell)
+   :header-rows: 1
+
+   * - Registers
+     - SS mean
+     - SS spread
+     - FF mean
+     - FF spread
+   * - All 7,331
+     - 223.5
+     - 28.0
+     - 125.0
+     - 16.3
+   * - Free, 2,733
+     - 219.1
+     - 13.8
+     - 124.6
+     - 8.8
+   * - Gated, 4,598
+     - 226.0 (mean +6.9, latest +19.1 from the free mean)
+     - 28.0
+     - 125.3 (+0.7, +7.3)
+     - 16.3
+
+The "about 44 ps" between registers that the release-1.4 notes gave is the
+span between the timing view's least and greatest clock paths (171.1 to
+214.9 ps at SS), which are the earliest register's early arrival over 0.95
+and the latest register's late arrival over 1.05: two registers and two
+analyses. On sign-off's parasitics the registers span 28.0 ps at SS, and the
+free registers 13.8 ps.
+
+The tree was seven levels deep: a BUFx12f root 33.5 um from the pin, four
+level-2 buffers, and 780 buffers in all (340 BUFx4, 297 BUFx6f, 39 BUFx8, 104
+BUFx12f, all LVT) for 61 ICGx1 gates in RVT. Every free register sat six
+cells below the pin, gated registers six or seven. By stage at SS: pin to
+root 23.1 ps (the driving cell's), root 32.2, the split levels 105.7 on
+average (ICG cells 23.1 of the gated registers' share), the leaf buffer
+31.1, the leaf net 0.6. Leaf nets add almost nothing: every picosecond of
+spread is set at or above the leaf buffers. The free registers' 13.8 ps are
+mostly a north-south step (the southern branches 3.8 to 7.0 ps later), and
+the gated registers set both ends: the RVT ICGx1 took 31.6 to 43.6 ps at SS,
+and slowed 2.07 times from FF to SS against 1.8 times for the LVT buffers,
+so a gate balanced at FF was late at SS (the softmax's +10.0 ps at SS,
++2.2 ps at FF). Clock wire: 14.33 mm, 1,996 um on M2, 3,669 on M3, 3,235 on
+M4, 3,587 on M5 and 1,842 on M6; 626 leaf nets of 11.7 flops and 13.5 um on
+average.
+
+Power, split before building
+----------------------------
+
+From sign-off's power table of the release-1.4 tile at virus activity (TT),
+per tile, and a session of our own that recomputed the flops' power with
+every pin but ``CLK`` held still, which reproduced sign-off's flop power to
+the last digit first:
+
+.. list-table:: Clock power of one tile at virus activity (mW)
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - Flops' clock pins (internal)
+     - 4.618 (free flops 3.798, gated 0.820)
+   * - Clock nets' switching
+     - 1.657 (wire 0.478, flop ``CLK`` pins 0.941, buffer and gate inputs
+       0.238)
+   * - Tree buffers, internal and leakage
+     - 1.032
+   * - Clock gates
+     - 0.032
+   * - Total
+     - 7.338 of the tile's 17.772
+
+A smaller tree can save at most its wire and buffers, 1.51 mW a tile. An
+idle free flop costs 1.452 uW at virus activity, almost all of it its clock
+pin. Of the register groups, two are idle as a whole outside known cycles
+and so can take a gate: the readout register ``rd_data`` (256 flops,
+372 uW a tile at both activities) and the table inputs (185 flops, 268 uW).
+Others idle at virus activity are idle bit by bit, by their data, and no
+enable helps: the high bits of the running sum and of the softmax's counters,
+exponent bits of the lanes' key scales, the top bits of ``weight_pos``. The
+accumulators' ``group_acc`` (483 idle flops, 294 uW) already sit behind
+gates that are open in 26.5% of cycles at virus activity; the idle bits are
+their sign extensions and three accumulators that stay zero.
+
+The estimate written from this, for the unit at virus activity: the two
+gates save about 0.64 mW a tile less the gates' own power, the smaller tree
+about 0.4 to 0.6 mW a tile, so about 8 to 10 mW for the unit, from 168.0 to
+158 to 160 mW.
+
+Trials
+------
+
+Each trial ran the tile's flow from the clock tree on (about two minutes at
+the tree, three to five to the final views). Insertion is the tile's timing
+view at SS, on the flow's own extraction of the routed tile (release 1.4:
+191.8 ps); gates and free registers are the release check's figures on the
+same extraction. Estimates are at the tree stage, with the constraints'
+driving cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Insertion SS (ps)
+     - Finding
+   * - The new RTL on release 1.4's tree
+     - 200.2
+     - the first two gates alone; the base for the trials
+   * - A root at the centre, two half drivers, eight register taps, a gate
+       tap for each half
+     - 224.7
+     - the gated registers came 278 ps late on estimates; every register
+       tap took two or three delay buffers to wait for them
+   * - A register tap and a gate tap in each quarter
+     - 213.5
+     - the accumulators' gates, 256 flops each, had three levels of the
+       tree builder's buffers below an ICGx1 of 38 ps
+   * - ICGx2 in LVT, leaves of 40 flops within 30 um, taps at their sinks'
+       median, slew aim 50 ps
+     - 187.9
+     - 381 buffers where there were 780; the builder had aimed its leaves at
+       33 ps and 20 flops without the slew aim
+   * - Leaves of 64 flops
+     - tree stage only
+     - no fewer levels below a gate of 256 flops
+   * - Accumulators gated in fours, readout and table inputs in halves
+     - 175.1
+     - a gate of 128 flops took two levels; the gated registers still 20 to
+       30 ps behind the free ones on estimates
+   * - Gates in groups of 8 or 16 a tap
+     - 191.8, 181.0
+     - the root, driving 18 or 12 taps, slowed every branch
+   * - A second root for the gate taps
+     - tree stage only
+     - no gain: the gate tap's own net (38 to 50 ps) held the gates
+   * - The builder's root buffers taken out behind every tap and gate
+     - 197.9
+     - the free registers came earlier, the ICGx2 driving a tree's level
+       directly later
+   * - Gates at the median of their registers
+     - (as 175.1)
+     - 101 ps of slew at a gate's clock pin at SS on estimates, from one gate
+       tap's net over 20 to 40 gates (design review row 37); gates moved
+       within 12 um of their tap: 53 ps
+   * - Each gate evened at the tree stage and on the routed layout
+     - 176.3
+     - free registers 11.1 ps apart at SS; all gates within 10 ps but one
+       group of accumulators at +16.2 ps, late on a gate tap that waited
+       with a delay buffer for the others
+   * - Gate taps split by the depth of their gates' trees
+     - 207.1
+     - the split taps loaded the root, and the routed rounds moved gates
+       onto buffers of the free trees nearby; free registers 39.5 ps apart
+   * - Late gates allowed onto the buffers ahead of their gate tap, up to
+       the root, on the routed layout; no taps on the free trees
+     - 176.3
+     - no such move came within the tolerance, so nothing changed
+   * - The same, with leaves of 64 flops
+     - 191.8
+     - the rounds moved gates onto the root's net; each loaded the root and
+       made the other branches later, and the gates' worst mean rose from
+       32 to 59 ps over three rounds
+   * - The same, accumulators gated in twos
+     - 178.3
+     - gates' worst mean +29.0 ps, free registers 29.3 ps apart; the moves
+       onto the trunk were then taken out of the flow
+   * - Every tap evened to its latest gate
+     - 230.6
+     - gates within 10.9 ps but 55 ps more insertion
+   * - Register taps evened to the gate taps' mean, gate taps left alone
+     - 174.1
+     - gates' worst mean +10.6 ps at SS, +11.1 at FF
+   * - The same, a gate still late after sizing losing the builder's root
+       buffer below it
+     - 174.0
+     - gates' worst mean +9.3 ps at SS, free registers 11.5 ps apart, and
+       +9.1 ps on sign-off's parasitics; but 2,568 hold cells (release 1.4:
+       1,672), 1,003 of them toward scan inputs, and 17.349 mW at virus
+       activity in sign-off's power check
+   * - Scan chains walked by clock branch
+     - 177.9
+     - shift hops between gates 3,715 to 157, hold cells toward scan inputs
+       1,003 to 124; a lane gate +31.9 ps after the routed rounds, whose
+       sizes loaded its gate tap and moved every gate on it by 17 ps
+   * - The same, the routed rounds with delay buffers only
+     - 172.4
+     - gates within 9.6 ps at SS and 7.2 ps at FF, free registers 12.5 and
+       10.6 ps apart, 1,500 hold cells, 472 clock cells; 17.211 mW in
+       sign-off's power check; kept (commit d1000b9)
+
+The check of the free registers failed on the split-by-depth trial (39.5 ps
+at SS) and on the accumulators in twos (29.3 ps); the check of the gates
+failed on most trials before the last, the earliest of them at +16.2 ps.
+
