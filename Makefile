@@ -88,6 +88,13 @@ trunk-picture: $(TRUNK_IMAGE)
 $(TRUNK_IMAGE): build/atu_top/6_final.def scripts/trunk_picture.py
 	$(KLAYOUT_PYTHON) scripts/trunk_picture.py --def build/atu_top/6_final.def --output $@ --width 260
 
+# The tile's trunk with its local trees and clock gates
+TILE_TRUNK_IMAGE := doc/images/atu_tile_trunk.png
+.PHONY: tile-trunk-picture
+tile-trunk-picture: $(TILE_TRUNK_IMAGE)
+$(TILE_TRUNK_IMAGE): build/atu_tile/6_final.def scripts/trunk_picture.py
+	$(KLAYOUT_PYTHON) scripts/trunk_picture.py --def build/atu_tile/6_final.def --local --output $@ --width 300
+
 # Power by unit and class at both levels, at virus and sustained activity
 include scripts/power.mk
 
