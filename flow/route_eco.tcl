@@ -12,8 +12,13 @@ if {[file exists flow/$::env(TOP)/route_eco.tcl]} {
 }
 routed_timing_repair
 
-# Hold cells that the routed clock steps left with more hold than they need
+# Hold cells that the routed clock steps left with more hold than they need,
+# judged on a fresh extraction of the repaired layout: the repair leaves its
+# own working parasitics in the session, on which the recovery read the key
+# and value inputs at 20 ps of hold where the final extraction read 4.1 ps
 if {[info exists ::env(HOLD_RECOVERY_GUARD)]} {
+    source flow/clock_alignment.tcl
+    clock_parasitics
     source flow/hold_recovery.tcl
 }
 check_placement
