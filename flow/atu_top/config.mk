@@ -96,8 +96,10 @@ export MIN_CLOCK_LAYER = M4
 # leaves out via resistance. The repair keeps 16 ps.
 export HOLD_MARGIN = 16
 # After the routed repair, a hold cell comes out where the hold slack
-# through it, less its own delay at FF, stays 4 ps above HOLD_MARGIN
-export HOLD_RECOVERY_GUARD = 4
+# through it, less its own delay at FF, stays 12 ps above HOLD_MARGIN (4 ps
+# left the key and value inputs at 6.9 ps of hold in the final extraction,
+# which sign-off reads up to 11 ps lower)
+export HOLD_RECOVERY_GUARD = 12
 # Shift mode's own hold margin (flow/route_shift.tcl): hold is repaired
 # there only where it is missed
 export SHIFT_HOLD_MARGIN = 0
