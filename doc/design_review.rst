@@ -25,8 +25,12 @@ are those of the release-1.4 release run. Rows 37 to 47 come from the
 review of the tile's clock gates and clock tree (release 1.5), made on the
 specification's sections Tile boundary and Tile clock gates, the floorplan
 and clocking document's section Tile clock tree and routing, the RTL and the
-flow scripts, after the first trials of the trunk; the runs that cover them
-are those of the release-1.5 release run unless the row names another.
+flow scripts, after the first trials of the trunk. Their runs are those of
+the release-1.5 run at commit c96bb5e: its tile sign-off passed every check
+but the IR drop (row 43), and the tile's clock sessions of ``make targets``
+were run by hand on that run's parasitics; the top's sign-off and the rest
+of the release checks (flat timing, scan shift, the hot-spot search) had no
+result when the session stopped, so the rows that name them are open.
 
 The last column names the run that covers each row and the commit it ran on.
 A bench run is one of the runs listed in the Granite-ATU verification plan,
@@ -519,8 +523,9 @@ eleven runs passed at both levels.
        move a strap pitch apart, where the script moves them 2.7 um.
      - medium
      - The trunk drivers and delay buffers take the clock buffers' padding;
-       the text now says 2.7 um. The IR hot-spot search and the IR of each
-       tile instance run on the new tile.
+       the text now says 2.7 um. The risk was real: the release-1.5 run read
+       the tile's VSS drop at 0.436% against its 0.4% share, at the gate tap
+       ``clk_trunk_nw0_gates`` (pending row ``tile_ir``).
      - Release run: IR of each tile instance; the hot-spot search
        (``scripts/ir_map.py``) on the tile's sign-off IR run
    * - 44

@@ -571,8 +571,8 @@ M4 and 0.15 on M5 and M6, and repairs again on its estimates. Detailed
 routing uses M2 to M6 with M1 for pin access only. Every row is then filled
 with decaps and filler cells.
 
-The figures below come from ``make layout-tile``, the flow's own reports in
-``build/atu_tile/reports``. Slack is at the slow corner for setup and at the
+The stage figures below are those of release 1.0's tile, from ``make
+layout-tile``, the flow's own reports in ``build/atu_tile/reports``. Slack is at the slow corner for setup and at the
 fast corner for hold, with the 5% derates and the uncertainties of the
 constraints.
 
@@ -610,15 +610,16 @@ constraints.
      - 6,575
      - 0 router violations
 
-The tree as built has 780 buffers (340 BUFx4, 297 BUFx6f, 39 BUFx8 and 104
-BUFx12f, all LVT) on seven levels, 14,268 um of wire and a latency of 233 to
-246 ps at the slow corner on estimated wires. On the extracted layout the
-latency is 125 to 182 ps at the slow corner and 71 to 99 ps at the fast
-corner, derates included.
+Release 1.0's tree had 780 buffers (340 BUFx4, 297 BUFx6f, 39 BUFx8 and 104
+BUFx12f, all LVT) on seven levels and 14,268 um of wire. Release 1.5's trunk
+and local trees have 472 clock cells, with 73 gates, and a mean insertion of
+172.4 ps at SS in the tile's timing view (run record Tile clock tree and
+gates).
 
-The tile's sign-off in the release run at commit 7371a4b measured the routed
-tile as follows, after the IR hot spots were cleared (run record IR hot
-spots).
+The tile's sign-off in the release run at commit 7371a4b measured release
+1.0's routed tile as follows, after the IR hot spots were cleared (run
+record IR hot spots); release 1.5's figures are in the run record Tile
+clock tree and gates.
 
 .. list-table::
    :header-rows: 1
@@ -658,6 +659,16 @@ the slow corner, and puts a chain of BUFx4 at the ``axil_clk`` root until
 its registers arrive within 10 ps of that mean. The routed repair stage sets
 the chain's length again for both corners on extracted parasitics.
 
+After the repair on extracted parasitics, the hold cells that the routed
+clock steps left with more hold than they need come out, judged on a fresh
+extraction of the repaired layout, where the hold through each stays 12 ps
+above the 16 ps margin (``flow/hold_recovery.tcl``). Shift mode then repairs
+hold only where it is missed (SHIFT_HOLD_MARGIN = 0): with release 1.5's tile
+the key and value capture registers read 1.8 ps of hold in shift mode, and
+a repair to the functional margin put thousands of hold buffers on the
+stream inputs, which broke functional setup at the sequencer's (run record
+Tile clock tree and gates).
+
 Global routing first failed with overflow on 28% of the die, in the spine
 and over the tiles next to their west edges. The cause and the fixes are in
 the run record Top global routing, and the timing closure that followed in
@@ -668,6 +679,13 @@ and signs off (run record Top sign-off).
    :width: 40%
 
    The routed tile (``make layout-tile``).
+
+.. figure:: images/atu_tile_trunk.png
+   :width: 40%
+
+   The tile's clock trunk (red), its delay buffers (green), drivers (black),
+   clock gates (blue) and the local trees' wires (orange)
+   (``make tile-trunk-picture``).
 
 .. figure:: images/atu_top_detail.png
    :width: 40%

@@ -119,6 +119,33 @@ passed, and its final DEF files of both levels equal that run's), and 35
 minutes from a clean checkout of b2e9123 on 6 threads beside the release's
 power run (14 passed, its top's final DEF equal to the release run's).
 
+Release 1.5 run at commit c96bb5e (not signed off)
+--------------------------------------------------
+
+Release 1.5 gates the tile's readout register and table inputs and
+replaces its stock clock tree with a trunk of fixed drivers and taps (run
+record Tile clock tree and gates). ``make signoff`` from a clean checkout of
+commit c96bb5e, with an empty HOME on 7 threads, built both levels and ran
+the tile's sign-off, which failed on one item::
+
+    FAIL  ir           1 of 2 items passed, 1023 s
+            fail drop/VSS: 0.43557 % (at most 0.4), 3.05 mV at clk_trunk_nw0_gates (14.31, 107.46)
+    SIGNOFF FAIL atu_tile (not signed off): 26 passed; failed: ir; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Every other check of the tile passed: setup 29.0 ps at SS, hold 8.0 ps at
+FF, port skew 10.2 ps at SS (41.7 allowed), the largest clock slew 32.9 ps
+at TT (60 allowed), power 17.211 mW at virus activity (17.772 at release
+1.4), VDD drop 0.355%, 36,985 synthesized cells, 6,520 um2 of cells. The
+mutants passed their bars with two survivors in control logic: the known
+one of ``u_io.tbl_head_we_q``'s reset, and a new one, the enable of table
+group 14's clock gate stuck at 1 (pending row ``mutant_table_gate``). The
+worst VSS drop stands at a BUFx16f gate tap of the new trunk, which drives
+the north-west quarter's gates; the design review's row 43 named the risk.
+The run was stopped at the stop of the session, so the top's sign-off and
+the release checks of this commit have no figures here; the layouts of
+both levels equal those of the working tree from which the flow figures of
+the run record Tile clock tree and gates come.
+
 Release 1.4, commit ffaca75
 ---------------------------
 

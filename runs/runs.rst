@@ -317,3 +317,35 @@ detailed routing.
      - free registers 545.1 ps at SS (19.6 apart), 355.8 ps at FF (18.8);
        gated registers -8.1 / -9.8 ps; SLVT 4.9% of the top's cells
      - The top's clock trunk
+   * - b6dcf29 with the tile's clock trunk, trials (working trees, before
+       d1000b9)
+     - atu_tile
+     - routed, the flow's final report and the release check's clock
+       sessions on the flow's extraction
+     - +14.9 to +34.2
+     - 0
+     - +6.6 to +8.6 (FF)
+     - n/a
+     - 0
+     - insertion 172.4 to 230.6 ps at SS (view); see the record's table
+     - Tile clock tree and gates
+   * - b6dcf29 to 931c79c, the top on the new tile (working trees)
+     - atu_top
+     - routed, the flow's final report
+     - +21.2 to -72.2
+     - 0 to n/a
+     - +4.1 to +17.4 (FF)
+     - n/a
+     - 0
+     - 5,180 to 8,689 hold cells; see the record's second table
+     - Tile clock tree and gates
+   * - c96bb5e (release 1.5 run, stopped)
+     - atu_tile
+     - signed, every check but IR passed
+     - +29.0
+     - 0
+     - +8.0 (FF)
+     - n/a
+     - 0
+     - 6,520 um2 cells; VSS drop 0.436% of 0.4%; 17.211 mW
+     - Release runs

@@ -105,6 +105,13 @@ accumulators' ``group_acc`` (483 idle flops, 294 uW) already sit behind
 gates that are open in 26.5% of cycles at virus activity; the idle bits are
 their sign extensions and three accumulators that stay zero.
 
+Registers that load every cycle but are read only in known cycles (the
+accumulators' shift amounts ``pair_amount``, the value pipeline's
+``stage_data``, the score scale's stages, ``weight_pos`` and
+``weight_neg``) take about 1.27 mW a tile at both activities; a gate on
+their load conditions would leave them holding older data between uses.
+They were left as they are.
+
 The estimate written from this, for the unit at virus activity: the two
 gates save about 0.64 mW a tile less the gates' own power, the smaller tree
 about 0.4 to 0.6 mW a tile, so about 8 to 10 mW for the unit, from 168.0 to
@@ -198,8 +205,7 @@ driving cell.
      - 174.0
      - gates' worst mean +9.3 ps at SS, free registers 11.5 ps apart, and
        +9.1 ps on sign-off's parasitics; but 2,568 hold cells (release 1.4:
-       1,672), 1,003 of them toward scan inputs, and 17.349 mW at virus
-       activity in sign-off's power check
+       1,672), 1,003 of them toward scan inputs
    * - Scan chains walked by clock branch
      - 177.9
      - shift hops between gates 3,715 to 157, hold cells toward scan inputs
@@ -208,10 +214,126 @@ driving cell.
    * - The same, the routed rounds with delay buffers only
      - 172.4
      - gates within 9.6 ps at SS and 7.2 ps at FF, free registers 12.5 and
-       10.6 ps apart, 1,500 hold cells, 472 clock cells; 17.211 mW in
-       sign-off's power check; kept (commit d1000b9)
+       10.6 ps apart, 1,500 hold cells, 472 clock cells; kept (commit d1000b9)
 
 The check of the free registers failed on the split-by-depth trial (39.5 ps
 at SS) and on the accumulators in twos (29.3 ps); the check of the gates
 failed on most trials before the last, the earliest of them at +16.2 ps.
 
+The top on the new tile
+-----------------------
+
+The top's flow is release 1.4's. Its trials on the new tile, each from the
+top's clock tree on (about 16 minutes), read on the flow's own final
+extraction unless sign-off is named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Finding
+   * - Release 1.4's top on the tile before the scan order changed
+     - setup +14.4 ps, hold +15.3 ps in the flow; sign-off's timing run on
+       it: setup +29.4 ps, hold +9.3 ps, clocks 16 of 16; on sign-off's
+       parasitics the free registers' mean 533.7 ps at SS (545.5 at 1.4),
+       22.3 and 23.5 ps apart at SS and FF, gates within 9.0 ps at SS but
+       +11.9 ps at FF (one of the table builder's); 8,689 hold cells
+   * - The same, gates in LVT ICGx2
+     - register taps 11 ps earlier as routed, 5,180 hold cells, setup
+       +21.2 ps; a normalizer gate +16.0 ps at FF after the routed rounds
+   * - The same, register taps evened to the gate taps' mean, each gate
+       evened at the tree stage
+     - register taps 29 ps earlier as routed, but gates up to +16.5 ps after
+       the routed rounds; 6,949 hold cells
+   * - Release 1.4's top on the final tile
+     - gates within 8.6 ps, but setup -72.2 ps at SS from
+       ``s_axis_key_tvalid`` into the sequencer: the shift stage read the
+       key and value capture registers at 1.8 ps of hold and put 4,894
+       hold buffers on those inputs and the sequencer's to reach the
+       functional 16 ps. Gates in LVT or RVT ICGx2 gave -40.5 and
+       -58.3 ps the same way.
+   * - Shift mode's own hold margin, 6, 2 and 0 ps
+     - 3,140, 2,697 and no shift hold buffers; setup -17.0, -1.2 and
+       0.0 ps; hold +4.1 ps at a key input with 0
+   * - The hold recovery on a fresh extraction
+     - hold +6.9 ps at the key inputs (the recovery had read 20 ps on the
+       repair's working parasitics)
+   * - The recovery's guard at 12 ps
+     - setup 0.0 ps (at a lockup latch, as at release 1.4), hold +10.6 ps,
+       601 of 7,322 hold cells removed; the release's flow
+
+The shift-mode hold at the key and value capture registers fell from
+17.6 ps (release 1.4) to 1.8 ps with the new tile, the top unchanged. We
+take the cause to be the port budgets' reference, the mean arrival of all
+registers, the tiles' included, which the tile's lower insertion moves
+earlier; this was not measured apart. The top's
+own gates in LVT and the taps evened to the gates' mean lowered its
+insertion and its hold cells, but left gates outside the 10 ps bound after
+the routed rounds, so the release keeps the top's clock tree of release
+1.4.
+
+Release figures
+---------------
+
+The release run at commit c96bb5e (run record Release runs) signed off
+every check of the tile but its IR drop. The targets' tile sessions, run by
+hand on that run's parasitics (``scripts/targets.tcl``, ``TARGET=gates
+LEVEL=atu_tile``, the view's constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5 run
+     - Aim
+   * - Mean insertion at SS, timing view
+     - 191.8 ps
+     - 172.4 ps
+     - at most 150 ps (missed; the floorplan document gives the estimate)
+   * - Free registers' spread, SS / FF
+     - 13.8 / 8.8 ps
+     - 13.0 / 11.3 ps
+     - within 25 ps (met)
+   * - Gated registers' worst mean from the free mean, SS / FF
+     - +10.0 / -8.5 ps
+     - +9.4 / +7.8 ps
+     - within 10 ps (met)
+   * - Gated registers' latest from the free mean, SS / FF
+     - +19.1 / +7.3 ps
+     - +10.5 / +10.0 ps
+     - within 25 ps (met)
+   * - Clock cells
+     - 780 buffers, 61 gates
+     - 472 buffers, drivers and delay buffers, 73 gates
+     - fewer than 780 (met)
+   * - Clock tree's power at virus activity
+     - 2.679 mW
+     - 2.463 mW
+     - less than 2.68 mW (met)
+   * - Hold cells
+     - 1,672
+     - 1,500
+     - fewer than 1,672 (met)
+   * - Setup at SS, hold at FF
+     - 33.5 ps, 9.2 ps
+     - 29.0 ps, 8.0 ps
+     - at least 25 ps (met), at least 9.2 ps (missed)
+   * - Port skew at SS, clock slew at TT
+     - 9.7 ps, 25.1 ps
+     - 10.2 ps, 32.9 ps
+     - 41.7 ps, 60 ps
+   * - Power at virus activity
+     - 17.772 mW
+     - 17.211 mW
+     - the unit at most 161.0 mW (the top not reached)
+   * - IR drop, VDD / VSS
+     - 0.32% worst
+     - 0.355% / 0.436%
+     - within the 0.4% share (VSS missed)
+
+The release-1.4 gated figures are from the walk of its tree on sign-off's
+parasitics above, with the driving cell; the release-1.5 ones with the
+view's constraints, which move every register alike. The clock tree's power
+counts the trunk's drivers, the tree builder's buffers and the delay buffers
+in sign-off's power table; the flops' power fell from 7.320 to 6.741 mW.
