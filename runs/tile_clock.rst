@@ -337,3 +337,32 @@ parasitics above, with the driving cell; the release-1.5 ones with the
 view's constraints, which move every register alike. The clock tree's power
 counts the trunk's drivers, the tree builder's buffers and the delay buffers
 in sign-off's power table; the flops' power fell from 7.320 to 6.741 mW.
+
+The tile's IR drop after the release run
+----------------------------------------
+
+Two trials on the release run's tile, each sign-off's IR check alone
+(``signoff run signoff/atu_tile.toml --only ir``) on a working tree of
+commit c96bb5e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - VSS drop
+     - Worst at
+   * - Release run (trunk drivers padded by 2 sites)
+     - 0.436%
+     - ``clk_trunk_nw0_gates`` (14.31, 107.46)
+   * - Trunk drivers and delay buffers padded by 8 sites
+     - 0.430%
+     - ``clk_trunk_nw0_gates`` (14.42, 107.46)
+   * - Trunk drivers in BUFx12f, not BUFx16f
+     - 0.474%
+     - ``clk_trunk_nw0_gates`` (13.93, 106.92)
+
+Neither mends it: the drop sits at the gate tap of the north-west quarter,
+which drives the lanes' and the table's 22 gates, and a smaller driver made
+it worse. What is left to try is the tap's place and load (splitting its
+gates over two taps, or placing it under a supply strap), which was not
+done.
