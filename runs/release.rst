@@ -141,10 +141,16 @@ one of ``u_io.tbl_head_we_q``'s reset, and a new one, the enable of table
 group 14's clock gate stuck at 1 (pending row ``mutant_table_gate``). The
 worst VSS drop stands at a BUFx16f gate tap of the new trunk, which drives
 the north-west quarter's gates; the design review's row 43 named the risk.
-The run was stopped at the stop of the session, so the top's sign-off and
-the release checks of this commit have no figures here; the layouts of
-both levels equal those of the working tree from which the flow figures of
-the run record Tile clock tree and gates come.
+The top's sign-off was still running at the stop of the session. By then
+21 of its checks had passed, among them slack (36 of 36), power and IR; its
+own timing reports read setup 0.0 ps at SS (at a lockup latch, as at
+release 1.4) and hold 2.0 ps at FF, and its power table 25.443 mW for the
+top's own cells (25.85 at release 1.4), so the unit comes to about
+163.1 mW with the eight tiles' 17.211 mW (168.0), against the aim of
+161.0 mW. The release checks (flat timing, scan shift, IR per tile
+instance, targets, power split) did not run. The layouts of both levels
+equal those of the working tree from which the flow figures of the run
+record Tile clock tree and gates come.
 
 Release 1.4, commit ffaca75
 ---------------------------
