@@ -679,6 +679,46 @@ proc collapse_root {net} {
     odb::dbNet_destroy $output
     return 1
 }
+
+# The tree builder's root buffer below a late gate comes out only where that
+# brings the gate nearer: where the gate then drives the next level's load
+# itself, a gate a few ps late came out about 18 ps later in a trial.
+# Returns the gaps without it, or "" with the buffer back in place.
+proc collapse_trial {net pins free corners gaps} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} { return "" }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$inst getName]]} { return "" }
+    set output [[$inst findITerm Y] getNet]
+    set moved {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+            lappend moved $iterm
+        }
+    }
+    set input [$inst findITerm A]
+    $input disconnect
+    estimate_parasitics -placement
+    set trial [gate_gaps $pins $free $corners]
+    if {[worst_gap $trial] < [worst_gap $gaps]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        return $trial
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $input connect $net
+    estimate_parasitics -placement
+    return ""
+}
+
 proc even_gates {} {
     set corners [dict keys [clock_arrivals clk]]
     set groups [gate_groups]
@@ -713,11 +753,12 @@ proc even_gates {} {
             # buffer below the gate comes out, and the gate, earlier then,
             # takes delay buffers below
             if {[info exists ::env(GATE_COLLAPSE)] && $::env(GATE_COLLAPSE)
-                && [tcl::mathfunc::max {*}[dict values $gaps]] > $::env(GATE_TOLERANCE)
-                && [collapse_root [[$inst findITerm GCLK] getNet]]} {
-                estimate_parasitics -placement
-                set gaps [gate_gaps $pins $free $corners]
-                append resized ", its tree's root buffer out"
+                && [tcl::mathfunc::max {*}[dict values $gaps]] > $::env(GATE_TOLERANCE)} {
+                set trial [collapse_trial [[$inst findITerm GCLK] getNet] $pins $free $corners $gaps]
+                if {$trial ne ""} {
+                    set gaps $trial
+                    append resized ", its tree's root buffer out"
+                }
             }
         }
         set inserted {}

@@ -39,7 +39,13 @@ source flow/clock_alignment.tcl
 # were evened loaded the gate taps with the larger cells' pins and made every
 # gate later.)
 even_taps $tap_nets
-even_gates
+# A gate that takes a larger cell loads its gate tap, which makes every other
+# gate on that tap later; GATE_PASSES passes even each gate again against
+# its neighbours' new cells.
+for {set pass 1} {$pass <= $::env(GATE_PASSES)} {incr pass} {
+    puts "even_gates: pass $pass"
+    even_gates
+}
 
 # The trunk's drivers and the taps' delay buffers keep free sites on either
 # side, as the clock buffers do
@@ -65,6 +71,12 @@ foreach inst [$block getInsts] {
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
     lassign [$inst getLocation] x y
+    # A trunk driver stays where the trunk put it (FIRM), and the others keep
+    # their spacing from it
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        lappend kept [list $x $y]
+        continue
+    }
     set place {}
     for {set ring 0} {$ring <= 4 && $place eq {}} {incr ring} {
         for {set dx -$ring} {$dx <= $ring && $place eq {}} {incr dx} {

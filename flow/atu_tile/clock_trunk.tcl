@@ -23,12 +23,64 @@ set trunk_cell [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
 if {$trunk_cell eq "NULL"} { error "no cell $::env(TRUNK_BUFFER)" }
 set trunk_nets {}
 
-# One trunk buffer centred on (x, y) driving a new net
+# Supply straps
+#
+# A trunk driver draws more current than any other cell of the tile, and all
+# of it runs along the M1 and M2 rails of its row to the via stacks under the
+# straps of TRUNK_STRAP_LAYER on either side. Sign-off's IR check put the
+# tile's worst VSS drop at gate taps that stood in the middle of the gap
+# between two VSS straps, at a VDD strap. Each driver now stands midway
+# between a VSS strap and the VDD strap next to it, so that neither rail
+# carries its current further than half that gap, and stays there (FIRM)
+# while the other cells are legalized around it.
+set strap_middles {}
+set straps {}
+foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $::env(TRUNK_STRAP_LAYER)} continue
+            if {[$box getDX] >= [$box getDY]} continue
+            lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] $supply]
+        }
+    }
+}
+set straps [lsort -integer -index 0 $straps]
+foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+    if {[lindex $left 1] ne [lindex $right 1]} {
+        lappend strap_middles [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+    }
+}
+if {![llength $strap_middles]} { error "clk trunk: no VDD and VSS straps on $::env(TRUNK_STRAP_LAYER)" }
+
+# The legal place, in the row nearest y, of a trunk driver whose centre is
+# nearest the point midway between straps that is nearest x
+proc trunk_place {inst x y} {
+    global block strap_middles
+    set master [$inst getMaster]
+    set middle [lindex $strap_middles 0]
+    foreach candidate $strap_middles {
+        if {abs($candidate - $x) < abs($middle - $x)} { set middle $candidate }
+    }
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $row] }
+    }
+    set row [lindex $best 1]
+    set box [$row getBBox]
+    set site [$row getSpacing]
+    set left [expr {[$box xMin] + round(($middle - [$master getWidth] / 2.0 - [$box xMin]) / double($site)) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left [$box yMin]
+    $inst setPlacementStatus FIRM
+}
+
+# One trunk buffer near (x, y) driving a new net
 proc trunk_buffer {name x y input_net} {
     global trunk_cell trunk_nets block
     set inst [odb::dbInst_create $block $trunk_cell $name]
-    $inst setLocation [expr {round($x - [$trunk_cell getWidth] / 2)}] [expr {round($y - [$trunk_cell getHeight] / 2)}]
-    $inst setPlacementStatus PLACED
+    trunk_place $inst $x $y
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input_net
@@ -139,7 +191,9 @@ foreach name [lsort [dict keys $members]] {
     }
     lappend tap_nets $net
     if {[string match *_tap $name]} { lappend register_taps $net }
-    puts [format "clk trunk: tap %s at (%.1f, %.1f) um, %d sinks" [$net getName] \
-        [expr {[lindex $xs $middle] / double($dbu)}] [expr {[lindex $ys $middle] / double($dbu)}] [llength $iterms]]
+    set box [[$net getFirstDriverInst] getBBox]
+    puts [format "clk trunk: tap %s for sinks at (%.1f, %.1f) um, driver centre at (%.2f, %.2f) um, %d sinks" [$net getName] \
+        [expr {[lindex $xs $middle] / double($dbu)}] [expr {[lindex $ys $middle] / double($dbu)}] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [llength $iterms]]
 }
 puts "clk trunk: [llength $trunk_nets] nets, [llength $tap_nets] taps, $::env(TRUNK_BUFFER), $gates_to_taps gates moved within $::env(GATE_TAP_REACH) um of their taps"

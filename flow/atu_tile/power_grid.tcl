@@ -34,6 +34,25 @@ add_pdn_stripe -grid tile -layer M5 -width $::env(PDN_M5_WIDTH) -nets {VDD VSS} 
     -offset $::env(PDN_PORT_STRAP_OFFSET) -spacing $::env(PDN_PORT_STRAP_SPACING) \
     -pitch $::env(PDN_M5_PITCH) -number_of_straps 1
 
+# Trunk root column
+#
+# The clk trunk's root driver stands at the core's centre
+# (flow/atu_tile/clock_trunk.tcl), midway between a VSS and a VDD strap, and
+# drives every tap of the trunk: with the gate taps split, sign-off's IR
+# check put the tile's worst drop on its rails (0.418% on VDD against the
+# tile's share of 0.4%), 1.35 um from the via stacks on either side. One
+# more strap pair runs there, VDD then VSS, between the regular VSS strap
+# west of the centre and the VDD strap east of it, so that both supplies
+# have a via stack under the root's own width.
+set centre [expr {([[[ord::get_db_block] getCoreArea] xMin] + [[[ord::get_db_block] getCoreArea] xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set root_strap [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron]) + $::env(PDN_ROOT_STRAP_OFFSET)}]
+if {abs($root_strap - $centre) > 0.6} {
+    error "power grid: the root's VDD strap at $root_strap um is not within 0.6 um of the core's centre at $centre um"
+}
+add_pdn_stripe -grid tile -layer M5 -width $::env(PDN_M5_WIDTH) -nets {VDD VSS} \
+    -offset $::env(PDN_ROOT_STRAP_OFFSET) -spacing $::env(PDN_PORT_STRAP_SPACING) \
+    -pitch $::env(PDN_M5_PITCH) -number_of_straps 1
+
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
