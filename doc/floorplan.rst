@@ -460,9 +460,25 @@ builder runs:
 * A root driver (BUFx16f) at the centre of the core, fed from the ``clk`` pin
   on the middle of the west edge over about 34 um of wire.
 * In each quarter of the core a register tap (BUFx16f) at the median of the
-  quarter's free registers, and a gate tap (BUFx16f) at the median of its
-  clock gates, both on the root's net. Gates in groups of more than
-  GATE_TAP_SIZE would get a tap for each group; at 64 every quarter has one.
+  quarter's free registers, and gate taps (BUFx16f) for its clock gates,
+  all on the root's net. A quarter's gates are halved by place until no
+  group holds more than GATE_TAP_SIZE (9), and each group gets a gate tap at
+  its median: four in the north-east quarter (8 and 9 gates), four in the
+  north-west (5 and 6), one in each southern quarter, ten gate taps and 14
+  taps in all. With one gate tap of 22 gates in the north-west, that tap drew
+  54 uW, the most of any cell in the tile, and sign-off's static IR check put
+  the tile's worst VSS drop under it (0.436% against the tile's share of
+  0.4%); with taps of up to 18 gates a tap of four lane gates in ICGx8DC
+  still drew 50 to 55 uW and 0.40 to 0.47%.
+* Every trunk driver stands midway between a VSS strap and the VDD strap
+  next to it (1.35 um from each at the 5.4 um pitch of M5), FIRM while the
+  other cells are legalized, since its current runs along the 18 nm M1 and
+  M2 rails to the via stacks under the straps; a driver in the middle of the
+  gap between two VSS straps carries it twice as far.
+* The root, which drives all 14 taps (about 49 uW), has a strap pair of its
+  own over the core's centre (``flow/atu_tile/power_grid.tcl``,
+  PDN_ROOT_STRAP_OFFSET), so that both its rails reach a via stack within
+  its own width.
 * Each clock gate takes the kit's ICGx2 in LVT in place of the RTL's ICGx1 in
   RVT, and moves to the median of its registers, then towards its gate tap
   until it is within GATE_TAP_REACH (12 um) of it. The gate tap's own net
@@ -478,13 +494,21 @@ three; a free tap's tree has three.
 The taps and gates are then evened on placement estimates, at both corners:
 
 #. The register taps take delay buffers (TAP_DELAY_CELLS) until their
-   registers' mean arrival lies within 5 ps of the mean of the four gate
+   registers' mean arrival lies within 5 ps of the mean of the ten gate
    taps' (TAP_TARGET = gates). The gate taps take none.
 #. Each gate is then set against the free registers' mean: a gate later by
-   more than GATE_TOLERANCE (6 ps) takes the larger cell of GATE_SIZE_CELLS
+   more than GATE_TOLERANCE (3 ps) takes the larger cell of GATE_SIZE_CELLS
    that brings it nearest, and, if it is still late, loses the tree
-   builder's root buffer below it (GATE_COLLAPSE); an early gate takes delay
-   buffers of GATE_DELAY_CELLS ahead of its clock pin.
+   builder's root buffer below it where that brings it nearer
+   (GATE_COLLAPSE); an early gate takes delay buffers of GATE_DELAY_CELLS
+   ahead of its clock pin. A larger gate loads its gate tap and makes the
+   other gates on it later, so the gates are evened in GATE_PASSES (2)
+   passes. The routed layout moves each gate by a few ps from this estimate
+   (in one trial by -8 to +9 ps at SS, 3.8 ps standard deviation), and the
+   routed rounds below mend a late gate only where it has a delay buffer to
+   give up, so the estimate's tolerance is half the routed one: at 6 ps the
+   routed gates ended up to 11.3 and 11.6 ps from the free mean in two
+   trials (run record Tile clock tree and gates).
 
 Two of the tile's gated groups are port registers: the readout register
 ``rd_data`` and the table inputs. Sign-off holds every port register within
@@ -511,7 +535,8 @@ toward scan inputs fell from 1,003 to 83 in the trial that showed it.
 
 Insertion delay as estimated at the clock tree stage, by stage, in ps, with
 the view's constraints (no driving cell at the pin), from the layout of the
-release run's tile (run record Tile clock tree and gates gives the run):
+tile of commit c96bb5e, which had one gate tap a quarter (run record Tile
+clock tree and gates gives the run):
 
 .. list-table::
    :header-rows: 1
@@ -696,7 +721,9 @@ Power grid and IR drop
 ----------------------
 
 A tile has M1 and M2 rails, M5 vertical straps and M6 horizontal straps, and
-its M6 straps are its power pins. The top has M7 vertical straps over the spine
+its M6 straps are its power pins. Two extra M5 strap pairs run over the
+port column on the west edge and over the clock trunk's root at the core's
+centre. The top has M7 vertical straps over the spine
 and the tiles, landing on the tiles' M6, then M8 horizontal and M9 vertical
 straps. M8 and M9 carry power only. The bump array has a 50 um pitch over the
 whole outline with VDD and VSS in a checkerboard. On the estimated die that is

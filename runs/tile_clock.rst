@@ -366,3 +366,154 @@ which drives the lanes' and the table's 22 gates, and a smaller driver made
 it worse. What is left to try is the tap's place and load (splitting its
 gates over two taps, or placing it under a supply strap), which was not
 done.
+
+The tile's IR drop mended
+-------------------------
+
+Sign-off's power table of that run gives ``clk_trunk_nw0_gates`` 53.7 uW
+(44.1 uW of it switching its net and the 22 gates' clock pins), the most of
+any cell in the tile; the next trunk driver drew 41.8 uW, a leaf buffer
+about 20 uW. Its VSS pin sat between two VSS straps of M5, 2.1 and 3.3 um
+away along the 18 nm M1 and M2 rails, with a VDD strap at its edge. The
+drop follows a driver's current and how far along the rails it runs. Each
+trial below is ``make layout-tile`` in a working tree from the release
+run's placement, then ``signoff run signoff/atu_tile.toml --only ir``; the
+current is the driver's total in sign-off's power table of the same run.
+GATE_TAP_SIZE is the most gates on one gate tap; "midway" puts every trunk
+driver's centre midway between a VSS strap and the next VDD strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - VDD / VSS drop
+     - Worst at (driver's current)
+   * - GATE_TAP_SIZE 64, gate tolerance 6 ps (the release run)
+     - 0.355% / 0.436%
+     - north-west gate tap, 22 gates (53.7 uW)
+   * - The same, midway
+     - 0.362% / 0.421%
+     - the same tap
+   * - GATE_TAP_SIZE 18
+     - 0.337% / 0.331%
+     - by a north-west gate tap (37.8 uW)
+   * - GATE_TAP_SIZE 18, midway
+     - 0.314% / 0.344%
+     - the root (39.8 uW)
+   * - GATE_TAP_SIZE 18, tolerance 3 ps, two passes
+     - 0.472% on VSS
+     - a north-west gate tap of four lane gates in ICGx8DC (53.5 uW)
+   * - The same, midway
+     - 0.404% on VSS
+     - the same tap (49.6 uW)
+   * - GATE_TAP_SIZE 12, tolerance 3 ps, two passes, midway
+     - 0.404% / 0.425%
+     - a north-west gate tap (54.5 uW)
+   * - GATE_TAP_SIZE 9, tolerance 3 ps, two passes
+     - 0.396% / 0.430%
+     - a north-west gate tap on a VDD strap, in the middle of the VSS gap (33.8 uW)
+   * - GATE_TAP_SIZE 6, the same
+     - 0.476% / 0.434%
+     - the root, now driving 20 taps (58.1 uW)
+   * - GATE_TAP_SIZE 9, the same, midway
+     - 0.418% / 0.397%
+     - the root (48.9 uW)
+   * - GATE_TAP_SIZE 9, midway, a strap pair over the root (kept)
+     - 0.368% / 0.347%
+     - a north-west gate tap (34.0 uW)
+
+The gates' balance (below) sizes the lane gates up to ICGx8DC, whose clock
+pins load their gate tap, so a tap's current follows the gates' cells as
+much as their number. Taps of at most nine gates keep each under 35 uW; the
+root that drives them all then draws about 49 uW, and sits on a strap pair
+of its own (``flow/atu_tile/power_grid.tcl``); placing each driver midway
+between straps took 0.02 to 0.07% off its drop.
+
+The gates' balance
+------------------
+
+Each change of the taps moved the gates' balance. The figure is the worst
+gate's mean from the free registers' mean at SS as the routed rounds leave
+it (the flow's extraction) and, where measured, the targets' gates session
+at SS and FF on sign-off's parasitics (``signoff run ... --only
+parasitics``, then ``scripts/targets.tcl`` with ``TARGET=gates``), against
+the bound of 10 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Routed, flow
+     - Sign-off's parasitics, SS / FF
+   * - GATE_TAP_SIZE 18, tolerance 6 ps
+     - 11.6 ps
+     - 11.6 ps at SS on the flow's parasitics
+   * - GATE_TAP_SIZE 18, tolerance 3 ps
+     - 9.9 ps
+     - +10.1 / 7.3 ps (fails)
+   * - GATE_TAP_SIZE 18, routed rounds may also size a gate (ICGx3)
+     - 13.7 ps
+     - not run
+   * - GATE_TAP_SIZE 18, tolerance 3 ps, aimed 3 and 4 ps early
+     - 26.3 and 17.5 ps
+     - not run
+   * - The same, the root buffer below a gate taken out only where that helps
+     - 14.2 and 13.6 ps
+     - not run
+   * - GATE_TAP_SIZE 18, tolerance 6 ps, two passes
+     - 11.3 ps
+     - 11.3 ps at SS on the flow's parasitics
+   * - GATE_TAP_SIZE 18, tolerance 4 ps, aimed 2 ps early, two passes
+     - 11.5 ps
+     - 11.2 ps at SS on the flow's parasitics
+   * - GATE_TAP_SIZE 18, tolerance 3 ps, two passes
+     - 9.2 ps
+     - 9.3 / 8.2 ps
+   * - The same, without ICGx8DC among the gate sizes
+     - 18.5 ps
+     - not run
+   * - GATE_TAP_SIZE 9 and 6, the same
+     - 9.5 and 9.8 ps
+     - 9.6 / 9.9 ps and 8.9 / 9.8 ps
+   * - GATE_TAP_SIZE 18, 12 and 9, the same, midway
+     - 10.3, 12.2, 9.3 ps
+     - -10.1 / -8.4 (fails), 12.4 / 10.3 (fails), -8.9 / -9.4 ps
+   * - GATE_TAP_SIZE 9 and 12, midway, gate taps in BUFx8 (BUFx12f)
+     - 17.0 and 27.8 ps (11.9 ps)
+     - not run
+   * - A routed step that gave the register taps smaller drivers to make the
+       free registers later
+     - 20.8 ps
+     - not run
+   * - GATE_TAP_SIZE 9, midway, a strap pair over the root (kept)
+     - 9.4 ps
+     - -7.7 / -9.6 ps, latest +9.4 / +11.5 ps, free registers 11.2 / 16.7 ps apart
+
+What the trials showed:
+
+* A gate's estimate at the clock tree stage and its routed arrival differ by
+  -8 to +9 ps at SS (standard deviation 3.8 ps, mean +1.5) and -5 to +4 ps
+  at FF. The routed rounds mend an early gate with a delay buffer, and a
+  late one only by giving up a delay buffer that it has, or by a larger
+  cell, which loads its gate tap and moves every gate on it later (13.7 ps
+  in the trial that allowed it). So the estimate's tolerance decides much of
+  the late side.
+* Aiming the gates early made many of them late against the aim, and each
+  late gate took a larger cell, which made the others on its tap later.
+  The flow also took the tree builder's root buffer out below any gate that
+  stayed late, without checking the result: below a gate of 128 registers
+  that was 4.6 ps late it made the gate 22.6 ps late. It now takes the
+  buffer out only where the gate comes nearer.
+* A second pass evens each gate again after its neighbours' new cells.
+* Smaller gate-tap drivers (BUFx8) made the value accumulators' gates late
+  at SS only (+13 to +17 ps against about +2 at FF), which no single move
+  mends at both corners.
+* The routed step that slowed the register taps was priced on the free
+  registers alone; the smaller drivers also unloaded the root and made
+  every gate earlier, so the step's estimate was wrong and it was dropped.
+
+The release keeps GATE_TAP_SIZE 9, the drivers midway between straps, the
+root's strap pair, tolerance 3 ps, two passes and the checked root-buffer
+removal. The margin to the bound is thin: 0.4 ps at FF on sign-off's
+parasitics in the kept trial, whose layout the release builds byte for
+byte.
