@@ -12,7 +12,16 @@ set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {[info exists ::env(SHIFT_HOLD_MARGIN)] && $::env(SHIFT_HOLD_MARGIN) ne ""} {
     set ::env(HOLD_MARGIN) $::env(SHIFT_HOLD_MARGIN)
 }
+# The cells that this repair adds are listed for the functional guard
+# (flow/shift_guard.tcl)
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 routed_hold_repair
 check_placement
+set added [open $::env(OUT)/5_4_shift_added.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} { puts $added [$inst getName] }
+}
+close $added
 
 save_stage 5_4_shift

@@ -140,7 +140,19 @@ $(OUT)/5_4_shift.sig: $(ROUTED_FUNC) $(LATE_LOAD) $(SHIFT_SDC) flow/route_shift.
 $(OUT)/5_4_shift.odb: $(OUT)/5_4_shift.sig
 	$(call layout,flow/route_shift.tcl,$(OUT)/5_4_shift.log,STAGE_INPUT=$(ROUTED_FUNC) $(LATE) CLOCK_TREE_BUILT=1 SDC=$(SHIFT_SDC))
 
+# Functional setup guarded against the shift stage's hold cells, where a
+# level sets SHIFT_GUARD
+ifneq ($(SHIFT_GUARD),)
+$(OUT)/5_5_guard.sig: $(OUT)/5_4_shift.odb $(LATE_LOAD) flow/shift_guard.tcl flow/extract.tcl FORCE
+	$(call signature,$(filter-out FORCE,$^),$(ROUTE_SETTINGS) SHIFT_GUARD)
+
+$(OUT)/5_5_guard.odb: $(OUT)/5_5_guard.sig
+	$(call layout,flow/shift_guard.tcl,$(OUT)/5_5_guard.log,STAGE_INPUT=$(OUT)/5_4_shift.odb $(LATE) CLOCK_TREE_BUILT=1)
+
+ROUTED := $(OUT)/5_5_guard.odb
+else
 ROUTED := $(OUT)/5_4_shift.odb
+endif
 
 # Fillers, final database, netlist and parasitics
 $(OUT)/6_final.sig: $(ROUTED) $(LATE_LOAD) $(SHIFT_SDC) flow/finish.tcl flow/final_report.tcl flow/report.tcl FORCE
