@@ -692,7 +692,15 @@ hold only where it is missed (SHIFT_HOLD_MARGIN = 0): with release 1.5's tile
 the key and value capture registers read 1.8 ps of hold in shift mode, and
 a repair to the functional margin put thousands of hold buffers on the
 stream inputs, which broke functional setup at the sequencer's (run record
-Tile clock tree and gates).
+Tile clock tree and gates). On the tile with ten gate taps even the repair
+to 0 ps (the capture registers at -0.1 ps) put 4,626 hold cells on the key
+and value inputs, three of them on input nets that also feed the
+sequencer, whose inputs then missed setup at SS by up to 25.4 ps; the same
+capture registers read 17.5 ps of hold in functional mode, and why the two
+modes differ by about 18 ps there was not measured. A guard stage then times functional mode on a fresh extraction and
+moves each load pin of a path that misses setup around the cells that the
+shift stage added for other registers (``flow/shift_guard.tcl``,
+SHIFT_GUARD); the registers that needed the cells keep them.
 
 Global routing first failed with overflow on 28% of the die, in the spine
 and over the tiles next to their west edges. The cause and the fixes are in

@@ -1,17 +1,18 @@
 # Functional setup after the shift stage
 #
-# The shift stage repairs hold with the shift constraints alone, whose port
-# budgets count from another reference register than the functional ones.
-# In a release-1.5 trial its hold cells on the key stream's inputs sat on
-# nets that feed both the tiles' capture registers and the sequencer, and
-# the sequencer's inputs then missed functional setup at SS by up to 25 ps.
-# Here, on a fresh extraction by the open tools and the functional
-# constraints, each path that misses setup and runs through cells that the
-# shift stage added for other registers takes a branch of its own around
-# them: its pin after the last such cell moves to the net ahead of the
-# first. The registers that needed the cells keep them, and cells right
-# ahead of the missing register itself stay. The shift stage's final report times shift
-# mode again on the result.
+# The shift stage repairs hold with the shift constraints alone. In a
+# release-1.5 trial the key and value capture registers read -0.1 ps of hold
+# in shift mode against 17.5 ps in functional mode (why the modes differ by
+# that much there was not measured), and the shift stage's hold cells on the
+# key stream's inputs sat on nets that feed both the tiles' capture
+# registers and the sequencer, whose inputs then missed functional setup at
+# SS by up to 25 ps. Here, on a fresh extraction by the open tools and the
+# functional constraints, each path that misses setup and runs through cells
+# that the shift stage added for other registers takes a branch of its own
+# around them: its pin after the last such cell moves to the net ahead of
+# the first. The registers that needed the cells keep them, and cells right
+# ahead of the missing register itself stay. The final reports time both
+# modes again on the result.
 
 source flow/load.tcl
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
