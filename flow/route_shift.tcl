@@ -18,9 +18,20 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 routed_hold_repair
 check_placement
+# Each with the shift hold it has to spare: its hold slack less its own
+# delay at the fast corner, in ps
 set added [open $::env(OUT)/5_4_shift_added.txt w]
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $before [$inst getName]]} { puts $added [$inst getName] }
+    if {[dict exists $before [$inst getName]]} continue
+    set spare -1e9
+    if {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"} {
+        set input_pin [get_pins [$inst getName]/A]
+        set output_pin [get_pins [$inst getName]/Y]
+        set delay [expr {min([get_property $output_pin arrival_min_rise] - [get_property $input_pin arrival_min_rise], \
+            [get_property $output_pin arrival_min_fall] - [get_property $input_pin arrival_min_fall])}]
+        set spare [expr {[get_property $input_pin slack_min] - $delay}]
+    }
+    puts $added [list [$inst getName] $spare]
 }
 close $added
 

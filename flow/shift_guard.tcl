@@ -10,9 +10,10 @@
 # functional constraints, each path that misses setup and runs through cells
 # that the shift stage added for other registers takes a branch of its own
 # around them: its pin after the last such cell moves to the net ahead of
-# the first. The registers that needed the cells keep them, and cells right
-# ahead of the missing register itself stay. The final reports time both
-# modes again on the result.
+# the first. The registers that needed the cells keep them. Where the cells
+# stand right ahead of the missing register itself (added for its own shift
+# hold), the one with the most shift hold to spare comes out, if any has
+# some. The final reports time both modes again on the result.
 
 source flow/load.tcl
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -28,58 +29,114 @@ proc guard_parasitics {} {
 
 set added [dict create]
 set list [open $::env(OUT)/5_4_shift_added.txt]
-foreach name [split [read $list] \n] { if {$name ne ""} { dict set added $name 1 } }
+foreach line [split [read $list] \n] {
+    if {[llength $line] == 2} { dict set added [lindex $line 0] [lindex $line 1] }
+}
 close $list
+# The added cells of a run from FIRST to LAST on a path, with their spare
+proc run_cells {pins first last} {
+    set cells {}
+    set inside 0
+    foreach item $pins {
+        set inst [lindex $item 1]
+        if {$inst eq $first} { set inside 1 }
+        if {$inside && [dict exists $::added $inst] && ![dict exists $cells $inst]} {
+            dict set cells $inst [dict get $::added $inst]
+        }
+        if {$inst eq $last} break
+    }
+    return $cells
+}
 puts "shift guard: the shift stage added [dict size $added] cells"
 
 guard_parasitics
 set ends [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1 -sort_by_slack]
 puts "shift guard: [llength $ends] functional endpoints miss setup"
-set touched {}
-set moved 0
+# Every path is read before anything changes, since a change leaves the
+# timer's paths stale
+set moves {}
+set removals {}
 foreach end $ends {
     # The path's pins, each with its instance where it has one
     set pins {}
     foreach point [get_property $end points] {
         set pin [get_property $point pin]
         set cells [get_cells -quiet -of_objects $pin]
-        lappend pins [list $pin [expr {[llength $cells] ? [get_full_name $cells] : ""}]]
+        lappend pins [list [get_property $pin lib_pin_name] [expr {[llength $cells] ? [get_full_name $cells] : ""}]]
     }
+    set label [format "%s (%.1f ps)" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
     # Runs of added cells, each with the pin after it
     set index 0
     while {$index < [llength $pins]} {
-        lassign [lindex $pins $index] pin inst
+        lassign [lindex $pins $index] terminal inst
         if {$inst eq "" || ![dict exists $added $inst]} { incr index; continue }
         set first $inst
         set last $inst
         while {$index < [llength $pins]} {
-            lassign [lindex $pins $index] pin inst
+            lassign [lindex $pins $index] terminal inst
             if {$inst eq "" || ![dict exists $added $inst]} break
             set last $inst
             incr index
         }
         if {$index >= [llength $pins]} break
-        lassign [lindex $pins $index] load_pin load_inst
-        # Cells right ahead of the path's own endpoint were added for that
-        # register's own shift hold, and stay
-        if {$load_inst eq "" || $index == [llength $pins] - 1} { incr index; continue }
-        set input_net [[[$block findInst $first] findITerm A] getNet]
-        set load [[$block findInst $load_inst] findITerm [get_property $load_pin lib_pin_name]]
-        set old_net [$load getNet]
-        if {$old_net ne $input_net} {
-            $load disconnect
-            $load connect $input_net
-            lappend touched [$input_net getName] [$old_net getName]
-            incr moved
-            puts [format "shift guard: %s (%.1f ps) takes %s from ahead of %s, around %s" \
-                [get_full_name [get_property $end endpoint]] [get_property $end slack] [get_full_name $load_pin] $first $last]
+        lassign [lindex $pins $index] load_terminal load_inst
+        if {$load_inst eq ""} { incr index; continue }
+        if {$index == [llength $pins] - 1} {
+            # Cells right ahead of the path's own endpoint were added for
+            # that register's own shift hold. Of those, the one with the most
+            # shift hold to spare comes out, where that spare (its hold slack
+            # in shift mode less its own delay at FF, as the shift stage read
+            # them) is at least 0.
+            set best ""
+            dict for {name spare} [run_cells $pins $first $last] {
+                if {$spare >= 0 && ($best eq "" || $spare > [lindex $best 1])} { set best [list $name $spare] }
+            }
+            if {$best ne ""} { lappend removals [list $label {*}$best] }
+        } else {
+            lappend moves [list $label $load_inst $load_terminal $first $last]
         }
         incr index
     }
 }
-puts "shift guard: $moved pins moved around the shift stage's cells"
 
-if {$moved} {
+set touched {}
+set moved 0
+set removed 0
+foreach move $moves {
+    lassign $move label load_inst load_terminal first last
+    set head [$block findInst $first]
+    set load [$block findInst $load_inst]
+    if {$head eq "NULL" || $load eq "NULL"} continue
+    set input_net [[$head findITerm A] getNet]
+    set iterm [$load findITerm $load_terminal]
+    set old_net [$iterm getNet]
+    if {$old_net eq $input_net} continue
+    $iterm disconnect
+    $iterm connect $input_net
+    lappend touched [$input_net getName] [$old_net getName]
+    incr moved
+    puts "shift guard: $label: $load_inst/$load_terminal from ahead of $first, around $last"
+}
+foreach removal [lsort -unique $removals] {
+    lassign $removal label name spare
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    lappend touched [$input_net getName]
+    incr removed
+    puts [format "shift guard: %s: %s out, which had %.1f ps of shift hold to spare" $label $name $spare]
+}
+puts "shift guard: $moved pins moved around the shift stage's cells, $removed of its cells out"
+
+if {$moved || $removed} {
     global_route -start_incremental
     foreach name [lsort -unique $touched] {
         set net [$block findNet $name]
