@@ -700,7 +700,12 @@ capture registers read 17.5 ps of hold in functional mode, and why the two
 modes differ by about 18 ps there was not measured. A guard stage then times functional mode on a fresh extraction and
 moves each load pin of a path that misses setup around the cells that the
 shift stage added for other registers (``flow/shift_guard.tcl``,
-SHIFT_GUARD); the registers that needed the cells keep them.
+SHIFT_GUARD); the registers that needed the cells keep them. Where the
+cells stand right ahead of the missing register itself, the one with the
+most shift hold to spare (its hold slack in shift mode less its own delay
+at FF, which the shift stage records) comes out. A trial that instead let
+the layout tool's routed repair size the rest of such a path did not mend
+it and added 194 hold cells.
 
 Global routing first failed with overflow on 28% of the die, in the spine
 and over the tiles next to their west edges. The cause and the fixes are in

@@ -263,8 +263,8 @@ extraction unless sign-off is named:
        601 of 7,322 hold cells removed; the release's flow
 
 The shift-mode hold at the key and value capture registers fell from
-17.6 ps (release 1.4) to 1.8 ps with the new tile, the top unchanged. We
-take the cause to be the port budgets' reference, the mean arrival of all
+17.6 ps (release 1.4) to 1.8 ps with the new tile, the top unchanged. The cause is taken to be the
+port budgets' reference, the mean arrival of all
 registers, the tiles' included, which the tile's lower insertion moves
 earlier; this was not measured apart. The top's
 own gates in LVT and the taps evened to the gates' mean lowered its
@@ -517,3 +517,43 @@ root's strap pair, tolerance 3 ps, two passes and the checked root-buffer
 removal. The margin to the bound is thin: 0.4 ps at FF on sign-off's
 parasitics in the kept trial, whose layout the release builds byte for
 byte.
+
+The top on the tile with ten gate taps
+--------------------------------------
+
+The top's flow, rerun from its clock tree on the mended tile (``make
+layout`` at 8 threads in the working tree, the release's settings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Finding
+   * - The release's top flow as at commit c96bb5e
+     - the shift stage read the key and value capture registers at -0.1 ps
+       of hold in shift mode (17.5 ps in functional mode; at c96bb5e 10.6 ps
+       in shift mode) and, repairing to 0 ps, put 4,626 hold cells on those
+       inputs, three of them on input nets that also feed the sequencer:
+       setup -25.4 ps at SS into ``u_sequencer.key_valid`` and two more
+       registers of the sequencer
+   * - A guard stage after it (``flow/shift_guard.tcl``): on a fresh
+       extraction and the functional constraints, each path that misses
+       setup through the shift stage's cells takes its load pin around them
+     - three pins moved; the flow read setup 0.0 ps and hold 14.4 ps in both
+       modes, but sign-off's slack check read ``u_normalize.beat_data[0]``
+       2.1 ps short, behind two shift-stage cells right ahead of that
+       register
+   * - The guard then letting the layout tool's routed repair size the rest
+       of such paths (do-not-touch on the shift stage's cells, 6 ps margin)
+     - it worked on the lockup latches, mended nothing and added 194 hold
+       cells; setup -0.9 ps in the flow; dropped
+   * - The guard taking out, of the cells right ahead of such a register, the
+       one with the most shift hold to spare (recorded by the shift stage)
+     - ``hold422299`` (38.2 ps to spare) and ``hold422438`` (19.1 ps) out;
+       sign-off's slack check (``--only slack``) passed 36 of 36, setup
+       0.0 ps, hold 5.8 ps; the release's flow
+
+The shift stage's cells are mostly the layout tool's own padding of
+endpoints that meet hold narrowly: the spares it recorded reach 38 ps. Why
+the capture registers read about 18 ps less hold in shift mode than in
+functional mode was not measured.
