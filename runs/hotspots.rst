@@ -471,6 +471,58 @@ from 5.316 to 5.201 mV on VSS.
    * - .. image:: images/hotspots_top_VDD_release14.png
      - .. image:: images/hotspots_top_VSS_release14.png
 
+Release 1.5
+-----------
+
+Release 1.5 replaced the tile's clock tree by a trunk of BUFx16f drivers
+with a register tap and up to four gate taps a quarter (run record Tile
+clock tree and gates). The same search with ``--factor 2.5`` on the tile's
+IR run of the release run at commit 4ee321b finds one VDD and three VSS hot
+spots, all in the north-west corner over the key lanes, the key input
+registers and the gate tap ``clk_trunk_nw3_gates``, and one VSS window in
+the middle of the lanes:
+
+.. code-block:: text
+
+    VDD: 75503 cell pins, worst 2.579 mV (0.368%), median window 0.391 mV, hot spot from 0.977 mV (5.4 um windows)
+    VDD: hot spot x 5.4-16.2 y 121.5-129.6 um: window mean 1.257 mV (0.180%), worst 2.579 mV (0.368%) at clk_trunk_nw3_gates, 390 cells, 119 flops, 8 clock buffers
+    VSS: 75503 cell pins, worst 2.574 mV (0.368%), median window 0.365 mV, hot spot from 0.913 mV (5.4 um windows)
+    VSS: hot spot x 21.6-27.0 y 99.9-105.3 um: window mean 0.916 mV (0.131%), worst 1.515 mV (0.216%) at g_lane[0].u_lane._2345_, 111 cells, 34 flops, 1 clock buffers
+    VSS: hot spot x 8.1-16.2 y 124.2-129.6 um: window mean 1.054 mV (0.151%), worst 2.574 mV (0.368%) at clk_trunk_nw3_gates, 249 cells, 47 flops, 5 clock buffers
+    VSS: hot spot x 2.7-8.1 y 132.3-137.2 um: window mean 0.934 mV (0.133%), worst 1.158 mV (0.165%) at hold10103, 122 cells, 31 flops, 1 clock buffers
+    VSS: hot spot x 16.2-27.0 y 132.3-137.2 um: window mean 1.075 mV (0.154%), worst 1.521 mV (0.217%) at clkbuf_leaf_13_clk_trunk_nw_tap_net, 166 cells, 62 flops, 3 clock buffers
+
+The run at commit c96bb5e, with one gate tap a quarter, had one hot spot on
+each rail in the same corner (VDD window mean 1.111 mV, VSS 1.003 mV). The
+windows' means are 0.13 to 0.18% of the supply, against medians of 0.37 and
+0.39 mV; they count as hot spots because the corner draws two to three
+times the tile's typical current, not because their drop nears the share.
+They stay open (pending row ``tile_hotspots``); no fix was tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile VDD, release 1.5 run
+     - Tile VSS, release 1.5 run
+   * - .. image:: images/hotspots_tile_VDD_release15.png
+     - .. image:: images/hotspots_tile_VSS_release15.png
+
+The same search on the top's IR run of that release (``--blocks`` for the
+eight tiles) finds one hot spot on each rail, both at the west edge beside
+the key and value inputs, where the release-1.1 VSS window stood:
+
+.. code-block:: text
+
+    VDD: 221406 cell pins, worst 5.864 mV (0.838%), median window 1.862 mV, hot spot from 4.656 mV (5.4 um windows)
+    VDD: hot spot x 0.0-5.4 y 394.2-399.6 um: window mean 4.702 mV (0.672%), worst 5.864 mV (0.838%) at FILLER_1458_2, 133 cells, 37 flops, 2 clock buffers
+    VSS: 221406 cell pins, worst 5.450 mV (0.779%), median window 1.914 mV, hot spot from 4.784 mV (5.4 um windows)
+    VSS: hot spot x 0.0-8.1 y 1150.2-1163.7 um: window mean 4.840 mV (0.691%), worst 5.450 mV (0.779%) at clkbuf_leaf_3_clk_trunk_north_0_0_tap_net, 431 cells, 68 flops, 5 clock buffers
+
+Both windows hold the key and value inputs' hold cells (the VDD one 87 of
+its 133 cells). They
+are 0.67 and 0.69% against the top's share of 2.0% and stay open (pending
+row ``tile_hotspots`` names both levels); no picture of the top was kept.
+
 Not checked
 -----------
 

@@ -119,6 +119,103 @@ passed, and its final DEF files of both levels equal that run's), and 35
 minutes from a clean checkout of b2e9123 on 6 threads beside the release's
 power run (14 passed, its top's final DEF equal to the release run's).
 
+Release 1.5 run at commit 4ee321b (signed off, IR per tile instance over)
+--------------------------------------------------------------------------
+
+After the run at c96bb5e the tile's gate taps were split to at most nine
+gates each, every trunk driver placed midway between a VSS and a VDD strap
+with a strap pair over the root, the gates evened to 3 ps in two passes
+(run record Tile clock tree and gates), and the top's flow got a guard
+stage after its shift stage (``flow/shift_guard.tcl``; the same record,
+section The top on the tile with ten gate taps). ``make signoff`` from a
+clean checkout of commit 4ee321b, with an empty HOME and
+``SIGNOFF_ARGS=--record`` on 7 threads, took 88 minutes. Both levels signed
+off; one release line failed::
+
+    signoff atu_tile               PASS     SIGNOFF PASS, setup 29.4 ps, hold 7.7 ps, IR 0.37%, power 17.4 mW
+    signoff atu_top                PASS     SIGNOFF PASS, setup 0.0 ps, hold 5.8 ps, IR 0.85%, power 166.8 mW
+    ir-activity                    PASS     exit code 0
+    check atu_tile                 PASS     utilization 70.5% of 8967 um2 of rows, allowed 66 to 74%, 8 of 8 lines pass
+    check atu_top                  PASS     utilization 33.5% of 33925 um2 of rows, allowed 30 to 75%, 9 of 9 lines pass
+    scan-shift                     PASS     scan-shift: 32 passed, 0 failed, shifted 8 tile and 8 top chains
+    reset-x                        PASS     reset-x: 13 passed, 0 failed
+    flat-timing                    PASS     flat WNS setup 0.0 ps (func slow), hold 6.5 ps (func fast), flat-timing: 12 passed, 0 failed
+    ir-tiles                       FAIL     ir_tiles: FAIL: over the limit or a level's share: u_tile_0 VDD, u_tile_0 VSS, ... u_tile_7 VSS
+    target insertion assumed SS    PASS     top assumed 173.9 ps against the mean 173.3 ps of 7340 registers on sign-off's parasitics (149.0 early to 201.0 late, view 158.5 to 194.8), error +0.5 ps, allowed 8
+    target insertion assumed FF    PASS     top assumed 110.8 ps against the mean 110.9 ps of 7340 registers on sign-off's parasitics (90.8 early to 134.1 late, view 97.5 to 131.3), error -0.1 ps, allowed 8
+    target alignment SS            PASS     axil_clk 512.0 ps at 66 registers, clk 510.2 ps at 81 partners, offset +1.8 ps, allowed 25
+    target alignment FF            PASS     axil_clk 325.8 ps at 66 registers, clk 334.7 ps at 81 partners, offset -8.9 ps, allowed 25
+    target insertion tree SS       PASS     tree leaves 159.6 to 185.8 ps for 8 tiles against the tile's own 173.3 ps, worst u_tile_2 -13.7 ps, allowed 25
+    target insertion tree FF       PASS     tree leaves 96.1 to 112.2 ps for 8 tiles against the tile's own 110.9 ps, worst u_tile_2 -14.8 ps, allowed 25
+    target gated leaves SS         PASS     53 gates, leaves' mean -7.6 ps from the free mean at u_normalize.u_divide_gate.u_icg (allowed 10), latest +7.1 ps at u_normalize.g_lane\[6\].u_gate.u_icg (allowed 25)
+    target free registers SS       PASS     5876 registers from 503.8 to 527.0 ps, 23.2 ps apart (allowed 25)
+    target gated leaves FF         PASS     53 gates, leaves' mean +8.1 ps from the free mean at u_normalize.g_entry\[1\].u_gate.u_icg (allowed 10), latest +14.7 ps at u_normalize.g_entry\[1\].u_gate.u_icg (allowed 25)
+    target free registers FF       PASS     5876 registers from 327.0 to 345.7 ps, 18.7 ps apart (allowed 25)
+    target gated leaves SS         PASS     73 gates, leaves' mean -7.7 ps from the free mean at u_softmax.g_entry\[10\].u_gate.u_icg (allowed 10), latest +9.4 ps at g_lane\[1\].u_lane.u_low_gate.u_icg (allowed 25)
+    target free registers SS       PASS     2301 registers from 167.0 to 178.2 ps, 11.2 ps apart (allowed 25)
+    target gated leaves FF         PASS     73 gates, leaves' mean -9.6 ps from the free mean at u_value.g_acc_group\[6\].u_gate.u_icg (allowed 10), latest +11.5 ps at g_lane\[1\].u_lane.u_high_gate.u_icg (allowed 25)
+    target free registers FF       PASS     2301 registers from 102.7 to 119.4 ps, 16.7 ps apart (allowed 25)
+    targets (sessions)             PASS     targets: 23 passed, 0 failed
+    repair-buffers                 PASS     exit code 0
+    power-split                    PASS     exit code 0
+    mutant-proofs                  PASS     exit code 0
+
+    Top at SS: worst setup between edge-triggered registers 25.9 ps (lockup latches apart), worst hold 42.3 ps.
+    Top at FF: worst setup between edge-triggered registers 393.8 ps (lockup latches apart), worst hold 6.5 ps.
+    RELEASE FAIL: 35 of 36 checks passed, failed: ir-tiles
+
+(the utilization, SLVT, channel and file lines of the summary passed as at
+release 1.4 and are left out here; the SLVT share is 7.18% in the tile,
+13.51% at the top, 8.40% for the design.) The summary names 4 changed files
+in the working tree: the three layout pictures and ``runs/signoff.csv``,
+which the run itself writes.
+
+IR per tile instance, at 1.25 times virus power, each tile instance from
+its own activity in the top's gate-level run, with the top's drop at its
+pins added (``build/ir/ir_tiles.rst``)::
+
+    Instance   Rail  Top (mV)  Tile (mV)  Sum (mV)  Top (%)  Tile (%)  Sum (%)  Limit (%)  Result
+    u_tile_0   VDD   7.38      4.44       11.82     1.055    0.634     1.689    3          over
+    u_tile_6   VDD   6.04      4.60       10.64     0.863    0.657     1.520    3          over
+    u_tile_7   VDD   7.42      4.31       11.73     1.061    0.616     1.676    3          over
+    top cells  VDD   7.33                 7.33      1.047              1.047    2.5        pass
+
+Every instance stays within the 3% limit (worst sum 1.689%), but each
+tile's own part, 0.59 to 0.66% at 1.25x (0.47 to 0.53% at virus power), is
+over the tile's share of 0.5% at 1.25x, on both rails. The worst pin of
+each is the north-west gate tap ``clk_trunk_nw3_gates`` (13.55, 127.6 um),
+beside the key input registers, the same place as sign-off's own IR check
+of the tile, which read 2.58 mV (0.368%) there from the tile's bench
+activity; the instances read about 3.5 mV at virus power from their
+activity in the top's run (17.5 to 17.8 mW a tile against 17.43 mW in the
+tile's sign-off). Why the same tap reads about a third more drop from the
+top's activity was not found; the line stays failed, and release 1.5 is not
+complete.
+
+Other figures of the run, against the aims of release 1.5 (run record Tile
+clock tree and gates gives the tile's):
+
+* Tile: setup 29.4 ps at SS (at least 25: met), hold 7.7 ps at FF (9.2:
+  missed), port skew 11.4 ps, clock slew 32.3 ps at TT, power 17.430 mW
+  (17.772 at release 1.4), IR 0.368% (share 0.4%: met, but see above),
+  478 clock cells (fewer than 780: met), clock tree 2.595 mW in sign-off's
+  power table (less than 2.68: met), 1,721 hold cells (fewer than 1,672:
+  missed; 1,500 at c96bb5e), mean insertion 173.3 ps at SS on sign-off's
+  parasitics (150: missed), 73.6% utilization.
+* Top: mean insertion 518.1 ps at SS in sign-off's clock table (545.5 at
+  release 1.4, down 27.4 ps against the tile's own fall of 18.5 ps: met),
+  port skew 14.1 ps (at most 20.8: met), setup between edge-triggered
+  registers 25.9 ps at SS (24.7: met), hold 5.8 ps at FF (6.8: missed),
+  10,835 hold cells (at most 8,000: missed; the shift stage alone added
+  4,626), free registers 23.2 ps apart at SS (25: met), its own cells
+  27.333 mW (25.85 at release 1.4).
+* Unit: 166.776 mW at virus activity (aim 161.0: missed; 168.0 at release
+  1.4); the eight tiles draw 2.7 mW less and the top's own cells 1.5 mW
+  more, its 10,835 hold cells 3.561 mW of them.
+* Mutants: the tile's two survivors in control logic as at c96bb5e, the
+  top's one (``total_known``), all named in the Verification plan or the
+  pending list.
+
 Release 1.5 run at commit c96bb5e (not signed off)
 --------------------------------------------------
 
