@@ -276,67 +276,82 @@ Release figures
 ---------------
 
 The release run at commit c96bb5e (run record Release runs) signed off
-every check of the tile but its IR drop. The targets' tile sessions, run by
-hand on that run's parasitics (``scripts/targets.tcl``, ``TARGET=gates
-LEVEL=atu_tile``, the view's constraints):
+every check of the tile but its IR drop; the run at commit 4ee321b, with
+the gate taps split, signed off both levels. The targets' tile sessions
+(``scripts/targets.tcl``, ``TARGET=gates LEVEL=atu_tile``, the view's
+constraints, on each run's sign-off parasitics; by hand for c96bb5e, in
+``make signoff`` for 4ee321b), sign-off's tables and the final DEF:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.4
-     - Release 1.5 run
+     - Run at c96bb5e
+     - Run at 4ee321b
      - Aim
-   * - Mean insertion at SS, timing view
+   * - Mean insertion at SS
      - 191.8 ps
      - 172.4 ps
+     - 173.3 ps
      - at most 150 ps (missed; the floorplan document gives the estimate)
    * - Free registers' spread, SS / FF
      - 13.8 / 8.8 ps
      - 13.0 / 11.3 ps
+     - 11.2 / 16.7 ps
      - within 25 ps (met)
    * - Gated registers' worst mean from the free mean, SS / FF
      - +10.0 / -8.5 ps
      - +9.4 / +7.8 ps
+     - -7.7 / -9.6 ps
      - within 10 ps (met)
    * - Gated registers' latest from the free mean, SS / FF
      - +19.1 / +7.3 ps
      - +10.5 / +10.0 ps
+     - +9.4 / +11.5 ps
      - within 25 ps (met)
    * - Clock cells
      - 780 buffers, 61 gates
-     - 472 buffers, drivers and delay buffers, 73 gates
+     - 472 drivers and buffers, 73 gates
+     - 478 drivers and buffers, 73 gates
      - fewer than 780 (met)
    * - Clock tree's power at virus activity
      - 2.679 mW
      - 2.463 mW
+     - 2.595 mW
      - less than 2.68 mW (met)
    * - Hold cells
      - 1,672
      - 1,500
-     - fewer than 1,672 (met)
+     - 1,721
+     - fewer than 1,672 (missed at 4ee321b)
    * - Setup at SS, hold at FF
      - 33.5 ps, 9.2 ps
      - 29.0 ps, 8.0 ps
+     - 29.4 ps, 7.7 ps
      - at least 25 ps (met), at least 9.2 ps (missed)
    * - Port skew at SS, clock slew at TT
      - 9.7 ps, 25.1 ps
      - 10.2 ps, 32.9 ps
+     - 11.4 ps, 32.3 ps
      - 41.7 ps, 60 ps
    * - Power at virus activity
      - 17.772 mW
      - 17.211 mW
-     - the unit at most 161.0 mW (the top not reached)
+     - 17.430 mW
+     - the unit at most 161.0 mW (166.8 at 4ee321b: missed)
    * - IR drop, VDD / VSS
      - 0.32% worst
      - 0.355% / 0.436%
-     - within the 0.4% share (VSS missed)
+     - 0.368% / 0.368%
+     - within the 0.4% share (met at 4ee321b in sign-off; not per instance)
 
 The release-1.4 gated figures are from the walk of its tree on sign-off's
-parasitics above, with the driving cell; the release-1.5 ones with the
-view's constraints, which move every register alike. The clock tree's power
-counts the trunk's drivers, the tree builder's buffers and the delay buffers
-in sign-off's power table; the flops' power fell from 7.320 to 6.741 mW.
+parasitics above, with the driving cell; the later ones with the view's
+constraints, which move every register alike. The clock tree's power
+counts the trunk's drivers, the tree builder's buffers and the delay
+buffers in sign-off's power table; at c96bb5e the flops' power fell from
+7.320 to 6.741 mW.
 
 The tile's IR drop after the release run
 ----------------------------------------
