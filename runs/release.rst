@@ -192,6 +192,11 @@ tile's sign-off). Why the same tap reads about a third more drop from the
 top's activity was not found; the line stays failed, and release 1.5 is not
 complete.
 
+``make handoff`` and ``make handoff-check`` then passed in the same clone:
+both netlists the same as signed off, the abstracts (766 and 2,701 pins)
+and the port timing of the views against sign-off's (0 failures at 5 ps
+tolerance), and the bump feed points (230 a rail).
+
 Other figures of the run, against the aims of release 1.5 (run record Tile
 clock tree and gates gives the tile's):
 
