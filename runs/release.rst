@@ -188,9 +188,15 @@ beside the key input registers, the same place as sign-off's own IR check
 of the tile, which read 2.58 mV (0.368%) there from the tile's bench
 activity; the instances read about 3.5 mV at virus power from their
 activity in the top's run (17.5 to 17.8 mW a tile against 17.43 mW in the
-tile's sign-off). Why the same tap reads about a third more drop from the
-top's activity was not found; the line stays failed, and release 1.5 is not
-complete.
+tile's sign-off). The activity is not the cause: a diagnostic session with
+the check's own power setup (``scripts/ir_tile.tcl`` up to its loads, for
+``u_tile_0``) gives the 459 cells within 6 um of the tap 405.9 uW, against
+399.4 uW for the same cells in sign-off's power table of the tile. The
+check's IR model (wire and via resistances from the technology LEF) reads
+that spot, where one driver's current runs along the M1 and M2 rails to the
+straps, about a third higher than sign-off's own IR check; at release 1.4,
+whose worst spot was not one driver's, the two differed by 14%. The line
+stays failed, and release 1.5 is not complete.
 
 ``make handoff`` and ``make handoff-check`` then passed in the same clone:
 both netlists the same as signed off, the abstracts (766 and 2,701 pins)
