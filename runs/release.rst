@@ -220,8 +220,10 @@ clock tree and gates gives the tile's):
   10,835 hold cells (at most 8,000: missed; the shift stage alone added
   4,626), free registers 23.2 ps apart at SS (25: met), its own cells
   27.333 mW (25.85 at release 1.4).
-* Unit: 166.776 mW at virus activity (aim 161.0: missed; 168.0 at release
-  1.4); the eight tiles draw 2.7 mW less and the top's own cells 1.5 mW
+* Unit: 138.578 mW at the sustained workload (``make power-sustained`` in
+  the same clone: the top's own cells 20.778 mW, the tiles 13.511 to
+  15.430 mW; 141.7 at release 1.4: lower, met); 166.776 mW at virus
+  activity (aim 161.0: missed; 168.0 at release 1.4); the eight tiles draw 2.7 mW less and the top's own cells 1.5 mW
   more, its 10,835 hold cells 3.561 mW of them.
 * Mutants: the tile's two survivors in control logic as at c96bb5e, the
   top's one (``total_known``), all named in the Verification plan or the
