@@ -171,20 +171,23 @@ Weight
 
 Value scale
    The value scale ``vs`` is FP16, decoded as the key scale into ``sv``,
-   ``mv`` and ``eev``. The tile's value exponent ``B`` is the ``eev`` of the
-   first value token that the job adds. Each token's weight is
+   ``mv`` and ``eev``. The tile's value exponent ``B`` follows the values: the
+   first value token that the job adds sets it to its ``eev``, and a later
+   token whose ``eev`` exceeds ``B`` raises it to that ``eev`` before the
+   token's weight is formed. Each token's weight is then
 
    .. code-block:: text
 
       W  = p * mv                                   (28 bits)
-      k  = eev - B - 15
-      w  = W << k                if k >= 0
-         = W >> -k               if k < 0
-      w  = min(w, 65535)
+      k  = B - eev + 15                             (15 or more)
+      w  = (W + 2^(k-1)) >> k                       (rounded half up)
       w  = sv ? -w : w                              (17-bit signed)
 
-   The clamp applies to both shifts: a token whose ``eev`` exceeds ``B`` by 5
-   or more can reach it.
+   so ``|w|`` is at most 4,094 and no value scale clamps a weight. A token at
+   ``B`` with ``p`` = 1 keeps about 12 bits of its weight, and a token whose
+   ``eev`` lies ``n`` below ``B`` keeps about ``n`` bits fewer. A token whose
+   value scale is about 2^10 below the largest of the job therefore adds
+   almost nothing.
 
 Accumulators
    The running sum is 34 bits unsigned with 16 fraction bits. Each of the 64
@@ -194,13 +197,15 @@ Accumulators
    .. code-block:: text
 
       sum   = (sum >> d) + p
-      acc_j = sat32((acc_j >>> d) + w * v_j)      for j = 0..63
+      acc_j = sat32((acc_j >>> (d + r)) + w * v_j)      for j = 0..63
 
    where ``d`` is the correction that lands with this token (see below) and is
-   0 otherwise. ``>>>`` is an arithmetic (floor) shift and ``sat32`` clamps to
-   the 32-bit range. With every ``eev`` at most ``B`` no accumulator or sum can
-   overflow within 65,536 tokens: ``|w| <= 4095`` and ``|w * v| <= 32,760``.
-   The longest context is 65,536 tokens.
+   0 otherwise, and ``r`` is the amount by which this token raises ``B`` (0
+   for the first token and for a token at or below ``B``). The raise shifts
+   only the accumulators, since the sum does not depend on the value scales.
+   ``>>>`` is an arithmetic (floor) shift and ``sat32`` clamps to the 32-bit
+   range. No accumulator or sum can overflow within 65,536 tokens:
+   ``|w * v| <= 32,752``. The longest context is 65,536 tokens.
 
 At the start of a job the running sum and the accumulators are zero and ``B``
 is unset.
@@ -216,6 +221,10 @@ the same result whatever the stalls on either stream:
 * The correction ``d_b`` is then applied to the running sum and to all 64
   accumulators.
 * Every value token of block ``b`` is added in reference ``R_b``.
+
+A raise of ``B`` is applied to the accumulators in the same way, after the
+value tokens before it and before the token that brings it, and in the same
+step as that token's correction when it has one.
 
 The correction of block ``b`` is applied only if value token ``16b`` is added
 later. When the value stream of a job ends before it, the accumulators and the
