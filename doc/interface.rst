@@ -66,7 +66,8 @@ beats ``8h`` to ``8h+7``, and element ``8j+i`` of the head is in bits
 ``[16i+15:16i]`` of its beat ``j``. The unit counts the 64 beats itself;
 ``s_axis_query_tlast`` is not checked. ``s_axis_query_tready`` is high only
 when the enable bit is set and no job is in progress, so a query is taken whole
-before the job's keys.
+before the job's keys. Once the first query beat is taken, the other 63 are
+taken whatever the enable bit.
 
 Key and value streams
 ~~~~~~~~~~~~~~~~~~~~~
@@ -84,6 +85,11 @@ times that the specification's sequencer rules allow, so ``s_axis_value_tready``
 falls whenever the value stream would run ahead of the scores. With both
 streams valid on every cycle the unit takes one token every 8/LANES cycles on
 each stream, apart from filling and draining.
+
+Value beats of block ``b`` are taken only after every key of block ``b``, so
+the host must present key beats without waiting for value beats to be taken.
+Keys kept fewer than 16 tokens ahead of the values taken stall the unit, and
+full rate needs 24.
 
 .. list-table:: Stream errors (each sets a sticky flag in STATUS)
    :header-rows: 1
@@ -119,7 +125,8 @@ Registers
 
 The AXI4-Lite slave decodes ``s_axil_awaddr[11:2]`` and ``s_axil_araddr[11:2]``.
 Every access gets response OKAY. Reads of unmapped addresses return 0, and
-writes to them or to read-only bits have no effect.
+writes to them or to read-only bits have no effect. Bits that the table does
+not name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +165,8 @@ writes to them or to read-only bits have no effect.
      - CONFIG
      - [3:0] lanes, [11:4] heads, [19:12] head size
      - RO
-     - 4, 8, 64
-     - Build parameters.
+     - LANES, 8, 64
+     - Build parameters. The delivered unit has LANES = 2.
    * - 0x00C
      - TOKENS
      - [16:0]
@@ -172,7 +179,7 @@ writes to them or to read-only bits have no effect.
      - RO
      - 0
      - ``clk`` cycles from the first key beat taken to the last value beat
-       taken, of the last job.
+       taken, of the last job (see below).
    * - 0x014
      - ERROR_TOKEN
      - [16:0]
@@ -188,8 +195,8 @@ writes to them or to read-only bits have no effect.
 
 TOKENS, CYCLES and ERROR_TOKEN change together, once a job, when both streams
 of the job have ended (N is not known at the last value beat when the key TLAST
-comes later). CYCLES counts from the edge that takes the first key beat to the
-edge that takes the last value beat, dropped surplus beats included.
+comes later). CYCLES is the number of the edge that takes the last value beat less that of
+the edge that takes the first key beat, dropped surplus beats included.
 ERROR_TOKEN holds N for ``key_half`` (the index of the dropped token), the
 number of tokens whose values were added for ``value_early``, N for
 ``value_late`` (the first surplus token), and 0 when the job had no error. When a job
@@ -217,12 +224,20 @@ Where requests meet
    * - A read and a write of the same register accepted in the same cycle
      - The read returns the value from before the write.
    * - A write of 1 to a STATUS flag and the event that sets it meet
-     - The write takes effect on the ``axil_clk`` edge that takes the last of
-       its address and data. An event in either of the two ``clk`` cycles that
-       end on that edge keeps its flag set. An earlier event is cleared.
+     - The write takes effect on the ``axil_clk`` edge W that takes the last
+       of its address and data. An event on the ``clk`` edge that coincides
+       with W, or on either of the two ``clk`` edges before it, keeps its flag
+       set. An event on an earlier edge is cleared. The event of ``done`` is
+       the edge that takes the last context beat, of ``key_half`` the edge
+       that takes the key TLAST on beat 0, of ``value_early`` the later of the
+       edge that takes the early value TLAST and the edge that completes the
+       key of the first token past the valued ones, and of ``value_late`` the
+       edge that takes the first value beat past token N-1.
    * - A read of STATUS after the response of a clearing write
      - Sees the flag cleared, unless a new event has set it since. The write
-       response waits until the core side has acted on the clear.
+       response waits until the core side has acted on the clear. A read
+       taken on any later ``axil_clk`` edge, before the response too, sees
+       the flag cleared unless a new event has set it.
    * - A clear written while ``rst_n`` is asserted
      - Completes, with no further effect, since the core side is in reset.
    * - A read of TOKENS, CYCLES or ERROR_TOKEN while a job ends

@@ -336,8 +336,8 @@ Both resets are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer in its own clock domain, on assertion as well as release,
 so no flop sees a reset edge between clock edges. The synchronized reset first
 drops every ready output of its domain from a flop, and one cycle later resets
-the logic behind it, so no transfer completes on the edge where that logic
-resets. The top passes the core reset to the tiles through a register stage.
+the logic behind it, so no transfer into the unit completes on the edge where that logic
+resets. This rule concerns the ready outputs. The top passes the core reset to the tiles through a register stage.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +347,9 @@ resets. The top passes the core reset to the tiles through a register stage.
      - Minimum length
    * - ``rst_n``
      - Abandons the current job. Stream ready outputs fall within three
-       ``clk`` cycles and the context stream stops. The sequencer, the
+       ``clk`` cycles. The context TVALID falls on the fourth ``clk`` edge
+       after ``rst_n`` falls, so a context beat can still complete on that
+       edge. The sequencer, the
        tiles' job state, the sticky status bits and the last job's counts are
        cleared. The AXI4-Lite side keeps running, and its control register is
        kept.
@@ -385,6 +387,8 @@ through a buffer tree and passes no flop.
      - One-cycle pulse after the job's table is written and before its first
        key beat. Clears the lanes, the score FIFO, the maximum, the
        reference, the value exponent, the running sum and the accumulators.
+       It may come in the cycle after the last table write, and the first
+       key beat in the cycle after it.
    * - ``key_valid``, ``key_beat``, ``key_end``
      - 1, 1, 1
      - A key beat (``key_beat`` 0 or 1). ``key_end`` marks the last key beat
@@ -412,7 +416,8 @@ through a buffer tree and passes no flop.
      - Two cycles after a request at the pins: for ``rd_addr`` 0 to 7,
        accumulator ``8*rd_addr+i`` in bits ``[32i+31:32i]``; for 8, the
        running sum in [33:0] and ``B`` in [38:34]. Zero when ``rd_sel`` was
-       low.
+       low. A read may come at any time. During a job it returns the current
+       values and does not disturb the job.
    * - ``score_ready``
      - 1
      - One-cycle pulse for each block whose last score has entered the score
@@ -420,13 +425,16 @@ through a buffer tree and passes no flop.
    * - ``busy``
      - 1
      - High while a value beat taken by the tile has not yet reached the
-       accumulators or a correction is pending
+       accumulators or a correction is pending. It covers a value beat from
+       the second cycle after the one in which the beat is at the pins.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, 8, 8
      - Scan; eight chains a tile
 
 The sequencer keeps to these rules at the tile pins:
 
+* Value tokens reach the tile whole: a beat 0 is always followed by its
+  beat 1.
 * Beats of a token arrive in order, beat 0 then beat 1, with gaps allowed, and
   beat 0 of token ``t + LANES`` arrives no earlier than 8 cycles after beat 0
   of token ``t``.
