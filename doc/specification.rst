@@ -171,23 +171,27 @@ Weight
 
 Value scale
    The value scale ``vs`` is FP16, decoded as the key scale into ``sv``,
-   ``mv`` and ``eev``. The tile's value exponent ``B`` follows the values: the
-   first value token that the job adds sets it to its ``eev``, and a later
-   token whose ``eev`` exceeds ``B`` raises it to that ``eev`` before the
-   token's weight is formed. Each token's weight is then
+   ``mv`` and ``eev``. The tile's value exponent ``B`` follows the weighted
+   values. It is 1 at the start of a job, and a value token that the job adds
+   with ``xi`` < 17 raises it to ``eev - xi`` when that is larger, before the
+   token's weight is formed. Since ``p`` is at most ``2^(16 - xi)``,
+   ``eev - xi`` is the exponent of ``p * vs`` to within one.
+   Each token's weight is then
 
    .. code-block:: text
 
       W  = p * mv                                   (28 bits)
-      k  = B - eev + 15                             (15 or more)
-      w  = (W + 2^(k-1)) >> k                       (rounded half up)
+      k  = B - eev + 15                             (-1 or more)
+      w  = (W + 2^(k-1)) >> k    if k >= 1          (rounded half up)
+         = W << -k               if k <= 0
       w  = sv ? -w : w                              (17-bit signed)
 
-   so ``|w|`` is at most 4,094 and no value scale clamps a weight. A token at
-   ``B`` with ``p`` = 1 keeps about 12 bits of its weight, and a token whose
-   ``eev`` lies ``n`` below ``B`` keeps about ``n`` bits fewer. A token whose
-   value scale is about 2^10 below the largest of the job therefore adds
-   almost nothing.
+   ``B`` is at least ``eev - xi``, so ``|w|`` is at most
+   ``pf * mv / 2^15`` <= 4,094, and no value scale clamps a weight. A token
+   with the largest ``p * vs`` of the job keeps about 12 bits of its weight,
+   and a token whose ``p * vs`` lies 2^n below it keeps about n bits fewer. A
+   token dropped by a value TLAST on its beat 0 is not added and does not
+   raise ``B``.
 
 Accumulators
    The running sum is 34 bits unsigned with 16 fraction bits. Each of the 64
@@ -197,18 +201,19 @@ Accumulators
    .. code-block:: text
 
       sum   = (sum >> d) + p
-      acc_j = sat32((acc_j >>> (d + r)) + w * v_j)      for j = 0..63
+      acc_j = sat32((acc_j >>> min(d + r, 31)) + w * v_j)      for j = 0..63
 
    where ``d`` is the correction that lands with this token (see below) and is
    0 otherwise, and ``r`` is the amount by which this token raises ``B`` (0
-   for the first token and for a token at or below ``B``). The raise shifts
-   only the accumulators, since the sum does not depend on the value scales.
+   when it does not). A 32-bit value shifted by 31 or more is 0 or -1, so the
+   limit of 31 changes no result. The raise shifts only the accumulators,
+   since the sum does not depend on the value scales.
    ``>>>`` is an arithmetic (floor) shift and ``sat32`` clamps to the 32-bit
    range. No accumulator or sum can overflow within 65,536 tokens:
    ``|w * v| <= 32,752``. The longest context is 65,536 tokens.
 
 At the start of a job the running sum and the accumulators are zero and ``B``
-is unset.
+is 1.
 
 Where the correction lands
 --------------------------
