@@ -30,7 +30,10 @@ the release-1.5 run at commit c96bb5e: its tile sign-off passed every check
 but the IR drop (row 43), and the tile's clock sessions of ``make targets``
 were run by hand on that run's parasitics; the top's sign-off and the rest
 of the release checks (flat timing, scan shift, the hot-spot search) had no
-result when the session stopped, so the rows that name them are open.
+result when the session stopped, so the rows that name them are open. Rows 48 to 53 come from the review of the
+value path's exponent (the specification's Value scale and Accumulators),
+made on that text before the RTL changed, with a model of the changed
+arithmetic of its own against double precision.
 
 The last column names the run that covers each row and the commit it ran on.
 A bench run is one of the runs listed in the Granite-ATU verification plan,
@@ -563,3 +566,54 @@ eleven runs passed at both levels.
        release run's layout. The driving cell models the spine's buffer; the
        top drives the pin from a BUFx6f.
      - Release run: the tile's sign-off (clocks)
+   * - 48
+     - ``B`` followed ``eev`` alone, so a token with a value scale 32 times the
+       others' and almost no weight raised ``B`` by 5 and cost every later
+       token 5 bits. Over 1,600 heads of 64 tokens the worst error was 3.3%
+       of the weighted full scale (0.40% with ``B`` fixed at the first
+       token), and 26.8% at 1,024 times.
+     - high
+     - ``B`` follows ``p * vs``: a token with ``xi`` < 17 raises it to
+       ``eev - xi``, from 1 at the job's start. The review's model then gives
+       0.35% and 0.52% on those cases.
+     - Bench run +test=value_scale, bit-exact and within 1% of the weighted
+       full scale
+   * - 49
+     - Tokens whose ``p * vs`` lie about 2^10 below the job's largest keep
+       2 bits or fewer each, so a job whose token 0 has a value scale 1,024
+       times the others' was off by 21.6% of the weighted full scale (40.7%
+       before the change).
+     - medium
+     - None in the arithmetic: more bits need a wider ``w`` and 36-bit
+       accumulators. The specification's Value scale and Accuracy against
+       double precision state the limit; with row 48's rule the case reads
+       4.0%.
+     - The reference model's accuracy measurement (Verification plan,
+       Measured tightness)
+   * - 50
+     - The width of ``d + r`` was not stated. It reaches 93, and carried in
+       the 6 bits of ``d`` a shift of 64 wraps to 0.
+     - low
+     - The accumulators shift by ``min(d + r, 31)``, which is exact for a
+       32-bit arithmetic shift.
+     - Bench runs, bit-exact against the model
+   * - 51
+     - A value TLAST on beat 0 of a token above ``B``: the text did not say
+       whether the dropped token raises ``B``.
+     - low
+     - It does not; only a token that the job adds raises ``B``.
+     - Bench run +test=stream_errors, bit-exact including ``B``
+   * - 52
+     - The value path's checks counted every half shift as a correction, so a
+       raise on token 3 would fire "beat 0 added before its block's
+       correction", and a raise on token 16b-1 could hide a lost correction.
+     - low
+     - The checks count correction shifts alone, beside the raise.
+     - Bench runs with the value path's assertions
+   * - 53
+     - The verification plan's bound still described a floored ``w``, the
+       clamp at 65,535 and one ``B``.
+     - low
+     - Its derivation takes ``w`` rounded half up, the final ``B``, and the
+       raises with the corrections; the clamp condition goes.
+     - Bench run +test=random against double precision
