@@ -72,7 +72,8 @@
       "+test=stalls +seed=3",
       "+test=key_end_late",
       "+test=axil",
-      "+test=random"
+      "+test=random",
+      "+test=value_scale"
     ]
   },
   "spec": "doc/specification.rst",

@@ -59,7 +59,8 @@
       "+test=stalls +seed=3",
       "+test=key_end_late",
       "+test=axil",
-      "+test=random"
+      "+test=random",
+      "+test=value_scale"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,6 +38,10 @@ CTX_BACKPRESSURE = 81
 KEY_END_LATE = 82
 OTHER_PHASE = 128
 
+# Largest error of a head under the full-scale check, as a fraction of its
+# weighted full scale (the bench holds the same figure)
+SCALE_LIMIT = 0.01
+
 
 def realistic_heads(gen):
     return [m.random_head(gen) for _ in range(m.HEADS)]
@@ -95,9 +99,10 @@ def extreme_heads(gen):
     return heads
 
 
-def saturating_job(gen, tokens):
-    """Heads 0 and 1 start at value exponent 1 and then see exponents up to 31,
-    so their weights clamp at 65,535 and their accumulators saturate."""
+def rising_exponent_job(gen, tokens):
+    """Heads 0 and 1 start at value exponent 1 and then see odd exponents up
+    to 31, so B is raised in several steps, and their values are all -8 or
+    all 7."""
     while True:
         heads = realistic_heads(gen)
         for h in (0, 1):
@@ -226,7 +231,21 @@ def run_random(gen):
         head.q_and = 0
         head.v_and = 0
     jobs.append(m.Job(gen.getrandbits(32), 80, 80, zeros))
-    jobs.append(saturating_job(gen, 9000))
+    jobs.append(rising_exponent_job(gen, 9000))
+    return jobs
+
+
+def run_value_scale(gen):
+    """Jobs of 64 tokens whose token 0 has another value scale than the rest,
+    each head held to 1% of its weighted full scale, and one job with a
+    token 0 at 1,024 times the others' scale, which is not."""
+    jobs = []
+    for mode in (m.MODE_SINK_LOW, m.MODE_SINK_LOW, m.MODE_SINK_LOW,
+                 m.MODE_SINK_ZERO, m.MODE_SINK_ZERO, m.MODE_SINK_ZERO, m.MODE_RANDOM):
+        heads = [m.value_scale_head() for _ in range(m.HEADS)]
+        jobs.append(m.Job(gen.getrandbits(32), 128, 128, heads, mode=mode, scale_check=True))
+    heads = [m.value_scale_head() for _ in range(m.HEADS)]
+    jobs.append(m.Job(gen.getrandbits(32), 128, 128, heads, mode=m.MODE_SINK_HIGH))
     return jobs
 
 
@@ -241,6 +260,7 @@ RUNS = {
     "key_end_late": run_key_end_late,
     "axil": run_axil,
     "random": run_random,
+    "value_scale": run_value_scale,
 }
 
 
@@ -284,7 +304,12 @@ def main(argv):
         path = os.path.join(args.out, name + ".hex")
         m.write_case_file(path, name, jobs, results, GENERATOR)
         skipped = sum(8 - bin(r.head_bound).count("1") for r in results)
-        print("%s: %d jobs, %d heads without the double-precision bound, %s" % (name, len(jobs), skipped, path))
+        checked = [m.scale_error(r, h) for j, r in zip(jobs, results) if j.scale_check for h in range(m.HEADS)]
+        scale = ", worst head %.2f%% of its weighted full scale" % (100 * max(checked)) if checked else ""
+        print("%s: %d jobs, %d heads without the double-precision bound%s, %s"
+              % (name, len(jobs), skipped, scale, path))
+        if checked:
+            assert max(checked) <= SCALE_LIMIT, "a head of %s is over its full-scale limit" % name
     return 0
 
 

@@ -29,6 +29,15 @@ STREAM_VALUE = 3
 MODE_RANDOM = 0
 MODE_VIRUS = 1
 
+# Random jobs whose token 0 carries another value scale (an attention sink):
+# its value-scale exponent field lowered by 5 (to 0 at least), its values and
+# value scale all zero, or its exponent field raised by 10 (to 31 at most).
+MODE_SINK_LOW = 2
+MODE_SINK_ZERO = 3
+MODE_SINK_HIGH = 4
+SINK_LOW_STEPS = 5
+SINK_HIGH_STEPS = 10
+
 # Weakened power-virus jobs (job.control), each missing one duty of the
 # stimulus: one value beat repeats the beat before it, the key scales of one
 # block stay at the previous block's last, or the key stream pauses (the
@@ -92,7 +101,7 @@ class HeadMasks:
 class Job:
     """One job: seed, stream lengths, mode and masks, plus bench-only controls."""
 
-    def __init__(self, seed, key_beats, value_beats, heads, mode=MODE_RANDOM, control=0):
+    def __init__(self, seed, key_beats, value_beats, heads, mode=MODE_RANDOM, control=0, scale_check=False):
         assert len(heads) == HEADS
         self.seed = seed & MASK32
         self.key_beats = key_beats
@@ -100,6 +109,7 @@ class Job:
         self.heads = heads
         self.mode = mode
         self.control = control
+        self.scale_check = scale_check
 
 
 def query_beats(job):
@@ -145,9 +155,30 @@ def stream_beats(job, stream):
                 user = [u ^ 0xFFFF for u in prev_user]
         else:
             user = [(rng.next() & scale_and[h] & 0xFFFF) | scale_or[h] for h in range(HEADS)]
+        if not is_key and g < 2 and job.mode in (MODE_SINK_LOW, MODE_SINK_ZERO, MODE_SINK_HIGH):
+            data, user = sink_token(job.mode, g, data, user)
         beats.append((data, user))
         prev_data, prev_user = data, user
     return beats
+
+
+def sink_token(mode, beat, data, user):
+    """Token 0 of a sink job, drawn as usual and then changed."""
+    if mode == MODE_SINK_ZERO:
+        if beat == 0:
+            user = [0] * HEADS
+        return [0] * len(data), user
+    if beat == 1:
+        return data, user
+    changed = []
+    for u in user:
+        exponent = (u >> 10) & 31
+        if mode == MODE_SINK_LOW:
+            exponent = max(exponent - SINK_LOW_STEPS, 0)
+        else:
+            exponent = min(exponent + SINK_HIGH_STEPS, 31)
+        changed.append((u & 0x83FF) | (exponent << 10))
+    return data, changed
 
 
 def token_elements(beats, tokens):
@@ -353,6 +384,7 @@ def run_job(job):
     res.ref = []
     res.rho = []
     res.tau = []
+    res.full_scale = []
     res.saturated = False
     res.head_bound = 0
     res.refs = []
@@ -389,40 +421,39 @@ def run_job(job):
         total = 0
         acc = np.zeros(HEAD_SIZE, dtype=np.int64)
         exponent_b = None
-        wsat = False
-        capped = False
+        token_b = []
         for t in range(added):
             b = t // BLOCK
+            d = 0
             if t == BLOCK * b and b >= 1:
                 d = refs[b] - refs[b - 1]
                 assert d >= 0
-                capped |= d > 63
+                head_saturated |= d > 63
                 d = min(d, 63)
-                total >>= d
-                acc = acc >> d
             p = weight_p(refs[b], scores[t])
             sv, mv, eev = decode_fp16(vbeats[2 * t][1][h])
+            raise_b = 0
             if exponent_b is None:
                 exponent_b = eev
-            big_w = p * mv
-            k = eev - exponent_b - 15
-            if k >= 0:
-                w = big_w << k
-            else:
-                w = big_w >> -k
-            if w > 65535:
-                w = 65535
-                wsat = True
+            elif eev > exponent_b:
+                raise_b = eev - exponent_b
+                exponent_b = eev
+            token_b.append(exponent_b)
+            k = exponent_b - eev + 15
+            w = (p * mv + (1 << (k - 1))) >> k
+            assert w <= 4094
             if sv:
                 w = -w
-            acc = acc + w * values[t, h]
+
+            # The hardware caps the shift at 31, which equals any longer
+            # arithmetic shift of a 32-bit accumulator.
+            total = (total >> d) + p
+            acc = (acc >> min(d + raise_b, 31)) + w * values[t, h]
             over = (acc > MASK32 >> 1) | (acc < -(1 << 31))
             if over.any():
                 head_saturated = True
                 acc = np.clip(acc, -(1 << 31), (1 << 31) - 1)
-            total += p
             assert total < (1 << 34)
-        head_saturated |= wsat | capped
         out = normalize(total, exponent_b if exponent_b is not None else 0, acc)
         res.out.append(out)
 
@@ -436,11 +467,14 @@ def run_job(job):
             vs = np.array([fp16_value(vbeats[2 * t][1][h]) for t in range(added)])
             y = vals * vs[:, None]
             ref = pi @ y
+            full_scale = 8.0 * float(pi @ np.abs(vs))
             final_ref = refs[(added - 1) // BLOCK]
             shifts = np.array([final_ref - refs[t // BLOCK] for t in range(added)], dtype=np.float64)
-            rho, tau = head_bound(sigma * math.log2(math.e), pi, vals, y, shifts, exponent_b, total)
+            raises = np.array([exponent_b - token_b[t] for t in range(added)], dtype=np.float64)
+            rho, tau = head_bound(sigma * math.log2(math.e), pi, vals, y, shifts, raises, exponent_b, total)
         else:
             ref = np.zeros(HEAD_SIZE)
+            full_scale = 0.0
             rho, tau = 0.0, 0.0
         if rho is None or head_saturated:
             res.saturated = True
@@ -450,20 +484,23 @@ def run_job(job):
         res.ref.append([float(r) for r in ref])
         res.rho.append(rho)
         res.tau.append(tau)
+        res.full_scale.append(full_scale)
         res.refs.append(refs)
     return res
 
 
-def head_bound(sigma2, pi, vals, y, shifts, exponent_b, total):
+def head_bound(sigma2, pi, vals, y, shifts, raises, exponent_b, total):
     """Relative and absolute terms of one head's bound, or None when it does not apply.
 
-    sigma2 holds the exact scores in base-2 units and shifts the corrections that
-    each token's terms see after it is added. The derivation is in the test plan.
+    sigma2 holds the exact scores in base-2 units, shifts the corrections that
+    each token's terms see after it is added, and raises the rise of B after
+    it. The derivation is in the test plan.
     """
     if total <= 0:
         return None, None
     lam = 2.0 ** np.minimum(abs(KAPPA) * np.abs(sigma2 - sigma2.max()) + 2.0 ** -11, 64.0) * (1.0 + ETA) - 1.0
     scale = 2.0 ** -shifts
+    acc_scale = 2.0 ** -(shifts + raises)
     big_lambda = float(pi @ lam)
     v_term = float(scale.sum()) + 2.0
     denominator = 1.0 - big_lambda - v_term / total
@@ -471,7 +508,7 @@ def head_bound(sigma2, pi, vals, y, shifts, exponent_b, total):
         return None, None
     zeta = (1.0 + v_term / total) / (1.0 - big_lambda)
     h_term = (pi * lam) @ np.abs(y)
-    u_term = scale @ np.abs(y) + 2.0 ** (exponent_b - 10) * (scale @ np.abs(vals) + 2.0)
+    u_term = scale @ np.abs(y) + 2.0 ** (exponent_b - 10) * (0.5 * (acc_scale @ np.abs(vals)) + 2.0)
     tau = float((zeta * h_term + u_term / total).max())
     rho = zeta * big_lambda + v_term / total
     return 1.01 * rho, 1.01 * tau
@@ -493,9 +530,16 @@ def bound_error(res):
     return worst
 
 
+def scale_error(res, h):
+    """Largest |out - ref| of head h as a fraction of its weighted full scale."""
+    err = max(abs(bf16_value(o) - r) for o, r in zip(res.out[h], res.ref[h]))
+    return err / res.full_scale[h] if res.full_scale[h] > 0.0 else (math.inf if err > 0.0 else 0.0)
+
+
 # Expected-result files
 
-WORDS_PER_JOB = 36 + HEADS * HEAD_SIZE
+DESCRIPTOR_WORDS = 44
+WORDS_PER_JOB = DESCRIPTOR_WORDS + HEADS * HEAD_SIZE
 
 
 def job_words(job, res):
@@ -513,6 +557,8 @@ def job_words(job, res):
         words.append((m.vs_or << 32) | fp32_bits(res.tau[h]))
     for h in range(HEADS):
         words.append(fp32_bits(res.rho[h]))
+    for h in range(HEADS):
+        words.append((int(job.scale_check) << 32) | fp32_bits(res.full_scale[h]))
     for h in range(HEADS):
         for e in range(HEAD_SIZE):
             words.append((res.out[h][e] << 32) | fp32_bits(res.ref[h][e]))
@@ -535,12 +581,24 @@ def write_case_file(path, name, jobs, results, generator):
         handle.write("\n".join(lines) + "\n")
 
 
+MEASURE_MODES = {
+    "random": MODE_RANDOM,
+    "sink_low": MODE_SINK_LOW,
+    "sink_zero": MODE_SINK_ZERO,
+    "sink_high": MODE_SINK_HIGH,
+}
+
+
 def main(argv):
     import argparse
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--measure", type=int, metavar="JOBS",
                         help="run random jobs and print the worst error against double precision")
     parser.add_argument("--tokens", type=int, default=256)
+    parser.add_argument("--fixed", action="store_true", help="every job has exactly --tokens tokens")
+    parser.add_argument("--heads", choices=("random", "value_scale"), default="random",
+                        help="random_head() masks, or the value-scale run's heads")
+    parser.add_argument("--mode", choices=sorted(MEASURE_MODES), default="random")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args(argv)
     if args.measure:
@@ -551,33 +609,46 @@ def main(argv):
         heads_total = 0
         error_to_max = []
         tau_to_max = []
+        error_to_scale = []
+        tau_to_scale = []
         for index in range(args.measure):
-            heads = [random_head(gen) for _ in range(HEADS)]
-            n = gen.randint(1, args.tokens)
-            job = Job(gen.getrandbits(32), 2 * n, 2 * n, heads)
+            if args.heads == "random":
+                heads = [random_head(gen) for _ in range(HEADS)]
+            else:
+                heads = [value_scale_head() for _ in range(HEADS)]
+            n = args.tokens if args.fixed else gen.randint(1, args.tokens)
+            job = Job(gen.getrandbits(32), 2 * n, 2 * n, heads, mode=MEASURE_MODES[args.mode])
             res = run_job(job)
             worst = max(worst, bound_error(res))
             for h in range(HEADS):
                 heads_total += 1
                 peak = max(abs(r) for r in res.ref[h])
+                err = max(abs(bf16_value(o) - r) for o, r in zip(res.out[h], res.ref[h]))
+                if res.full_scale[h] > 0.0:
+                    error_to_scale.append(err / res.full_scale[h])
+                    if res.head_bound >> h & 1:
+                        tau_to_scale.append(res.tau[h] / res.full_scale[h])
                 if not res.head_bound >> h & 1 or peak == 0.0:
                     continue
                 heads_checked += 1
-                err = max(abs(bf16_value(o) - r) for o, r in zip(res.out[h], res.ref[h]))
                 error_to_max.append(err / peak)
                 tau_to_max.append(res.tau[h] / peak)
-        error_to_max.sort()
-        tau_to_max.sort()
+        for values in (error_to_max, tau_to_max, error_to_scale, tau_to_scale):
+            values.sort()
 
         def quantile(values, q):
-            return values[min(len(values) - 1, int(q * len(values)))]
+            return values[min(len(values) - 1, int(q * len(values)))] if values else math.nan
 
         print("jobs %d, heads %d, heads under the bound %d" % (args.measure, heads_total, heads_checked))
         print("worst error / bound %.4f" % worst)
         print("error / head max |ref|: median %.2e, 99%% %.2e, worst %.2e"
-              % (quantile(error_to_max, 0.5), quantile(error_to_max, 0.99), error_to_max[-1]))
+              % (quantile(error_to_max, 0.5), quantile(error_to_max, 0.99), quantile(error_to_max, 1.0)))
         print("tau / head max |ref|: median %.2e, 90%% %.2e, worst %.2e"
-              % (quantile(tau_to_max, 0.5), quantile(tau_to_max, 0.9), tau_to_max[-1]))
+              % (quantile(tau_to_max, 0.5), quantile(tau_to_max, 0.9), quantile(tau_to_max, 1.0)))
+        print("error / weighted full scale: least %.2e, median %.2e, worst %.2e"
+              % (quantile(error_to_scale, 0.0), quantile(error_to_scale, 0.5), quantile(error_to_scale, 1.0)))
+        print("tau / weighted full scale: least %.2e, median %.2e, worst %.2e"
+              % (quantile(tau_to_scale, 0.0), quantile(tau_to_scale, 0.5), quantile(tau_to_scale, 1.0)))
         return 0
     parser.print_help()
     return 0
@@ -591,6 +662,15 @@ def random_head(gen):
     return HeadMasks(q_and=0x807F | (0x7 << 7), q_or=q_base << 7,
                      ks_and=0x83FF | (0x1 << 10), ks_or=(ks_base & 0x1E) << 10,
                      vs_and=0x83FF, vs_or=vs_exp << 10)
+
+
+def value_scale_head():
+    """Masks for a head of the value-scale jobs: query elements in [1/8, 2) of
+    either sign, key scales in [1/8, 1/2) and value scales in [1/32, 1/16),
+    each with a random mantissa, and INT4 keys and values over their range."""
+    return HeadMasks(q_and=0x807F | (0x3 << 7), q_or=124 << 7,
+                     ks_and=0x03FF | (0x1 << 10), ks_or=12 << 10,
+                     vs_and=0x03FF, vs_or=10 << 10)
 
 
 if __name__ == "__main__":

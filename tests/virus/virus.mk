@@ -86,8 +86,9 @@ probe-runs: $(VIRUS_DIR)/cells.v
 	$(call virus_run,key_end_late,+test=key_end_late)
 	$(call virus_run,axil,+test=axil)
 	$(call virus_run,random,+test=random)
-	@python3 scripts/check_lines.py --name probe-runs --passes 117 \
+	$(call virus_run,value_scale,+test=value_scale)
+	@python3 scripts/check_lines.py --name probe-runs --passes 126 \
 	    $(addprefix $(VIRUS_DIR)/,$(addsuffix /sim.log,sustained power_virus reset_core reset_axil reset_both \
-	    stream_errors stalls key_end_late axil random))
+	    stream_errors stalls key_end_late axil random value_scale))
 
 .DEFAULT_GOAL := $(virus_default_goal)
