@@ -48,9 +48,11 @@ The model follows the specification step by step: query quantization to INT8
 with one power-of-two scale per head, the mirrored subset-sum tables and Q,
 the integer key score, the score scale with its rounding and ``sat22``, the
 running maximum and the references ``R_b``, the interpolated weight ``p``, the
-value exponent ``B`` and the weight ``w``, the saturating accumulators with the
-corrections placed as the specification orders them, and the normalizer with
-its BF16 rounding.
+value exponent ``B`` that follows the values, the weight ``w`` rounded half up,
+the saturating accumulators with the corrections and the raises of ``B``
+placed as the specification orders them, and the normalizer with its BF16
+rounding. The accumulator shift ``d + r`` is capped at 31, as in the
+hardware, which gives the same result as the full shift.
 
 Every key is scored twice, once as the direct INT8 by INT4 dot product and once
 by the table and bit-plane method (plane sums of looked-up entries, weights 1,
@@ -99,6 +101,14 @@ realistic data, constants and the edges of every format:
   at the value of token 1,599, so that block's maximum does not rise, and
   ``key_gap`` makes the bench drop key TVALID for 12 cycles after key beat
   4,000. The model follows the first two, so the outputs still match.
+* Sink jobs (modes 2 to 4) model a first token that the rest of the context
+  does not resemble, such as an attention sink. Every beat is drawn as in a
+  random job, and then the value beats of token 0 are changed. Mode 2 lowers
+  the exponent field of each head's value scale on beat 0 by 5, to 0 at
+  least, so that token's scale is 1/32 of what its mask gives. Mode 3 makes
+  the TDATA of both beats and the TUSER of beat 0 zero, so its values are 0
+  and its value scale is +0. Mode 4 raises the exponent field by 10, to 31
+  at most. The key stream and the query are not changed.
 
 Bubbles, stalls and context backpressure are drawn by the bench from
 ``$urandom`` seeded with ``+seed``. They differ between simulators, and the
@@ -108,7 +118,7 @@ Expected-result files
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each file is read with ``$readmemh`` as 48-bit words. Word 0 holds the job count
-in [47:24] and the words per job (548) in [23:0]. Each job then has a 36-word
+in [47:24] and the words per job (556) in [23:0]. Each job then has a 44-word
 descriptor and 512 result words.
 
 .. list-table::
@@ -121,8 +131,9 @@ descriptor and 512 result words.
    * - 1
      - key beats sent (TLAST on the last) in [47:24], value beats sent in [23:0]
    * - 2
-     - mode in [47:40] (0 random, 1 power virus), expected STATUS bits in
-       [39:32], heads under the double-precision bound in [31:24], ``N`` in [23:0]
+     - mode in [47:40] (0 random, 1 power virus, 2 to 4 sink jobs), expected
+       STATUS bits in [39:32], heads under the double-precision bound in
+       [31:24], ``N`` in [23:0]
    * - 3
      - scenario code in [47:40], expected ERROR_TOKEN in [39:20], tokens added
        in [19:0]
@@ -135,7 +146,10 @@ descriptor and 512 result words.
      - per head: ``vs_or`` in [47:32], ``tau`` as FP32 in [31:0]
    * - 28 to 35
      - per head: ``rho`` as FP32
-   * - 36 to 547
+   * - 36 to 43
+     - per head: 1 in [32] when the head is held to its weighted full scale,
+       the weighted full scale as FP32 in [31:0]
+   * - 44 to 555
      - element ``64h + e``: expected BF16 in [47:32], double-precision result
        rounded to FP32 in [31:0]
 
@@ -163,8 +177,10 @@ Derivation
 
 Let ``sigma_t`` be the exact score in base-2 units, ``X`` the largest of them,
 ``F`` the last reference used, ``D_t = F - R_b`` the total correction that
-token ``t`` of block ``b`` sees after it is added, and ``S`` the final running
-sum as an integer.
+token ``t`` of block ``b`` sees after it is added, ``B`` the final value
+exponent, ``B_t`` the value exponent with which token ``t`` is added (after
+its own raise), ``G_t = B - B_t`` the raises that come after it, and ``S`` the
+final running sum as an integer.
 
 1. Score. ``s_t = sigma_t (1 + kappa) + r_t`` with ``|r_t| <= 2^-11``, and
    ``kappa = C / (2^15 log2 e) - 1 = -4.9e-6`` from the rounded constant.
@@ -175,18 +191,23 @@ sum as an integer.
    ``p_t 2^(-D_t) = c Omega_t (1 + lambda'_t) - phi_t 2^(-D_t)``, where
    ``c = 2^(kappa X)`` is common to all tokens and
    ``|lambda'_t| <= lambda_t = 2^(|kappa| |sigma_t - X| + 2^-11) (1 + eta) - 1``.
-3. Value weight. ``w_t = p_t mv_t 2^k - psi_t`` with ``psi_t`` in [0, 1), and
-   ``mv_t 2^k = |vs_t| 2^(10 - B)``.
-4. Corrections. Each floor shift of the sum or an accumulator loses less than
-   one unit, and every later nonzero correction at least halves it, so all
-   corrections together lose less than 2 units.
+3. Value weight. ``w`` is rounded half up, so
+   ``w_t = p_t mv_t 2^(-k_t) + psi_t`` with ``|psi_t| <= 1/2``, and
+   ``mv_t 2^(-k_t) = |vs_t| 2^(10 - B_t)``.
+4. Shifts. The products ``w_t v_tj`` are shifted right by ``D_t + G_t`` in
+   all before the job ends, so in units of the final accumulator the error
+   ``psi_t`` leaves at most ``2^(-D_t - G_t) |v_tj| / 2``. Each floor shift of
+   the sum or an accumulator, by a correction, a raise or both, loses less
+   than one unit, and every later nonzero shift at least halves it, so all
+   shifts together lose less than 2 units. A shift capped at 31 floors a
+   32-bit accumulator as the full shift would.
 
 With ``pi_t`` the exact softmax weights, ``y_tj = v_tj vs_t``, and
 
 .. code-block:: text
 
    Lambda = sum pi_t lambda_t            H_j = sum pi_t lambda_t |y_tj|
-   V      = sum 2^(-D_t) + 2             U_j = sum 2^(-D_t) (|y_tj| + 2^(B-10) |v_tj|) + 2^(B-9)
+   V      = sum 2^(-D_t) + 2             U_j = sum 2^(-D_t) (|y_tj| + 2^(B-11-G_t) |v_tj|) + 2^(B-9)
    zeta   = (1 + V/S) / (1 - Lambda)
 
 the unrounded output ``A 2^(B-10) / S`` differs from ``ref`` by at most
@@ -201,19 +222,23 @@ at most 2^-8 relative and the FP32 copy of ``ref`` 2^-24. Hence
 
 with the factor 1.01 and the 2^-12 term covering the second-order products.
 
-The bound applies to a head when no score is clamped by ``sat22``, no ``w`` is
-clamped at 65,535, no accumulator saturates, no correction exceeds 63, ``S`` is
-positive and ``1 - Lambda - V/S`` is at least 0.5. The model clears the head's
-bit in word 2 otherwise, and the bench then checks that head bit-exactly only.
-The extreme heads of the random run and the heads with wide score ranges fall
-in this class.
+The bound applies to a head when no score is clamped by ``sat22``, no
+accumulator saturates, no correction exceeds 63, ``S`` is positive and
+``1 - Lambda - V/S`` is at least 0.5. The model clears the head's bit in word
+2 otherwise, and the bench then checks that head bit-exactly only. The
+extreme heads of the random run and the heads with wide score ranges fall in
+this class. Since ``|w v| <= 32,752``, no accumulator can saturate within
+65,536 tokens, but the model still checks it.
 
 Measured tightness
 ~~~~~~~~~~~~~~~~~~
 
 ``python3 model/atu_model.py --measure 200 --tokens 1000 --seed 11`` runs 200
 random jobs of 1 to 1,000 tokens with realistic heads (1,600 heads, 1,545 under
-the bound) and printed:
+the bound). Each of these heads keeps one value exponent, so ``B`` is never
+raised. Adding ``--mode sink_low`` or ``--mode sink_zero`` changes token 0 of
+the same jobs as in the sink jobs (section Stimulus), so that ``B`` rises
+after it. The three runs printed:
 
 .. list-table::
    :header-rows: 1
@@ -225,19 +250,65 @@ the bound) and printed:
    * - largest error over the bound
      -
      -
-     - 0.568
+     - 0.625 (0.608 with ``sink_low``, 0.554 with ``sink_zero``)
    * - error / head's largest ``|ref|``
-     - 2.6e-3
-     - 6.1e-3 (99%)
-     - 1.1e-2
+     - 2.3e-3
+     - 4.5e-3 (99%)
+     - 5.5e-3 (8.5e-3, 8.1e-3)
    * - ``tau_h`` / head's largest ``|ref|``
-     - 1.2e-2
-     - 6.6e-2 (90%)
-     - 0.245
+     - 8.1e-3
+     - 3.5e-2 (90%)
+     - 0.128 (0.213, 0.219)
 
-The error is dominated by BF16 rounding and, for long contexts with a peaked
-softmax, by the truncation of ``w`` to about 12 bits. ``tau_h`` is loose for
-such heads because it adds every token's truncation with the same sign.
+Before ``w`` was rounded and ``B`` followed the values, the first run printed
+0.568, 1.1e-2 and 0.245 as the worst figures. The error is dominated by BF16
+rounding and, for long contexts with a peaked softmax, by the rounding of
+``w`` to about 12 bits. ``tau_h`` is loose for such heads because it adds
+every token's rounding with the same sign.
+
+The heads of the value-scale run (``--heads value_scale``) were measured on
+jobs of 64 tokens with
+``python3 model/atu_model.py --measure 30 --tokens 64 --fixed --heads
+value_scale --mode MODE --seed S`` for ``S`` of 1, 2 and 3, that is 720 heads
+for each mode. The weighted full scale of a head is
+``8 * sum over t of pi_t |vs_t|``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst error / weighted full scale
+     - ``tau_h`` / weighted full scale
+     - Largest error over the bound
+   * - ``random`` (equal scales)
+     - 0.040% to 0.33%
+     - 6.3e-4 to 8.2e-3
+     - 0.573
+   * - ``sink_low`` (token 0 at 1/32)
+     - 0.041% to 0.63%
+     - 6.2e-4 to 3.6e-2
+     - 0.503
+   * - ``sink_zero`` (token 0 zero)
+     - 0.047% to 0.78%
+     - 6.2e-4 to 4.4e-2
+     - 0.522
+   * - ``sink_high`` (token 0 at 1,024 times)
+     - 0.15% to 17%
+     - 6.5e-3 to 4.8 (median 0.16 to 0.19)
+     - 0.322
+
+The worst sink heads are those in which token 0 takes most of the softmax
+weight (0.83 in the worst head of both modes). In ``sink_low`` its own terms
+then lose 5 bits to the raise of ``B`` at token 1, and in ``sink_zero`` the
+other tokens, which carry the whole output, have weights well below 1 and
+keep fewer bits. With ``sink_high`` the other tokens' weights keep about 2
+bits, and where token 0's softmax weight is small they carry nearly all of
+the output. The bound holds there, but ``tau_h`` is up to 4.8 times the
+weighted full scale. With the arithmetic in which the first token fixed
+``B`` and ``w`` was clamped at 65,535, the worst element of a head on the same
+kind of jobs was off by 0.1% to 21.5% of the weighted full scale with
+``sink_low`` and 18.5% to 80.4% with ``sink_zero`` (the model of commit
+7112764 on the same stimulus, 80 heads of each mode).
 
 Bench
 -----
@@ -252,6 +323,10 @@ Checks in every run:
 
 * Each of the 512 outputs of a job equals the model's, and lies within the
   bound where it applies. Context TLAST is on beat 63 only.
+* In a head that the descriptor marks (words 36 to 43), the largest
+  ``|out - ref|`` of its 64 elements is at most 1% of the head's weighted
+  full scale, ``8 * sum over t of pi_t |vs_t|``, which the model computes in
+  double precision. Only the value-scale run marks heads.
 * No context beat beyond the 64th of a job. The context TVALID does not fall
   and its data does not change while a beat waits.
 * No stream handshake from the fourth ``clk`` edge after ``rst_n`` falls to the
@@ -349,10 +424,25 @@ Runs
        value scale, subnormal query elements, fully random BF16 and FP16
        fields, and all-zero values. One head pairs the largest query exponent
        with key scale exponent 31, so the score shifts left past its limit.
-       A job of 9,000 tokens starts two heads at value exponent 1 and then
-       raises it to as much as 31, so their weights clamp at 65,535 and their
-       accumulators saturate. 5% bubbles.
+       A job of 9,000 tokens starts two heads at value exponent 1, and their
+       odd exponents raise ``B`` to 31 in 4 and 6 steps, with all values at
+       -8 in one head and 7 in the other. The two full-range jobs raise it
+       one to five times in 15 of their 16 heads. No run saturates an
+       accumulator, since ``|w v| <= 32,752`` and no job is longer than
+       65,536 tokens. 5% bubbles.
      - 1.3 s
+   * - ``+test=value_scale``
+     - Jobs of 64 tokens of the same kind of data in every head: query
+       elements in [1/8, 2) of either sign, random INT4 keys and values, key
+       scales in [1/8, 1/2) and value scales in [1/32, 1/16), each with a
+       random mantissa. Token 0 has 1/32 of that value scale in three jobs
+       (``sink_low``), and zero values and a value scale of +0 in three
+       (``sink_zero``), so that ``B`` rises at token 1. A seventh job has
+       equal scales. Each head of these seven must keep its worst element
+       within 1% of its weighted full scale. An eighth job gives token 0 1,024
+       times the others' value scale (``sink_high``) and is checked against
+       the model and the bound only.
+     - 0.4 s
 
 Times are Verilator's for each run, from an earlier build on an idle machine.
 In ``signoff run signoff/atu_top.toml --only design,bench -j 4`` at commit
@@ -436,7 +526,7 @@ Results
 -------
 
 ``signoff run signoff/atu_top.toml --only design,bench -j 4`` on the RTL of
-commit c179ac1, with the bench and cases of this page (2026-12-24), passed
+commit c179ac1, with the bench and cases of that commit (2026-12-24), passed
 all eleven runs, and so did the same run of ``signoff/atu_tile.toml``, which
 tests the eight tiles where they stand. The runs took 10.1 s of simulation
 together.
@@ -459,6 +549,27 @@ together.
    * - reset_both from a random start (Verilator, seed 7)
      - pass
 
+The expected-result files now follow the arithmetic of the specification's
+sections Value scale and Accumulators (commit 7112764), and the bench has the
+value-scale run. The RTL of commit 7112764 still has the earlier arithmetic,
+in which the first value token fixed ``B`` and ``w`` was truncated and
+clamped at 65,535. On that RTL ``signoff run signoff/atu_top.toml --only
+design,bench -j 3`` failed all twelve runs. Eleven of them fail on the
+bit-exact comparison alone: ``w`` is now rounded half up, which changes 3%
+(power virus) to 53% (sustained) of their outputs in the model, although only
+the random run among them has heads that raise ``B``. The value-scale run also fails
+the 1% check and the bound, as in::
+
+   ERROR at 731.417 ns (cycle 876): job 0 head 6: worst error 0.101533 is 0.2372 of the weighted full scale 0.427996, limit 0.01
+   ERROR at 731.417 ns (cycle 876): job 0 head 0 element 5: context bba2, model bba3
+   ERROR at 731.417 ns (cycle 876): job 0 head 3 element 2: 0.00384521 is 0.00184599 from double precision 0.0056912, bound 0.000399424
+
+The same bench, with files that a scratch copy of the model wrote with the
+earlier arithmetic in the new format, passed all twelve runs on that RTL in
+Verilator, so the changes to the bench and the file format keep the other
+checks as they were. The RTL with the new arithmetic has not been run
+against these files.
+
 The first run of the bench, at commit e43d9c0, failed two runs: the
 random-start reset run, on a design assertion that judged flops before reset
 had reached them, and the stream-error run, on a job with no token (N = 0)
@@ -466,11 +577,13 @@ whose context never came, and on ERROR_TOKEN, where the model had taken the
 index of the TLAST token instead of the count of tokens added. The model and
 the design were corrected at commits 55649f5 and 42672d0.
 
-``make -f tests/virus/virus.mk probe-runs`` runs the ten runs without the
-random start in the four-state simulator under the probe (40 s). All passed
-at commit c179ac1, with the tile inputs of section Mutants held in every
-run (117 of 117 lines). The random-start run needs Verilator's own random
-initialization and is not among them.
+``make -f tests/virus/virus.mk probe-runs`` runs every run but the random-start
+one in the four-state simulator under the probe, and expects 126 PASS lines.
+At commit c179ac1, before the value-scale run was added, the ten runs passed
+(40 s), with the tile inputs of section Mutants held in every run (117 of 117
+lines). The target has not been run with the value-scale run. The
+random-start run needs Verilator's own random initialization and is not among
+them.
 
 Mutants
 -------
@@ -613,7 +726,9 @@ expected BF16 value and a reference moved by 10% in a copy of the random run's
 file gave a mismatch and a bound failure, and a copy of the design with the
 query ready forced high during reset tripped the reset-window check. The
 power-virus checks failed on the weakened stimulus (section Power-virus
-duty), and the context latency check on the ``drain_wait[3]`` mutant above.
+duty), and the context latency check on the ``drain_wait[3]`` mutant above. The
+1% check against the weighted full scale failed on the earlier arithmetic of
+the RTL at commit 7112764 (section Results).
 
 Coverage
 --------
@@ -941,8 +1056,13 @@ Not covered
   near its 34-bit limit.
 * Partial write strobes, scan shift and ``scan_en`` are not exercised by this
   bench.
-* Heads that clamp a score, a weight or an accumulator, or whose corrections
-  exceed 63, are checked against the model only, not against double precision.
+* Heads that clamp a score or an accumulator, or whose corrections exceed 63,
+  are checked against the model only, not against double precision.
+* The 1% check against the weighted full scale covers the seven marked jobs
+  of the value-scale run. A token 0 with 1,024 times the value scale of the
+  rest can leave a head off by up to 17% of its weighted full scale under the
+  specification's arithmetic (section Measured tightness), so that job is
+  held to the model and the bound only.
 * A clear and its event cannot be forced into one ``clk`` cycle from the ports.
   The sweep covers the window around it.
 * The random start state relies on the build keeping Verilator's default
