@@ -310,7 +310,11 @@ Accuracy against double precision
 The reference model also computes attention in double precision on the same
 quantized inputs: ``softmax(S_t * qs * ks_t / 8)`` over the tokens that the job
 adds, applied to ``v * vs``. The bound that the bench enforces is given in the
-Granite-ATU verification plan.
+Granite-ATU verification plan. It is loose for jobs in which one token's value
+scale is far above the rest. In the measurement of section Value scale, with
+token 0 at 1,024 times the others' scale, it held with the largest error at
+0.32 of the bound, but its ``tau_h`` reached 4.8 times the head's weighted
+full scale (median 0.16 to 0.19 over the three seeds).
 
 Clocks, resets and modes
 ------------------------
