@@ -225,7 +225,8 @@ eleven runs passed at both levels.
      - low, accepted
      - Saturation is defined, and with all exponents at most B no
        accumulator can overflow within 65,536 tokens. Contexts whose value
-       scales rise within a job lose accuracy instead of wrapping.
+       scales rise within a job lose accuracy instead of wrapping. Replaced
+       by row 48: ``B`` now follows the values and no weight clamps.
      - The random-heads run (+test=random), bit-exact against the model: pass
        at commit c179ac1. Its job of 9,000 tokens clamps ``w`` at 65,535 on
        7,311 tokens of head 0 and 7,265 of head 1, and its two full-range jobs
@@ -586,8 +587,8 @@ eleven runs passed at both levels.
      - medium
      - None in the arithmetic: more bits need a wider ``w`` and 36-bit
        accumulators. The specification's Value scale and Accuracy against
-       double precision state the limit; with row 48's rule the case reads
-       4.0%.
+       double precision state the limit; with row 48's rule the reference
+       model reads 0.13% to 6.6% on such jobs.
      - The reference model's accuracy measurement (Verification plan,
        Measured tightness)
    * - 50

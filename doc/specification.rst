@@ -193,6 +193,16 @@ Value scale
    token dropped by a value TLAST on its beat 0 is not added and does not
    raise ``B``.
 
+   Tokens far below the largest ``p * vs`` keep few bits, and together they
+   can still carry the output when the large token has little softmax
+   weight. In jobs of 64 tokens whose token 0 has 1,024 times the value
+   scale of the others (which lie in [1/32, 1/16), with key scales in
+   [1/8, 1/2)), the worst element of a head was off by 0.13% to 6.6% of the
+   head's weighted full scale, ``8 * sum over t of pi_t |vs_t|`` with
+   ``pi_t`` the token's softmax weight, over 720 heads (``python3
+   model/atu_model.py --measure 30 --tokens 64 --fixed --heads value_scale
+   --mode sink_high --seed S`` for ``S`` of 1 to 3).
+
 Accumulators
    The running sum is 34 bits unsigned with 16 fraction bits. Each of the 64
    accumulators is 32-bit signed. For value token ``t`` with INT4 elements
@@ -313,8 +323,8 @@ adds, applied to ``v * vs``. The bound that the bench enforces is given in the
 Granite-ATU verification plan. It is loose for jobs in which one token's value
 scale is far above the rest. In the measurement of section Value scale, with
 token 0 at 1,024 times the others' scale, it held with the largest error at
-0.32 of the bound, but its ``tau_h`` reached 4.8 times the head's weighted
-full scale (median 0.16 to 0.19 over the three seeds).
+0.60 of the bound, but its ``tau_h`` reached 0.37 of the head's weighted
+full scale (median 0.013 to 0.014 over the three seeds).
 
 Clocks, resets and modes
 ------------------------

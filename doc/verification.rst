@@ -191,7 +191,7 @@ final running sum as an integer.
    ``p_t 2^(-D_t) = c Omega_t (1 + lambda'_t) - phi_t 2^(-D_t)``, where
    ``c = 2^(kappa X)`` is common to all tokens and
    ``|lambda'_t| <= lambda_t = 2^(|kappa| |sigma_t - X| + 2^-11) (1 + eta) - 1``.
-3. Value weight. ``w`` is rounded half up, so
+3. Value weight. ``w`` is rounded half up (or exact where ``k_t`` <= 0), so
    ``w_t = p_t mv_t 2^(-k_t) + psi_t`` with ``|psi_t| <= 1/2``, and
    ``mv_t 2^(-k_t) = |vs_t| 2^(10 - B_t)``.
 4. Shifts. The products ``w_t v_tj`` are shifted right by ``D_t + G_t`` in
@@ -235,8 +235,8 @@ Measured tightness
 
 ``python3 model/atu_model.py --measure 200 --tokens 1000 --seed 11`` runs 200
 random jobs of 1 to 1,000 tokens with realistic heads (1,600 heads, 1,545 under
-the bound). Each of these heads keeps one value exponent, so ``B`` is never
-raised. Adding ``--mode sink_low`` or ``--mode sink_zero`` changes token 0 of
+the bound). Each of these heads keeps one value exponent, so ``B`` rises only
+with ``p``. Adding ``--mode sink_low`` or ``--mode sink_zero`` changes token 0 of
 the same jobs as in the sink jobs (section Stimulus), so that ``B`` rises
 after it. The three runs printed:
 
@@ -250,15 +250,15 @@ after it. The three runs printed:
    * - largest error over the bound
      -
      -
-     - 0.625 (0.608 with ``sink_low``, 0.554 with ``sink_zero``)
+     - 0.626 (0.611 with ``sink_low``, 0.554 with ``sink_zero``)
    * - error / head's largest ``|ref|``
      - 2.3e-3
      - 4.5e-3 (99%)
-     - 5.5e-3 (8.5e-3, 8.1e-3)
+     - 6.2e-3 (5.8e-3, 5.7e-3)
    * - ``tau_h`` / head's largest ``|ref|``
      - 8.1e-3
      - 3.5e-2 (90%)
-     - 0.128 (0.213, 0.219)
+     - 0.128 (0.128, 0.128)
 
 Before ``w`` was rounded and ``B`` followed the values, the first run printed
 0.568, 1.1e-2 and 0.245 as the worst figures. The error is dominated by BF16
@@ -282,33 +282,31 @@ for each mode. The weighted full scale of a head is
      - Largest error over the bound
    * - ``random`` (equal scales)
      - 0.040% to 0.33%
-     - 6.3e-4 to 8.2e-3
-     - 0.573
+     - 6.1e-4 to 8.0e-3
+     - 0.574
    * - ``sink_low`` (token 0 at 1/32)
-     - 0.041% to 0.63%
-     - 6.2e-4 to 3.6e-2
-     - 0.503
+     - 0.041% to 0.32%
+     - 6.1e-4 to 8.0e-3
+     - 0.505
    * - ``sink_zero`` (token 0 zero)
-     - 0.047% to 0.78%
-     - 6.2e-4 to 4.4e-2
-     - 0.522
+     - 0.045% to 0.32%
+     - 6.1e-4 to 8.0e-3
+     - 0.531
    * - ``sink_high`` (token 0 at 1,024 times)
-     - 0.15% to 17%
-     - 6.5e-3 to 4.8 (median 0.16 to 0.19)
-     - 0.322
+     - 0.13% to 6.6%
+     - 4.0e-3 to 0.37 (median 1.3e-2 to 1.4e-2)
+     - 0.603
 
-The worst sink heads are those in which token 0 takes most of the softmax
-weight (0.83 in the worst head of both modes). In ``sink_low`` its own terms
-then lose 5 bits to the raise of ``B`` at token 1, and in ``sink_zero`` the
-other tokens, which carry the whole output, have weights well below 1 and
-keep fewer bits. With ``sink_high`` the other tokens' weights keep about 2
-bits, and where token 0's softmax weight is small they carry nearly all of
-the output. The bound holds there, but ``tau_h`` is up to 4.8 times the
-weighted full scale. With the arithmetic in which the first token fixed
-``B`` and ``w`` was clamped at 65,535, the worst element of a head on the same
-kind of jobs was off by 0.1% to 21.5% of the weighted full scale with
-``sink_low`` and 18.5% to 80.4% with ``sink_zero`` (the model of commit
-7112764 on the same stimulus, 80 heads of each mode).
+Since ``B`` follows ``p * vs``, a small or zero token 0 leaves the other
+tokens their full weight, and the sink modes read as equal scales do. With
+``sink_high`` the other tokens' weights keep about 2 bits, and where token 0's
+softmax weight is small they carry nearly all of the output. The bound holds
+there, but ``tau_h`` reaches 0.37 of the weighted full scale. With the
+arithmetic in which the first token fixed ``B`` and ``w`` was clamped at
+65,535, the worst element of a head on the same kind of jobs was off by 0.1%
+to 21.5% of the weighted full scale with ``sink_low`` and 18.5% to 80.4% with
+``sink_zero`` (the model of commit 7112764 on the same stimulus, 80 heads of
+each mode).
 
 Bench
 -----
@@ -1060,7 +1058,7 @@ Not covered
   are checked against the model only, not against double precision.
 * The 1% check against the weighted full scale covers the seven marked jobs
   of the value-scale run. A token 0 with 1,024 times the value scale of the
-  rest can leave a head off by up to 17% of its weighted full scale under the
+  rest can leave a head off by up to 6.6% of its weighted full scale under the
   specification's arithmetic (section Measured tightness), so that job is
   held to the model and the bound only.
 * A clear and its event cannot be forced into one ``clk`` cycle from the ports.

@@ -272,6 +272,7 @@ def scale_score(score, ks_bits, emax):
 
 
 def weight_p(ref, s):
+    """p of a token, and xi, the integer part of its distance below the reference."""
     x = ref * 1024 - s
     assert x >= 0
     xi = x >> 10
@@ -279,7 +280,7 @@ def weight_p(ref, s):
     i = xf >> 4
     j = xf & 15
     pf = E_TABLE[i] - (((E_TABLE[i] - E_TABLE[i + 1]) * j) >> 4)
-    return 0 if xi >= 17 else pf >> xi
+    return (0 if xi >= 17 else pf >> xi), xi
 
 
 def to_bf16(product, exponent):
@@ -420,7 +421,7 @@ def run_job(job):
         # Value accumulation
         total = 0
         acc = np.zeros(HEAD_SIZE, dtype=np.int64)
-        exponent_b = None
+        exponent_b = 1
         token_b = []
         for t in range(added):
             b = t // BLOCK
@@ -430,17 +431,18 @@ def run_job(job):
                 assert d >= 0
                 head_saturated |= d > 63
                 d = min(d, 63)
-            p = weight_p(refs[b], scores[t])
+            p, xi = weight_p(refs[b], scores[t])
             sv, mv, eev = decode_fp16(vbeats[2 * t][1][h])
             raise_b = 0
-            if exponent_b is None:
-                exponent_b = eev
-            elif eev > exponent_b:
-                raise_b = eev - exponent_b
-                exponent_b = eev
+            if xi < 17 and eev - xi > exponent_b:
+                raise_b = eev - xi - exponent_b
+                exponent_b = eev - xi
             token_b.append(exponent_b)
             k = exponent_b - eev + 15
-            w = (p * mv + (1 << (k - 1))) >> k
+            if k >= 1:
+                w = (p * mv + (1 << (k - 1))) >> k
+            else:
+                w = (p * mv) << -k
             assert w <= 4094
             if sv:
                 w = -w
@@ -454,7 +456,7 @@ def run_job(job):
                 head_saturated = True
                 acc = np.clip(acc, -(1 << 31), (1 << 31) - 1)
             assert total < (1 << 34)
-        out = normalize(total, exponent_b if exponent_b is not None else 0, acc)
+        out = normalize(total, exponent_b, acc)
         res.out.append(out)
 
         # Double precision on the same quantized inputs
