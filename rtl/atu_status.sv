@@ -32,6 +32,7 @@ module atu_status
   logic [3:0] flags;
   logic [3:0] keep;
   logic       clear_now;
+  logic       busy_shown;
 
   assign events = {event_key_half, event_value_late, event_value_early, event_done};
 
@@ -48,12 +49,17 @@ module atu_status
   // write and keep their flags.
   assign keep = ~clear_mask | events_last;
 
+  // Busy is shown one edge behind the sequencer, as the flags are behind
+  // their events, so that a read between the end of a job and its done flag
+  // never sees both bits low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       events_last   <= '0;
       flags         <= '0;
+      busy_shown    <= 1'b0;
     end else begin
       events_last   <= events;
+      busy_shown    <= job_busy;
       if (clear_now) begin
         flags <= events | (flags & keep);
       end else begin
@@ -62,7 +68,7 @@ module atu_status
     end
   end
 
-  assign status = {flags, job_busy};
+  assign status = {flags, busy_shown};
 
   // Counts of the last job
   always_ff @(posedge clk) begin
