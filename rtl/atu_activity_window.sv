@@ -8,6 +8,7 @@ module atu_activity_window #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic start,
   output logic enable
 );
@@ -26,13 +27,16 @@ module atu_activity_window #(
 
   assign enable = (count != '0);
 
-  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  // Checks wait 16 edges for the reset to reach every flop, after power-up
+  // and after a scan shift, and stay off while scan_en is high (simulation only)
   /* verilator lint_off PROCASSINIT */
   logic [4:0] check_age = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (check_age != 5'd16) begin
+    if (scan_en) begin
+      check_age <= '0;
+    end else if (check_age != 5'd16) begin
       check_age <= check_age + 5'd1;
     end
   end
@@ -40,7 +44,7 @@ module atu_activity_window #(
   // The count never passes DEPTH, so a closed window stays closed until the
   // next start
   always_ff @(posedge clk) begin
-    if (check_age == 5'd16) begin
+    if (check_age == 5'd16 && !scan_en) begin
       assert (count <= COUNT_BITS'(DEPTH))
         else $error("activity window: count %0d above its depth %0d", count, DEPTH);
     end

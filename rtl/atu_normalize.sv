@@ -237,10 +237,11 @@ module atu_normalize
   atu_activity_window #(
     .DEPTH (READ_LATENCY + 8)
   ) u_lane_window (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .start  (read_issue),
-    .enable (lane_enable)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (read_issue),
+    .enable  (lane_enable)
   );
 
   logic [47:0] save_sum [8];
@@ -622,20 +623,23 @@ module atu_normalize
   // The port register still holds the beat in the cycle after its transfer.
   assign ctx_done = ctx_taken && m_axis_ctx_tlast;
 
-  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  // Checks wait 16 edges for the reset to reach every flop, after power-up
+  // and after a scan shift, and stay off while scan_en is high (simulation only)
   /* verilator lint_off PROCASSINIT */
   logic [4:0] check_age = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (check_age != 5'd16) begin
+    if (scan_en) begin
+      check_age <= '0;
+    end else if (check_age != 5'd16) begin
       check_age <= check_age + 5'd1;
     end
   end
 
   // Checks
   always_ff @(posedge clk) begin
-    if (check_age == 5'd16) begin
+    if (check_age == 5'd16 && !scan_en) begin
       if (rst_n && to_fifo && !from_fifo) begin
         assert (fifo_count < 3'(CTX_FIFO_DEPTH))
           else $error("normalizer: context FIFO overflow");
@@ -645,7 +649,7 @@ module atu_normalize
 
   // A closed lane gate must hold exactly what the ungated lane would load
   always_ff @(posedge clk) begin
-    if (check_age == 5'd16 && !lane_enable) begin
+    if (check_age == 5'd16 && !scan_en && !lane_enable) begin
       for (int i = 0; i < 8; i++) begin
         assert (magnitude[i] === magnitude_next[i] && save_sum[i] === tree_sum[i] && save_carry[i] === tree_carry[i])
           else $error("normalizer: lane %0d input stages change with the gate closed", i);

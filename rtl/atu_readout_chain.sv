@@ -35,10 +35,11 @@ module atu_readout_chain (
     atu_activity_window #(
       .DEPTH (4)
     ) u_window (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .start  (tile_select[t]),
-      .enable (pin_enable[t])
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .start   (tile_select[t]),
+      .enable  (pin_enable[t])
     );
 
     atu_clock_gate u_gate (
@@ -66,19 +67,21 @@ module atu_readout_chain (
   atu_activity_window #(
     .DEPTH (5)
   ) u_north_far_window (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .start  (tile_select[0] || tile_select[1]),
-    .enable (north_far_enable)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (tile_select[0] || tile_select[1]),
+    .enable  (north_far_enable)
   );
 
   atu_activity_window #(
     .DEPTH (5)
   ) u_south_far_window (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .start  (tile_select[6] || tile_select[7]),
-    .enable (south_far_enable)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (tile_select[6] || tile_select[7]),
+    .enable  (south_far_enable)
   );
 
   atu_clock_gate u_north_far_gate (
@@ -115,10 +118,11 @@ module atu_readout_chain (
   atu_activity_window #(
     .DEPTH (atu_pkg::READ_LATENCY + 2)
   ) u_inner_window (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .start  (read_issue),
-    .enable (inner_enable)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (read_issue),
+    .enable  (inner_enable)
   );
 
   atu_clock_gate u_north_near_gate (
@@ -165,20 +169,23 @@ module atu_readout_chain (
     word <= middle;
   end
 
-  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  // Checks wait 16 edges for the reset to reach every flop, after power-up
+  // and after a scan shift, and stay off while scan_en is high (simulation only)
   /* verilator lint_off PROCASSINIT */
   logic [4:0] check_age = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (check_age != 5'd16) begin
+    if (scan_en) begin
+      check_age <= '0;
+    end else if (check_age != 5'd16) begin
       check_age <= check_age + 5'd1;
     end
   end
 
   // A closed gate must hold exactly what the ungated stage would load
   always_ff @(posedge clk) begin
-    if (check_age == 5'd16) begin
+    if (check_age == 5'd16 && !scan_en) begin
       for (int t = 0; t < 8; t++) begin
         if (!pin_enable[t]) begin
           assert (pin_data[t] === tile_data[t])

@@ -8,6 +8,7 @@ module atu_score_scale
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
   input  logic                       clear,
   input  logic                       in_valid,
   input  logic [LANE_ACC_BITS-1:0]   x_sum,
@@ -138,20 +139,23 @@ module atu_score_scale
 
   assign out_valid = valid[5];
 
-  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  // Checks wait 16 edges for the reset to reach every flop, after power-up
+  // and after a scan shift, and stay off while scan_en is high (simulation only)
   /* verilator lint_off PROCASSINIT */
   logic [4:0] check_age = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (check_age != 5'd16) begin
+    if (scan_en) begin
+      check_age <= '0;
+    end else if (check_age != 5'd16) begin
       check_age <= check_age + 5'd1;
     end
   end
 
   // X - Q is even and S fits 17 bits when the table matches Q
   always_ff @(posedge clk) begin
-    if (check_age == 5'd16) begin
+    if (check_age == 5'd16 && !scan_en) begin
       if (!rst && in_valid) begin
         assert (!difference[0] && difference[LANE_ACC_BITS] == difference[SCORE_INT_BITS])
           else $error("score scale: X - Q is odd or out of range");

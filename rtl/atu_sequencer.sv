@@ -16,6 +16,7 @@ module atu_sequencer
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  ready_rst_n,
+  input  logic                  scan_en,
   input  logic                  enable,
 
   // query stream
@@ -643,20 +644,23 @@ module atu_sequencer
     read_last <= (read_head == 3'd7) && (read_word == 3'd7);
   end
 
-  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  // Checks wait 16 edges for the reset to reach every flop, after power-up
+  // and after a scan shift, and stay off while scan_en is high (simulation only)
   /* verilator lint_off PROCASSINIT */
   logic [4:0] check_age = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (check_age != 5'd16) begin
+    if (scan_en) begin
+      check_age <= '0;
+    end else if (check_age != 5'd16) begin
       check_age <= check_age + 5'd1;
     end
   end
 
   // Checks
   always_ff @(posedge clk) begin
-    if (check_age == 5'd16) begin
+    if (check_age == 5'd16 && !scan_en) begin
       if (!rst_n) begin
         assert (!s_axis_key_tready && !s_axis_value_tready && !s_axis_query_tready)
           else $error("sequencer: stream ready high while the core is in reset");

@@ -80,10 +80,11 @@ module atu_table_build
   atu_activity_window #(
     .DEPTH (8)
   ) u_sums_window (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .start  (query_taken || quant_valid),
-    .enable (sums_enable)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .start   (query_taken || quant_valid),
+    .enable  (sums_enable)
   );
 
   atu_clock_gate u_sums_gate (
@@ -341,20 +342,23 @@ module atu_table_build
   assign bus_qsum[3]    = far_qsum[1];
   assign bus_qexp[3]    = far_qexp[1];
 
-  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  // Checks wait 16 edges for the reset to reach every flop, after power-up
+  // and after a scan shift, and stay off while scan_en is high (simulation only)
   /* verilator lint_off PROCASSINIT */
   logic [4:0] check_age = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (check_age != 5'd16) begin
+    if (scan_en) begin
+      check_age <= '0;
+    end else if (check_age != 5'd16) begin
       check_age <= check_age + 5'd1;
     end
   end
 
   // A closed gate must hold exactly what the ungated stage would load
   always_ff @(posedge clk) begin
-    if (check_age == 5'd16) begin
+    if (check_age == 5'd16 && !scan_en) begin
       if (!sums_enable) begin
         for (int g = 0; g < 2; g++) begin
           assert (sum_single[g][0] === element[4*g] && sum_single[g][1] === element[4*g+1] && sum_single[g][2] === element[4*g+2])

@@ -218,6 +218,7 @@ module atu_tile
   atu_score_scale u_scale (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .clear     (job_start_q),
     .in_valid  (|lane_done),
     .x_sum     (done_sum),
@@ -285,20 +286,23 @@ module atu_tile
     .busy_next        (busy_next)
   );
 
-  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  // Checks wait 16 edges for the reset to reach every flop, after power-up
+  // and after a scan shift, and stay off while scan_en is high (simulation only)
   /* verilator lint_off PROCASSINIT */
   logic [4:0] check_age = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (check_age != 5'd16) begin
+    if (scan_en) begin
+      check_age <= '0;
+    end else if (check_age != 5'd16) begin
       check_age <= check_age + 5'd1;
     end
   end
 
   // checks
   always_ff @(posedge clk) begin
-    if (check_age == 5'd16) begin
+    if (check_age == 5'd16 && !scan_en) begin
       if (!rst) begin
         assert ((lane_done & (lane_done - 1'b1)) == '0)
           else $error("tile: two lanes finished in one cycle");

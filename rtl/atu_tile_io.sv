@@ -204,13 +204,16 @@ module atu_tile_io
     end
   end
 
-  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  // Checks wait 16 edges for the reset to reach every flop, after power-up
+  // and after a scan shift, and stay off while scan_en is high (simulation only)
   /* verilator lint_off PROCASSINIT */
   logic [4:0] check_age = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (check_age != 5'd16) begin
+    if (scan_en) begin
+      check_age <= '0;
+    end else if (check_age != 5'd16) begin
       check_age <= check_age + 5'd1;
     end
   end
@@ -225,7 +228,7 @@ module atu_tile_io
   // A closed readout gate must hold exactly what the ungated register would
   // load, and the table must see the bus of the cycle of its write flag.
   always_ff @(posedge clk) begin
-    if (check_age == 5'd16) begin
+    if (check_age == 5'd16 && !scan_en) begin
       if (!readout_enable) begin
         assert (rd_data === rd_word)
           else $error("tile io: readout register changes with its gate closed");

@@ -111,20 +111,23 @@ module atu_tile_spine #(
     tbl_qexp    <= bus_qexp;
   end
 
-  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  // Checks wait 16 edges for the reset to reach every flop, after power-up
+  // and after a scan shift, and stay off while scan_en is high (simulation only)
   /* verilator lint_off PROCASSINIT */
   logic [4:0] check_age = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (check_age != 5'd16) begin
+    if (scan_en) begin
+      check_age <= '0;
+    end else if (check_age != 5'd16) begin
       check_age <= check_age + 5'd1;
     end
   end
 
   // A closed gate must hold exactly what the ungated payload would load
   always_ff @(posedge clk) begin
-    if (check_age == 5'd16 && !table_enable) begin
+    if (check_age == 5'd16 && !scan_en && !table_enable) begin
       assert (tbl_pair === bus_pair && tbl_entries === bus_entries && tbl_qsum === bus_qsum && tbl_qexp === bus_qexp)
         else $error("tile spine %0d: table payload changes with its gate closed", TILE_INDEX);
     end

@@ -120,6 +120,7 @@ module atu_top
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .ready_rst_n         (core_ready_rst_n),
+    .scan_en             (scan_en),
     .enable              (enable),
     .s_axis_query_tvalid (s_axis_query_tvalid),
     .s_axis_query_tready (s_axis_query_tready),
@@ -651,13 +652,16 @@ module atu_top
   // Scan chains are stitched in layout.
   assign scan_out = 8'd0;
 
-  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  // Checks wait 16 edges for the reset to reach every flop, after power-up
+  // and after a scan shift, and stay off while scan_en is high (simulation only)
   /* verilator lint_off PROCASSINIT */
   logic [4:0] check_age = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (check_age != 5'd16) begin
+    if (scan_en) begin
+      check_age <= '0;
+    end else if (check_age != 5'd16) begin
       check_age <= check_age + 5'd1;
     end
   end
@@ -667,14 +671,16 @@ module atu_top
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge axil_clk) begin
-    if (axil_check_age != 5'd16) begin
+    if (scan_en) begin
+      axil_check_age <= '0;
+    end else if (axil_check_age != 5'd16) begin
       axil_check_age <= axil_check_age + 5'd1;
     end
   end
 
   // No handshake while the logic behind a port is in reset
   always_ff @(posedge clk) begin
-    if (check_age == 5'd16) begin
+    if (check_age == 5'd16 && !scan_en) begin
       if (!core_rst_n) begin
         assert (!(s_axis_key_tvalid && s_axis_key_tready))
           else $error("top: key beat taken in reset");
@@ -687,7 +693,7 @@ module atu_top
   end
 
   always_ff @(posedge axil_clk) begin
-    if (axil_check_age == 5'd16) begin
+    if (axil_check_age == 5'd16 && !scan_en) begin
       if (!axil_core_rst_n) begin
         assert (!s_axil_awready && !s_axil_wready && !s_axil_arready)
           else $error("top: AXI4-Lite ready high in reset");
