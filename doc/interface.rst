@@ -248,3 +248,9 @@ An event on the core side can last one ``clk`` cycle, which may fall between two
 core side until software clears it, and every command from the AXI4-Lite side
 is a level that the core acts on once. A job may end in either phase of
 ``axil_clk`` without any effect on what software sees.
+
+Busy and done change in STATUS on the same ``clk`` edge. A read whose address
+is taken on the third ``clk`` edge after the edge that takes context beat 63,
+or later, sees busy 0 and done 1 until software clears done, and a read taken
+on an earlier edge of the job sees busy 1. Busy shows from the third ``clk``
+edge after the edge that takes the job's first query beat.

@@ -451,7 +451,10 @@ applied before a job, as the integration notes require. The readout and
 table-input gates each have an assertion in the RTL that a closed gate holds
 what the ungated register would load, or that the table reads the bus of its
 write flag's cycle; the other gates open on their registers' own load
-conditions.
+conditions. These assertions, like every check in the RTL, are off while
+``scan_en`` is 1 and wait 16 edges of their clock after it falls, as after
+power-up, so that they never judge state that the shift left before the resets
+clear it.
 
 .. list-table::
    :header-rows: 1
