@@ -331,6 +331,32 @@ module lockstep_pair (
   endfunction
 `endif
 
+  // The working STATUS shows busy one clk edge later than the frozen one, on
+  // the edge on which the flags show their events, so a STATUS read of the
+  // frozen copy is compared with its busy flop delayed by that edge.
+  logic frozen_busy_late;
+  logic status_read = 1'b0;
+  logic status_read_busy;
+
+  always @(posedge clk) begin
+    frozen_busy_late <= u_frozen.core_rst_n ? u_frozen.job_busy : 1'b0;
+  end
+
+  always @(posedge axil_clk) begin
+    if (s_axil_arvalid && frozen.s_axil_arready) begin
+      status_read <= (s_axil_araddr[11:2] == 10'h001);
+      status_read_busy <= frozen_busy_late;
+    end
+  end
+
+  function automatic ports_t frozen_seen(input ports_t value);
+    ports_t result;
+    result = value;
+    if (status_read)
+      result.s_axil_rdata[0] = status_read_busy;
+    return result;
+  endfunction
+
   // Compared between rising edges, once both copies have settled
   always @(negedge clk) begin
     ports_t f;
@@ -344,7 +370,7 @@ module lockstep_pair (
       comparing = 1'b1;
     if (comparing) begin
       compared_cycles++;
-      f = visible(frozen, frozen);
+      f = visible(frozen_seen(frozen), frozen);
       w = visible(working, frozen);
       if (f !== w) begin
         mismatch_cycles++;
