@@ -33,6 +33,8 @@ AXIL_RESET_AFTER_DONE = 32
 CLEAR_AT_EVENT = 48
 END_PHASE = 64
 ENABLE_OFF = 66
+STATUS_STREAM = 68
+STATUS_STREAM_FREE = 72
 LONG_VALUE_STALL = 80
 CTX_BACKPRESSURE = 81
 KEY_END_LATE = 82
@@ -214,6 +216,11 @@ def run_axil(gen):
         jobs.append(plain_job(gen, 18, CLEAR_AT_EVENT + k))
     jobs.append(plain_job(gen, 40, ENABLE_OFF))
     jobs.append(plain_job(gen, 20))
+    # STATUS read back to back through the job: the query presented 0 to 3
+    # clk edges after a read address, the last context beat taken 2 to 5 clk
+    # edges after one, then two jobs that start and end where they fall
+    jobs += [plain_job(gen, 20, STATUS_STREAM + k) for k in range(4)]
+    jobs += [plain_job(gen, 21, STATUS_STREAM_FREE), plain_job(gen, 22, STATUS_STREAM_FREE)]
     return jobs
 
 
