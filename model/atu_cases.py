@@ -38,6 +38,7 @@ STATUS_STREAM_FREE = 72
 LONG_VALUE_STALL = 80
 CTX_BACKPRESSURE = 81
 KEY_END_LATE = 82
+SCAN_SHIFT = 84
 OTHER_PHASE = 128
 
 
@@ -158,6 +159,7 @@ def run_reset_both(gen):
         jobs.append(plain_job(gen, 18, CORE_RESET_AFTER_CTRL + k))
     for k in range(6):
         jobs.append(plain_job(gen, 18, CORE_RESET_AFTER_CLEAR + k))
+    jobs.append(plain_job(gen, 20, SCAN_SHIFT))
     return jobs
 
 
