@@ -248,6 +248,11 @@ Inputs are driven with non-blocking assignments on rising edges and handshakes
 are sampled on the same edges. Resets change between edges. Every run has a
 cycle watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
+For scan shift the bench stops both clocks low, at the end of a ``clk`` cycle
+in which ``axil_clk`` is low, and then runs them together with aligned edges
+at 100 MHz. ``scan_en`` changes only while both clocks are stopped. The
+functional clocks restart with aligned rising edges, as at power-up.
+
 Checks in every run:
 
 * Each of the 512 outputs of a job equals the model's, and lies within the
@@ -309,7 +314,10 @@ Runs
        ``axil_rst_n`` after 16, or both after 16), and ``rst_n`` asserted 0 to 5
        ``clk`` cycles after the data of a CTRL write and of a STATUS clear was
        taken. The write must complete, CTRL must keep the enable, and the next
-       job must match.
+       job must match. After the last of these jobs, a scan shift of 100
+       cycles at 100 MHz with ``scan_en`` high and random ``scan_in``, both
+       resets for 16 ``clk`` cycles, and a job that must match. The design's
+       assertions stay on through the shift.
      - 0.6 s
    * - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+7``
      - The same from a random start state of every flop (Verilator's random
@@ -340,7 +348,14 @@ Runs
        together, jobs ending with and between ``axil_clk`` edges with done
        polled and TOKENS read during the end (old or new value only), a
        clear of done swept from 5 cycles before to 5 after the event, and the
-       enable cleared during a job.
+       enable cleared during a job. Then six jobs with STATUS read back to
+       back (ARVALID and RREADY held high) from before the query to after
+       the end. In four of them the query is presented 0 to 3 ``clk`` edges
+       after a read address is taken and the last context beat is taken 2
+       to 5 edges after one, so that the start and the end fall at every
+       position against the reads. No read may show busy and done together,
+       or neither after the first query beat, or lose done, and the job ends
+       must include both ``axil_clk`` phases.
      - 0.26 s
    * - ``+test=random``
      - Eight distinct heads of realistic data, and jobs with an all-zero query
@@ -458,6 +473,33 @@ together.
      - pass
    * - reset_both from a random start (Verilator, seed 7)
      - pass
+
+The STATUS reads of ``axil`` and the scan shift of ``reset_both`` were added
+later and fail on the RTL of commit 7112764. ``signoff run
+signoff/atu_top.toml --only design,bench -j 2`` on that RTL with this bench
+passed the other eight runs and failed these three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - axil
+     - fail, 4 errors. One read at a job end and three at a job start
+       return 0::
+
+         STATUS read taken on cycle 11300, 2 clk edges after the last context beat (cycle 11298), returns 00000000, neither busy nor done
+         STATUS read taken on cycle 11352, 1 clk edges after the first query beat (cycle 11351), returns 00000000, neither busy nor done
+
+       The end fails when the last context beat is taken with an
+       ``axil_clk`` edge and a read address is taken 2 ``clk`` edges later.
+       The start fails when the first query beat is taken between
+       ``axil_clk`` edges and a read address is taken on the next edge.
+   * - reset_both, and the same from a random start
+     - fail, stopped in the third cycle of the scan shift by the table
+       builder's assertion (``element registers change with the gate
+       closed``). The four-state simulator runs on past it and also reports
+       the pair and group sums of the table builder.
 
 The first run of the bench, at commit e43d9c0, failed two runs: the
 random-start reset run, on a design assertion that judged flops before reset
@@ -923,6 +965,11 @@ Where the documents leave room, the bench takes the plainest reading:
   after ``axil_rst_n`` falls, since only ready outputs drop a cycle early.
 * A status flag becomes visible some cycles after its event. The bench polls
   STATUS for up to 16 reads before it compares the flags.
+* Busy and done are the exception, because the interface defines busy from
+  the first query beat taken to the last context beat taken and sets done on
+  that last beat. A STATUS read whose address is taken on a later edge than
+  the first query beat must therefore show busy or done, never neither, until
+  done is cleared.
 * For a clear of done swept across the event, the flag must read 0 when the
   event came more than one cycle before the write data was taken, and 1 when
   it came after the write response. Between the two either value passes.
@@ -939,8 +986,11 @@ Not covered
   check them itself; the design's own assertions do, in every run.
 * Contexts longer than 9,000 tokens are not run, so the running sum is never
   near its 34-bit limit.
-* Partial write strobes, scan shift and ``scan_en`` are not exercised by this
-  bench.
+* Partial write strobes are not exercised by this bench.
+* The RTL has no scan chains, so its flops load their functional inputs
+  during the bench's scan shift and ``scan_in`` reaches nothing. The chains
+  themselves are shifted in the netlist check (section Scan shift and reset
+  checks).
 * Heads that clamp a score, a weight or an accumulator, or whose corrections
   exceed 63, are checked against the model only, not against double precision.
 * A clear and its event cannot be forced into one ``clk`` cycle from the ports.
