@@ -205,6 +205,18 @@ the timing of the two streams; within one cycle ``key_half`` comes before
 ``value_early`` and ``value_late``. CYCLES reads 0 for a job that took no
 value beat.
 
+A read is taken on the ``axil_clk`` edge that takes its address. STATUS shows
+an event, busy's rise and fall included, to reads taken from the third
+``clk`` edge after the edge of the event. Busy therefore shows from the third
+edge after the one that takes the job's first query beat, and busy falls and
+done rises together on the third edge after the one that takes context beat
+63. No read sees busy and done both low at the job's end, and none sees both
+high unless done of an earlier job is still set.
+TOKENS, CYCLES and ERROR_TOKEN read their new values from the eighth ``clk``
+edge after the edge that takes the last beat of the two streams. After a
+write that clears enable, no query beat is taken from the third ``clk`` edge
+after the ``axil_clk`` edge that takes the write.
+
 Byte strobe 0 must be set for a write to CTRL or STATUS to take effect; the
 other strobes are ignored. A new write address or write data is not taken
 until the previous write's response has been sent. The W1C bits and the counts are on the core side and are cleared
@@ -263,9 +275,3 @@ An event on the core side can last one ``clk`` cycle, which may fall between two
 core side until software clears it, and every command from the AXI4-Lite side
 is a level that the core acts on once. A job may end in either phase of
 ``axil_clk`` without any effect on what software sees.
-
-Busy and done change in STATUS on the same ``clk`` edge. A read whose address
-is taken on the third ``clk`` edge after the edge that takes context beat 63,
-or later, sees busy 0 and done 1 until software clears done, and a read taken
-on an earlier edge of the job sees busy 1. Busy shows from the third ``clk``
-edge after the edge that takes the job's first query beat.
