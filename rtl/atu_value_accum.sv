@@ -1,14 +1,11 @@
 // Value path: weights, running sum and the 64 accumulators of one head.
-// Beat 0 of a value token takes the prefetched score and forms its weight over
-// three stages (p, p * mv, clamp to 16 bits) while both beats wait in a data
-// delay line. The sum adds p in stage 1, and stage 4 adds w * v into 32
-// accumulators, the low half on beat 0 and the high half on beat 1, with one
-// multiply-add and one shifter for each pair of accumulators.
-// The correction of block b rides with the block's first token, whose arrival
-// fires the compare. The sum takes it with that token one cycle later. Each
-// accumulator half is shifted in place in the cycle before the token's beat
-// reaches it, while the pair's adder works on the other half, so the halves
-// land three and four cycles after the compare, whether or not beat 1 is there.
+// Beat 0 of a value token takes its prefetched score and forms p in stage 0,
+// raises the value exponent B in stage 1 when the token's p * vs lies above
+// it, and rounds p * mv to the weight w in stage 2, while both beats wait in a
+// data delay line. Stage 4 adds w * v into the low half of the accumulators on
+// beat 0 and into the high half on beat 1, and a block's correction or a raise
+// of B shifts each half in place in the cycle before the token's beat reaches
+// it, so a correction lands three and four cycles after its compare.
 module atu_value_accum
   import atu_pkg::*;
 (
@@ -44,7 +41,7 @@ module atu_value_accum
 
   localparam int COUNT_BITS = 17;
   localparam int HALF       = HEAD_SIZE / 2;
-  localparam int MAG_BITS   = 16;
+  localparam int MAG_BITS   = 12;
   localparam int W_BITS     = MAG_BITS + 1;
   localparam int PROD_BITS  = 28;
 
@@ -96,9 +93,6 @@ module atu_value_accum
   logic [4:0]          exp_raw;
   logic [4:0]          value_exp_in;
   logic [10:0]         value_mant;
-  logic                exp_valid;
-  logic [4:0]          exp_base;
-  logic [5:0]          weight_shift;
   logic [REF_BITS-1:0] token_reference;
   logic [REF_BITS:0]   x_int;
   logic                x_large;
@@ -108,29 +102,11 @@ module atu_value_accum
   assign exp_raw         = val_scale[14:10];
   assign value_exp_in    = (exp_raw == 5'd0) ? 5'd1 : exp_raw;
   assign value_mant      = {exp_raw != 5'd0, val_scale[9:0]};
-  assign exp_base        = exp_valid ? value_exp : value_exp_in;
-  assign weight_shift    = 6'd30 + 6'(exp_base) - 6'(value_exp_in);
   assign token_reference = (first_of_block || !reference_taken) ? reference_next : reference;
   assign x_int           = {token_reference[REF_BITS-1], token_reference} - {head_ceiling[REF_BITS-1], head_ceiling};
   assign x_large         = x_int > (REF_BITS+1)'(16);
   assign correction_raw  = {reference_next[REF_BITS-1], reference_next} - {reference[REF_BITS-1], reference};
   assign correction      = (correction_raw > (REF_BITS+1)'(63)) ? 6'd63 : correction_raw[5:0];
-
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      exp_valid <= 1'b0;
-    end else if (token_start) begin
-      exp_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      value_exp <= '0;
-    end else if (token_start && !exp_valid) begin
-      value_exp <= value_exp_in;
-    end
-  end
 
   // pipeline valid bits
   logic [4:1] stage_valid;
@@ -158,36 +134,40 @@ module atu_value_accum
     stage_beat    <= {stage_beat[3:1], val_beat};
   end
 
-  // correction flags travel with the first token of a block
-  logic [3:1]      stage_correct;
-  logic [3:1][5:0] stage_shift;
+  // correction flag and d travel with the first token of a block
+  logic [4:1]      stage_correct;
+  logic [1:1][5:0] stage_shift;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       stage_correct <= '0;
     end else begin
-      stage_correct <= {stage_correct[2:1], block_open};
+      stage_correct <= {stage_correct[3:1], block_open};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_shift <= {stage_shift[2:1], correction};
+    stage_shift[1] <= correction;
   end
 
   // stage 1 register: p = pf >> xi
   logic [16:0] weight_p_1;
   logic [10:0] mant_1;
-  logic [5:0]  weight_shift_1;
   logic        negative_1;
+  logic [4:0]  value_exp_1;
+  logic [4:0]  xi_1;
+  logic        x_small_1;
 
   always_ff @(posedge clk) begin
-    weight_p_1     <= x_large ? 17'd0 : head_fraction >> x_int[4:0];
-    mant_1         <= value_mant;
-    weight_shift_1 <= weight_shift;
-    negative_1     <= val_scale[15];
+    weight_p_1  <= x_large ? 17'd0 : head_fraction >> x_int[4:0];
+    mant_1      <= value_mant;
+    negative_1  <= val_scale[15];
+    value_exp_1 <= value_exp_in;
+    xi_1        <= x_int[4:0];
+    x_small_1   <= !x_large;
   end
 
-  // stage 1: running sum, and p * mv in two parts
+  // stage 1: running sum
   logic [5:0] sum_shift;
 
   assign sum_shift = stage_correct[1] ? stage_shift[1] : 6'd0;
@@ -200,6 +180,51 @@ module atu_value_accum
     end
   end
 
+  // stage 1: a token with xi < 17 raises B to eev - xi when that is larger,
+  // and r is the rise. We raise B here rather than in stage 0 to keep stage 0
+  // short. The next token's beat 0 reaches stage 1 two cycles later at the
+  // earliest, so it sees the new B.
+  logic [5:0] candidate;
+  logic [6:0] excess;
+  logic       raise;
+  logic [6:0] combined_shift;
+  logic [5:0] weight_shift;
+
+  assign candidate      = {1'b0, value_exp_1} - {1'b0, xi_1};
+  assign excess         = {candidate[5], candidate} - {2'b00, value_exp};
+  assign raise          = stage_token[1] && x_small_1 && !excess[6] && excess != '0;
+  assign combined_shift = raise ? {1'b0, sum_shift} + {2'b00, excess[4:0]} : {1'b0, sum_shift};
+
+  // k + 1 = B - eev + 16 with B already raised; it wraps only for a token
+  // with p = 0, whose weight is 0 at any shift
+  assign weight_shift = raise ? 6'd16 - {1'b0, xi_1} : 6'd16 + {1'b0, value_exp} - {1'b0, value_exp_1};
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      value_exp <= 5'd1;
+    end else if (raise) begin
+      value_exp <= candidate[4:0];
+    end
+  end
+
+  // the accumulators' shift min(d + r, 31) travels to stage 3
+  logic [3:2]      stage_apply;
+  logic [3:2][4:0] stage_amount;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      stage_apply <= '0;
+    end else begin
+      stage_apply <= {stage_apply[2], stage_correct[1] || raise};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_amount[2] <= (combined_shift > 7'd31) ? 5'd31 : combined_shift[4:0];
+    stage_amount[3] <= stage_amount[2];
+  end
+
+  // stage 1: p * mv in two parts
   logic [22:0] product_low_2;
   logic [21:0] product_high_2;
   logic [5:0]  weight_shift_2;
@@ -208,27 +233,24 @@ module atu_value_accum
   always_ff @(posedge clk) begin
     product_low_2  <= 23'(weight_p_1) * 23'(mant_1[5:0]);
     product_high_2 <= 22'(weight_p_1) * 22'(mant_1[10:6]);
-    weight_shift_2 <= weight_shift_1;
+    weight_shift_2 <= weight_shift;
     negative_2     <= negative_1;
   end
 
-  // stage 2: W = p * mv, shifted by k = 15 - weight_shift either way and
-  // clamped to 65535
-  logic [PROD_BITS-1:0]  product;
-  logic [PROD_BITS+14:0] product_shifted;
-  logic [MAG_BITS-1:0]   magnitude_3;
-  logic                  negative_3;
+  // stage 2: W = p * mv and w = W / 2^k rounded half up. 4W >> (k + 1) keeps
+  // one bit below w's point, where the added 1 rounds. For k = -1 that bit is
+  // 0 and w = 2W.
+  logic [PROD_BITS-1:0] product;
+  logic [MAG_BITS:0]    scaled;
+  logic [MAG_BITS-1:0]  magnitude_3;
+  logic                 negative_3;
 
-  assign product         = {product_high_2, 6'd0} + PROD_BITS'(product_low_2);
-  assign product_shifted = {product, 15'd0} >> weight_shift_2;
+  assign product = {product_high_2, 6'd0} + PROD_BITS'(product_low_2);
+  assign scaled  = (MAG_BITS+1)'({product, 2'b00} >> weight_shift_2);
 
   always_ff @(posedge clk) begin
-    if (product_shifted[PROD_BITS+14:16] != '0) begin
-      magnitude_3 <= MAG_BITS'(16'hFFFF);
-    end else begin
-      magnitude_3 <= product_shifted[MAG_BITS-1:0];
-    end
-    negative_3 <= negative_2;
+    magnitude_3 <= MAG_BITS'((scaled + (MAG_BITS+1)'(1)) >> 1);
+    negative_3  <= negative_2;
   end
 
   // stage 3: +w and -w, held for both beats of the token, one copy for every
@@ -253,21 +275,21 @@ module atu_value_accum
   end
 
   // Stage 4 controls are registered a cycle ahead, because they fan out to
-  // all 32 pairs. A correction shifts each half in place in the cycle before
-  // the first beat of the block reaches it, when that half is idle: the low
-  // half in the cycle that beat 0 spends in stage 3, the high half one cycle
-  // later. The last beat of the previous block has left that half by then.
+  // all 32 pairs. A token's shift by min(d + r, 31) acts on each half in
+  // place in the cycle before its beat reaches that half, when the half is
+  // idle: the low half in the cycle that beat 0 spends in stage 3, the high
+  // half one cycle later. The previous token's last beat has left by then.
   logic       add_low;
   logic       add_high;
   logic       shift_low;
   logic       shift_high;
   logic       shift_low_next;
   logic       shift_high_next;
-  logic [5:0] shift_next;
+  logic [4:0] shift_next;
 
-  assign shift_low_next  = stage_valid[2] && !stage_beat[2] && stage_correct[2];
-  assign shift_high_next = stage_valid[3] && !stage_beat[3] && stage_correct[3];
-  assign shift_next      = shift_high_next ? stage_shift[3] : stage_shift[2];
+  assign shift_low_next  = stage_apply[2];
+  assign shift_high_next = stage_apply[3];
+  assign shift_next      = shift_high_next ? stage_amount[3] : stage_amount[2];
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -305,7 +327,7 @@ module atu_value_accum
     end
   end
 
-  // stage 4: acc = sat32(acc + w * v) on the active half, acc >>> d on the idle one
+  // stage 4: acc = sat32(acc + w * v) on the active half, acc >>> min(d + r, 31) on the idle one
   logic [HEAD_SIZE-1:0][ACC_BITS-1:0] acc;
   logic [HALF-1:0][ACC_BITS-1:0]      acc_result;
   logic [HALF-1:0][ACC_BITS-1:0]      acc_shifted;
@@ -323,7 +345,7 @@ module atu_value_accum
       pair_add_low    <= add_low_next;
       pair_add_high   <= add_high_next;
       pair_shift_high <= shift_high_next && !rst && !clear;
-      pair_amount     <= shift_next[5] ? 5'd31 : shift_next[4:0];
+      pair_amount     <= shift_next;
     end
 
     logic [3:0]          element;
@@ -393,7 +415,9 @@ module atu_value_accum
   assign busy_next = beat_valid || (|stage_valid) || shift_low || shift_high;
 
   // checks: the correction lands within six cycles of its compare, and no
-  // token of a block reaches the sum or an accumulator half before it
+  // token of a block reaches the sum or an accumulator half before it. A
+  // shift counts as the correction's only when its token opens the block,
+  // because a raise of B shifts the halves as well.
   logic [2:0]            landed_now;
   logic [2:0]            landed;
   logic                  landing_open;
@@ -405,7 +429,7 @@ module atu_value_accum
   logic [COUNT_BITS-1:0] low_corrections;
   logic [COUNT_BITS-1:0] high_corrections;
 
-  assign landed_now = {shift_high, shift_low, stage_token[1] && stage_correct[1]};
+  assign landed_now = {shift_high && stage_correct[4], shift_low && stage_correct[3], stage_token[1] && stage_correct[1]};
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -437,19 +461,22 @@ module atu_value_accum
     end
   end
 
-  // Checks wait 16 edges for the reset to reach every flop (simulation only)
+  // Checks wait 16 edges for the reset to reach every flop, and again after
+  // scan shift, which leaves the flops at random (simulation only)
   /* verilator lint_off PROCASSINIT */
   logic [4:0] check_age = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (check_age != 5'd16) begin
+    if (scan_en) begin
+      check_age <= '0;
+    end else if (check_age != 5'd16) begin
       check_age <= check_age + 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (check_age == 5'd16) begin
+    if (check_age == 5'd16 && !scan_en) begin
       if (!rst && !clear) begin
         assert (!(landing_open && landing_age == 3'd6 && (landed | landed_now) != 3'b111))
           else $error("value path: correction missed the sum or an accumulator half within 6 cycles of its compare");
@@ -475,6 +502,8 @@ module atu_value_accum
         end
         assert (!(val_valid && ended))
           else $error("value path: value beat after the end of the value stream");
+        assert (!(val_valid && !val_beat && val_end))
+          else $error("value path: value end with a beat 0, where a dropped token's end comes alone");
       end
     end
   end
