@@ -395,7 +395,8 @@ through a buffer tree and passes no flop.
      - 1
      - One-cycle pulse after the job's table is written and before its first
        key beat. Clears the lanes, the score FIFO, the maximum, the
-       reference, the value exponent, the running sum and the accumulators.
+       reference, the running sum and the accumulators, and sets the value
+       exponent to 1.
        It may come in the cycle after the last table write, and the first
        key beat in the cycle after it.
    * - ``key_valid``, ``key_beat``, ``key_end``
