@@ -63,6 +63,9 @@ FAULTS = {
 }
 
 
+FROZEN_PATCHES = ["frozen_value_exponent.patch"]
+
+
 def design_files(text):
     return json.loads(text)["files"]
 
@@ -85,6 +88,13 @@ def prepare(args, out):
         name = pathlib.Path(path).name
         (frozen_src / name).write_text(git_show(args.frozen, path))
         frozen_order.append(name)
+
+    # Planned changes at the ports since the release
+    for patch in FROZEN_PATCHES:
+        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-i", str(HERE / patch)],
+                                cwd=frozen_src, capture_output=True, text=True)
+        if result.returncode != 0:
+            sys.exit(f"FAIL lockstep: {patch} does not apply to the frozen RTL\n{result.stdout}{result.stderr}")
 
     working_order = []
     for path in design_files((ROOT / "design.json").read_text()):
