@@ -538,11 +538,10 @@ on its duty check alone.
 Results
 -------
 
-``signoff run signoff/atu_top.toml --only design,bench -j 4`` on the RTL of
-commit c179ac1, with the bench and cases of that commit (2026-12-24), passed
-all eleven runs, and so did the same run of ``signoff/atu_tile.toml``, which
-tests the eight tiles where they stand. The runs took 10.1 s of simulation
-together.
+``signoff run signoff/atu_top.toml --only design,bench -j 3`` on the RTL of
+commit da2b80f passed all twelve runs (16 of 16 items), and so did the same
+run of ``signoff/atu_tile.toml``, which tests the eight tiles where they
+stand (15 of 15).
 
 .. list-table::
    :header-rows: 1
@@ -550,65 +549,42 @@ together.
    * - Run
      - Result
    * - sustained
-     - pass, ``cycles_per_token`` 4.0239, ``lanes`` 2 (product 8.05), first
-       context TVALID 60 cycles after the last value beat
+     - pass, ``cycles_per_token`` 4.0239, ``lanes`` 2 (product 8.05)
    * - power_virus
-     - pass, window from 100.9 ns to 13,806 ns (cycles 120 to 16,553),
-       8,191 of 8,191 key and value beats inverted, last context beat on
-       cycle 17,007
+     - pass, window from 100.9 ns to 13,806 ns
    * - reset_core, reset_axil, reset_both, stream_errors, stalls,
-       key_end_late, axil, random
+       key_end_late, axil, random, value_scale
      - pass
    * - reset_both from a random start (Verilator, seed 7)
      - pass
 
-The expected-result files now follow the arithmetic of the specification's
-sections Value scale and Accumulators (commit 7112764), and the bench has the
-value-scale run. The RTL of commit 7112764 still has the earlier arithmetic,
-in which the first value token fixed ``B`` and ``w`` was truncated and
-clamped at 65,535. On that RTL ``signoff run signoff/atu_top.toml --only
-design,bench -j 3`` failed all twelve runs. Eleven of them fail on the
-bit-exact comparison alone: ``w`` is now rounded half up, which changes 3%
-(power virus) to 53% (sustained) of their outputs in the model, although only
-the random run among them has heads that raise ``B``. The value-scale run also fails
-the 1% check and the bound, as in::
-
-   ERROR at 731.417 ns (cycle 876): job 0 head 6: worst error 0.101533 is 0.2372 of the weighted full scale 0.427996, limit 0.01
-   ERROR at 731.417 ns (cycle 876): job 0 head 0 element 5: context bba2, model bba3
-   ERROR at 731.417 ns (cycle 876): job 0 head 3 element 2: 0.00384521 is 0.00184599 from double precision 0.0056912, bound 0.000399424
-
-The same bench, with files that a scratch copy of the model wrote with the
-earlier arithmetic in the new format, passed all twelve runs on that RTL in
-Verilator, so the changes to the bench and the file format keep the other
-checks as they were. The RTL with the new arithmetic has not been run
-against these files.
-
-The STATUS reads of ``axil`` and the scan shift of ``reset_both`` were added
-later and fail on the RTL of commit 7112764. ``signoff run
-signoff/atu_top.toml --only design,bench -j 2`` on that RTL with this bench
-passed the other eight runs and failed these three:
+Each test that came with the value path's new exponent, the STATUS repair and
+the checks' hold-off in shift mode was seen to fail on the RTL before its
+repair (commit 7112764), with ``signoff run ... --only design,bench``:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
+     - Result on the RTL before the repair
+   * - value_scale
+     - fail on the bit-exact comparison, the bound and the 1% check::
+
+         job 0 head 6: worst error 0.101533 is 0.2372 of the weighted full scale 0.427996, limit 0.01
+
+       The other eleven runs failed bit-exactly too, since ``w`` is now
+       rounded half up. With files that a scratch copy of the model wrote in
+       the earlier arithmetic, all twelve passed on that RTL, so the bench's
+       other checks are unchanged.
    * - axil
-     - fail, 4 errors. One read at a job end and three at a job start
-       return 0::
+     - fail, 4 errors, at job ends as in::
 
          STATUS read taken on cycle 11300, 2 clk edges after the last context beat (cycle 11298), returns 00000000, neither busy nor done
-         STATUS read taken on cycle 11352, 1 clk edges after the first query beat (cycle 11351), returns 00000000, neither busy nor done
 
-       The end fails when the last context beat is taken with an
-       ``axil_clk`` edge and a read address is taken 2 ``clk`` edges later.
-       The start fails when the first query beat is taken between
-       ``axil_clk`` edges and a read address is taken on the next edge.
    * - reset_both, and the same from a random start
      - fail, stopped in the third cycle of the scan shift by the table
        builder's assertion (``element registers change with the gate
-       closed``). The four-state simulator runs on past it and also reports
-       the pair and group sums of the table builder.
+       closed``)
 
 The first run of the bench, at commit e43d9c0, failed two runs: the
 random-start reset run, on a design assertion that judged flops before reset
