@@ -577,7 +577,7 @@ repair (commit 7112764), with ``signoff run ... --only design,bench``:
        the earlier arithmetic, all twelve passed on that RTL, so the bench's
        other checks are unchanged.
    * - axil
-     - fail, 4 errors, at job ends as in::
+     - fail at a job end (the final test; 1 error in Verilator)::
 
          STATUS read taken on cycle 11300, 2 clk edges after the last context beat (cycle 11298), returns 00000000, neither busy nor done
 
