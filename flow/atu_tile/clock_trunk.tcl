@@ -53,7 +53,9 @@ foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
 if {![llength $strap_middles]} { error "clk trunk: no VDD and VSS straps on $::env(TRUNK_STRAP_LAYER)" }
 
 # The legal place, in the row nearest y, of a trunk driver whose centre is
-# nearest the point midway between straps that is nearest x
+# nearest the point midway between straps that is nearest x. The detailed
+# placer moves no fixed cell, so a row where the driver would cover a tap cell
+# or another driver is skipped for the next nearest.
 proc trunk_place {inst x y} {
     global block strap_middles
     set master [$inst getMaster]
@@ -61,19 +63,35 @@ proc trunk_place {inst x y} {
     foreach candidate $strap_middles {
         if {abs($candidate - $x) < abs($middle - $x)} { set middle $candidate }
     }
-    set best {}
+    set rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $row] }
+        lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $row]
     }
-    set row [lindex $best 1]
-    set box [$row getBBox]
-    set site [$row getSpacing]
-    set left [expr {[$box xMin] + round(($middle - [$master getWidth] / 2.0 - [$box xMin]) / double($site)) * $site}]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $left [$box yMin]
-    $inst setPlacementStatus FIRM
+    foreach entry [lsort -integer -index 0 $rows] {
+        set row [lindex $entry 1]
+        set box [$row getBBox]
+        set site [$row getSpacing]
+        set left [expr {[$box xMin] + round(($middle - [$master getWidth] / 2.0 - [$box xMin]) / double($site)) * $site}]
+        set right [expr {$left + [$master getWidth]}]
+        set free 1
+        foreach other [$block getInsts] {
+            if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED}} { continue }
+            set other_box [$other getBBox]
+            if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] &&
+                [$other_box xMin] < $right && [$other_box xMax] > $left} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            $inst setOrient [$row getOrient]
+            $inst setLocation $left [$box yMin]
+            $inst setPlacementStatus FIRM
+            return
+        }
+    }
+    error "clk trunk: no free row for [$inst getName]"
 }
 
 # One trunk buffer near (x, y) driving a new net
