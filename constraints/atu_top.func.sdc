@@ -65,12 +65,12 @@ set_output_delay {*}$core_side -max [expr {0.4 * $period}] [get_ports scan_out[*
 set_output_delay {*}$core_side -min 0 [get_ports scan_out[*]]
 
 # Asynchronous resets
-# rst_n and axil_rst_n are asynchronous at the pins. Each enters a two-flop
-# synchronizer and also gates its domain's ready outputs directly, so that a
-# ready falls before the synchronized reset reaches the logic behind it two
-# clock edges later. We bound each reset's paths to two periods of its own
-# clock, output delays included, and drop hold because the edge may come at
-# any time against the clocks.
+# rst_n and axil_rst_n are asynchronous at the pins, and each reaches only the
+# first flop of a two-flop synchronizer on its own clock (u_core_reset on clk,
+# u_axil_reset on axil_clk). Every ready output comes from a flop behind the
+# synchronized reset, so no path runs from a reset pin to an output. We bound
+# the path from each pin to its synchronizer's first flop to two periods of
+# that clock, and drop hold because the edge may come at any time against it.
 set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay [expr {2 * $axil_period}] -ignore_clock_latency -from [get_ports axil_rst_n]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
