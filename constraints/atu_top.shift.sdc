@@ -27,17 +27,22 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Port delays as in functional mode, counted from the mean clock arrival
+# Port delays, counted from the mean clock arrival
 set core_side [at_mean_arrival clk]
 set axil_side [at_mean_arrival axil_clk]
 
 # key and value streams (west, shared SRAM)
+# With scan_en at 1 no register loads these inputs: every flop behind them is
+# a scan flop that takes its scan input. The kit's SDFH checks hold at D by one
+# arc with no condition on SE, so the ports keep their hold check, here from a
+# minimum delay equal to the maximum. Functional mode times the same paths for
+# hold from 0.
 set_input_delay {*}$core_side -max 375 [get_ports {s_axis_key_tdata[*] s_axis_key_tuser[*] s_axis_key_tlast s_axis_key_tvalid}]
-set_input_delay {*}$core_side -min 0 [get_ports {s_axis_key_tdata[*] s_axis_key_tuser[*] s_axis_key_tlast s_axis_key_tvalid}]
+set_input_delay {*}$core_side -min 375 [get_ports {s_axis_key_tdata[*] s_axis_key_tuser[*] s_axis_key_tlast s_axis_key_tvalid}]
 set_output_delay {*}$core_side -max 375 [get_ports s_axis_key_tready]
 set_output_delay {*}$core_side -min 0 [get_ports s_axis_key_tready]
 set_input_delay {*}$core_side -max 375 [get_ports {s_axis_value_tdata[*] s_axis_value_tuser[*] s_axis_value_tlast s_axis_value_tvalid}]
-set_input_delay {*}$core_side -min 0 [get_ports {s_axis_value_tdata[*] s_axis_value_tuser[*] s_axis_value_tlast s_axis_value_tvalid}]
+set_input_delay {*}$core_side -min 375 [get_ports {s_axis_value_tdata[*] s_axis_value_tuser[*] s_axis_value_tlast s_axis_value_tvalid}]
 set_output_delay {*}$core_side -max 375 [get_ports s_axis_value_tready]
 set_output_delay {*}$core_side -min 0 [get_ports s_axis_value_tready]
 

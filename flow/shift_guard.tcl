@@ -1,10 +1,14 @@
 # Functional setup after the shift stage
 #
+# This stage runs only where SHIFT_GUARD is set, and no level sets it since
+# the shift constraints stopped the shift stage's hold cells on the key and
+# value inputs (run record Shift-mode hold on the stream inputs).
+#
 # The shift stage repairs hold with the shift constraints alone. In a
 # release-1.5 trial the key and value capture registers read -0.1 ps of hold
-# in shift mode against 17.5 ps in functional mode (why the modes differ by
-# that much there was not measured), and the shift stage's hold cells on the
-# key stream's inputs sat on nets that feed both the tiles' capture
+# in shift mode against 17.5 ps in functional mode (two readings of two
+# layouts, not a difference of the modes), and the shift stage's hold cells
+# on the key stream's inputs sat on nets that feed both the tiles' capture
 # registers and the sequencer, whose inputs then missed functional setup at
 # SS by up to 25 ps. Here, on a fresh extraction by the open tools and the
 # functional constraints, each path that misses setup and runs through cells

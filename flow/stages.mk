@@ -140,8 +140,8 @@ $(OUT)/5_4_shift.sig: $(ROUTED_FUNC) $(LATE_LOAD) $(SHIFT_SDC) flow/route_shift.
 $(OUT)/5_4_shift.odb: $(OUT)/5_4_shift.sig
 	$(call layout,flow/route_shift.tcl,$(OUT)/5_4_shift.log,STAGE_INPUT=$(ROUTED_FUNC) $(LATE) CLOCK_TREE_BUILT=1 SDC=$(SHIFT_SDC))
 
-# Functional setup guarded against the shift stage's hold cells, where a
-# level sets SHIFT_GUARD
+# Functional setup guarded against the shift stage's hold cells, where
+# SHIFT_GUARD is set (no level sets it)
 ifneq ($(SHIFT_GUARD),)
 $(OUT)/5_5_guard.sig: $(OUT)/5_4_shift.odb $(LATE_LOAD) flow/shift_guard.tcl flow/extract.tcl FORCE
 	$(call signature,$(filter-out FORCE,$^),$(ROUTE_SETTINGS) SHIFT_GUARD)

@@ -103,9 +103,6 @@ export HOLD_RECOVERY_GUARD = 12
 # Shift mode's own hold margin (flow/route_shift.tcl): hold is repaired
 # there only where it is missed
 export SHIFT_HOLD_MARGIN = 0
-# The shift stage's hold cells on nets that also feed functional paths are
-# taken off those paths where functional setup misses (flow/shift_guard.tcl)
-export SHIFT_GUARD = 1
 export HOLD_MARGIN_ESTIMATED = -1
 export GRT_READ_CONSTRAINTS = 1
 # About 2,300 stream inputs need 50 to 70 ps each at the fast corner, mostly
