@@ -688,24 +688,18 @@ After the repair on extracted parasitics, the hold cells that the routed
 clock steps left with more hold than they need come out, judged on a fresh
 extraction of the repaired layout, where the hold through each stays 12 ps
 above the 16 ps margin (``flow/hold_recovery.tcl``). Shift mode then repairs
-hold only where it is missed (SHIFT_HOLD_MARGIN = 0): with release 1.5's tile
-the key and value capture registers read 1.8 ps of hold in shift mode, and
-a repair to the functional margin put thousands of hold buffers on the
-stream inputs, which broke functional setup at the sequencer's (run record
-Tile clock tree and gates). On the tile with ten gate taps even the repair
-to 0 ps (the capture registers at -0.1 ps) put 4,626 hold cells on the key
-and value inputs, three of them on input nets that also feed the
-sequencer, whose inputs then missed setup at SS by up to 25.4 ps; the same
-capture registers read 17.5 ps of hold in functional mode, and why the two
-modes differ by about 18 ps there was not measured. A guard stage then times functional mode on a fresh extraction and
-moves each load pin of a path that misses setup around the cells that the
-shift stage added for other registers (``flow/shift_guard.tcl``,
-SHIFT_GUARD); the registers that needed the cells keep them. Where the
-cells stand right ahead of the missing register itself, the one with the
-most shift hold to spare (its hold slack in shift mode less its own delay
-at FF, which the shift stage records) comes out. A trial that instead let
-the layout tool's routed repair size the rest of such a path did not mend
-it and added 194 hold cells.
+hold only where it is missed (SHIFT_HOLD_MARGIN = 0). With ``scan_en`` at 1
+every register behind the key and value inputs is a scan flop that loads its
+scan input, yet the kit's SDFH still checks hold at D by an arc with no
+condition on SE. The shift constraints therefore count those inputs' hold
+from a minimum input delay equal to the maximum (375 ps), and functional mode
+times the same paths from 0 ps. On the layout of commit 7112764 the shift
+stage then adds no cells, where a minimum of 0 had made it add 4,626, three of
+which made the sequencer's inputs miss setup at SS by up to 25.4 ps. The two
+modes read these paths alike on one layout and one extraction (run record
+Shift-mode hold on the stream inputs). The guard stage that took such cells
+off failing functional paths (``flow/shift_guard.tcl``) is out of the flow,
+and SHIFT_GUARD is no longer set.
 
 Global routing first failed with overflow on 28% of the die, in the spine
 and over the tiles next to their west edges. The cause and the fixes are in

@@ -375,7 +375,9 @@ cells, which have only a QN output, so a chain inverts when its flops and
 inverters add up to an odd number. The pattern generator must take each
 chain's length and polarity from the stitched netlist (``atu_top.v``). In
 shift mode the constraints keep the functional port delays and give
-``scan_in`` and ``scan_out`` 40% of the shift period outside.
+``scan_in`` and ``scan_out`` 40% of the shift period outside. The key and
+value inputs are the exception: with ``scan_en`` at 1 no register loads them,
+so their minimum input delay in shift mode equals their maximum (375 ps).
 
 ``scan_en`` is not registered. It reaches every scan enable and the clock
 gates' test enables through a buffer tree in each level. Both modes hold it

@@ -349,3 +349,14 @@ detailed routing.
      - 0
      - 6,520 um2 cells; VSS drop 0.436% of 0.4%; 17.211 mW
      - Release runs
+   * - 7112764 with the new shift constraints, no guard stage (working
+       tree, from the baseline's routed repair)
+     - atu_top
+     - routed, the flow's final report and sign-off's slack check
+     - 0.0
+     - 0
+     - +4.2 (FF, sign-off; 12.9 in the flow)
+     - n/a
+     - 0
+     - 86,936 um2 cells; the shift stage adds no cells (4,626 before)
+     - Shift-mode hold on the stream inputs

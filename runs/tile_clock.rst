@@ -571,4 +571,6 @@ layout`` at 8 threads in the working tree, the release's settings):
 The shift stage's cells are mostly the layout tool's own padding of
 endpoints that meet hold narrowly: the spares it recorded reach 38 ps. Why
 the capture registers read about 18 ps less hold in shift mode than in
-functional mode was not measured.
+functional mode was not measured here. The run record Shift-mode hold on the
+stream inputs found that the two figures come from different layouts and
+parasitics, and that the modes read alike.
