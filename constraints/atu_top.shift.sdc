@@ -27,17 +27,22 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Port delays as in functional mode, counted from the mean clock arrival
+# Port delays, counted from the mean clock arrival
 set core_side [at_mean_arrival clk]
 set axil_side [at_mean_arrival axil_clk]
 
 # key and value streams (west, shared SRAM)
+# With scan_en at 1 no register loads these inputs: every flop behind them is
+# a scan flop that takes its scan input. The kit's SDFH checks hold at D by one
+# arc with no condition on SE, so the ports keep their hold check, here from a
+# minimum delay equal to the maximum. Functional mode times the same paths for
+# hold from 0.
 set_input_delay {*}$core_side -max 375 [get_ports {s_axis_key_tdata[*] s_axis_key_tuser[*] s_axis_key_tlast s_axis_key_tvalid}]
-set_input_delay {*}$core_side -min 0 [get_ports {s_axis_key_tdata[*] s_axis_key_tuser[*] s_axis_key_tlast s_axis_key_tvalid}]
+set_input_delay {*}$core_side -min 375 [get_ports {s_axis_key_tdata[*] s_axis_key_tuser[*] s_axis_key_tlast s_axis_key_tvalid}]
 set_output_delay {*}$core_side -max 375 [get_ports s_axis_key_tready]
 set_output_delay {*}$core_side -min 0 [get_ports s_axis_key_tready]
 set_input_delay {*}$core_side -max 375 [get_ports {s_axis_value_tdata[*] s_axis_value_tuser[*] s_axis_value_tlast s_axis_value_tvalid}]
-set_input_delay {*}$core_side -min 0 [get_ports {s_axis_value_tdata[*] s_axis_value_tuser[*] s_axis_value_tlast s_axis_value_tvalid}]
+set_input_delay {*}$core_side -min 375 [get_ports {s_axis_value_tdata[*] s_axis_value_tuser[*] s_axis_value_tlast s_axis_value_tvalid}]
 set_output_delay {*}$core_side -max 375 [get_ports s_axis_value_tready]
 set_output_delay {*}$core_side -min 0 [get_ports s_axis_value_tready]
 
@@ -62,12 +67,12 @@ set_output_delay {*}$core_side -max [expr {0.4 * $period}] [get_ports scan_out[*
 set_output_delay {*}$core_side -min 0 [get_ports scan_out[*]]
 
 # Asynchronous resets
-# rst_n and axil_rst_n are asynchronous at the pins. Each enters a two-flop
-# synchronizer and also gates its domain's ready outputs directly, so that a
-# ready falls before the synchronized reset reaches the logic behind it two
-# clock edges later. We bound each reset's paths to two periods of its own
-# clock, output delays included, and drop hold because the edge may come at
-# any time against the clocks.
+# rst_n and axil_rst_n are asynchronous at the pins, and each reaches only the
+# first flop of a two-flop synchronizer on its own clock (u_core_reset on clk,
+# u_axil_reset on axil_clk). Every ready output comes from a flop behind the
+# synchronized reset, so no path runs from a reset pin to an output. We bound
+# the path from each pin to its synchronizer's first flop to two periods of
+# that clock, and drop hold because the edge may come at any time against it.
 set_max_delay [expr {2 * $period}] -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay [expr {2 * $axil_period}] -ignore_clock_latency -from [get_ports axil_rst_n]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
