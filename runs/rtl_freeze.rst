@@ -75,3 +75,23 @@ lockstep`` shows the unit's ports unchanged against the release-1.0 RTL on
 random traffic, and ``make lockstep-fault`` shows each new assertion firing
 on a known fault.
 
+
+Release 1.6 changes the RTL for four faults found at the unit's ports and in
+its checks:
+
+* ``atu_value_accum``: the value exponent ``B`` starts at 1 and follows
+  ``p * vs``, the raise shifts the accumulators with the token's correction,
+  and ``w`` is rounded half up without the clamp (the specification's Value
+  scale; design review rows 48 to 53). A first token with a small value scale
+  had clamped every later weight, up to 110% of the largest output off.
+* ``atu_status``: busy is shown from a flop one ``clk`` edge behind the
+  sequencer's, so that busy falls on the edge on which done shows. A read two
+  edges after the last context beat had seen neither.
+* Every module with checks: the checks are held off while ``scan_en`` is 1
+  and for 16 edges after it, as after power-up. ``atu_activity_window``,
+  ``atu_score_scale`` and ``atu_sequencer`` get a ``scan_en`` input for it.
+  The checks had fired in scan shift and on the first edge after it.
+
+``make lockstep`` shows the ports unchanged against the release-1.0 RTL apart
+from these two planned differences (busy one edge later, and the value
+path's arithmetic, which the frozen copy takes from a patch).
