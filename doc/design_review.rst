@@ -578,7 +578,8 @@ eleven runs passed at both levels.
        ``eev - xi``, from 1 at the job's start. The review's model then gives
        0.35% and 0.52% on those cases.
      - Bench run +test=value_scale, bit-exact and within 1% of the weighted
-       full scale
+       full scale; its job with token 0 at 1,024 times the others' value
+       scale bit-exact against the model: pass at commit da2b80f
    * - 49
      - Tokens whose ``p * vs`` lie about 2^10 below the job's largest keep
        2 bits or fewer each, so a job whose token 0 has a value scale 1,024
@@ -597,24 +598,25 @@ eleven runs passed at both levels.
      - low
      - The accumulators shift by ``min(d + r, 31)``, which is exact for a
        32-bit arithmetic shift.
-     - Bench runs, bit-exact against the model
+     - Bench runs, bit-exact against the model: pass at commit da2b80f
    * - 51
      - A value TLAST on beat 0 of a token above ``B``: the text did not say
        whether the dropped token raises ``B``.
      - low
      - It does not; only a token that the job adds raises ``B``.
-     - Bench run +test=stream_errors, bit-exact including ``B``
+     - Bench run +test=stream_errors, bit-exact: pass at commit da2b80f
    * - 52
      - The value path's checks counted every half shift as a correction, so a
        raise on token 3 would fire "beat 0 added before its block's
        correction", and a raise on token 16b-1 could hide a lost correction.
      - low
      - The checks count correction shifts alone, beside the raise.
-     - Bench runs with the value path's assertions
+     - Bench runs with the value path's assertions: pass at commit da2b80f
    * - 53
      - The verification plan's bound still described a floored ``w``, the
        clamp at 65,535 and one ``B``.
      - low
      - Its derivation takes ``w`` rounded half up, the final ``B``, and the
        raises with the corrections; the clamp condition goes.
-     - Bench run +test=random against double precision
+     - Bench run +test=random against double precision: pass at commit
+       da2b80f
