@@ -604,7 +604,9 @@ eleven runs passed at both levels.
        whether the dropped token raises ``B``.
      - low
      - It does not; only a token that the job adds raises ``B``.
-     - Bench run +test=stream_errors, bit-exact: pass at commit da2b80f
+     - Bench run +test=stream_errors (value TLAST on beat 0), bit-exact:
+       pass at commit da2b80f; whether its dropped tokens lie above ``B``
+       was not counted
    * - 52
      - The value path's checks counted every half shift as a correction, so a
        raise on token 3 would fire "beat 0 added before its block's
