@@ -29,8 +29,8 @@ The two modes do not differ. We timed the shift stage's input
   and drop out of the mean (5,940 of 15,537 registers count). The mean moves
   by 0.8 ps (335.6 to 334.8 ps) and another register is nearest to it.
   The layout tool passes the rising edge in both modes, and so does sign-off,
-  which read the stream inputs at 5.80 ps in both modes on the release
-  layout of this record (table below).
+  which read the stream inputs at 5.80 ps in both modes on the baseline's
+  final layout (table below).
 
 The same path in the layout tool, identical in both modes:
 
@@ -51,19 +51,20 @@ The 18 ps came from two readings of two layouts. The 17.5 ps is the routed
 repair's last round (``RCX-0911 Round 2 kept: ... hold slack 17.536``), on
 that repair's working parasitics and before the hold recovery took out 981
 hold cells. The -0.1 ps is the shift stage's own extraction of the layout
-after the recovery. In both routed stages, the port budgets also count from
-a reference register that was picked when the constraints were read, before
-any extraction, on the layout tool's estimates (a mean of 153.7 ps at FF,
-against 308.9 ps once extracted). That register,
-``u_query_quant.g_slot[7].slot_data[104]``, then arrives 14.4 ps before the
-mean at FF, and every input reads about that much less hold in both modes.
-The final reports and sign-off pick the register again on their own
-parasitics.
+after the recovery. The shift stage also reads its constraints before any
+extraction, as the routed repair stage does, so its port budgets count from
+a reference register picked on the layout tool's estimates (a mean of
+153.7 ps at FF, against 308.9 ps once extracted). That register,
+``u_query_quant.g_slot[7].slot_data[104]``, arrives 14.4 ps before the
+extracted mean at FF, and every input reads about that much less hold there,
+in either mode. The final reports and sign-off pick the register again on
+their own parasitics.
 
 The shift check at these registers guards nothing. All 2,314 endpoints
 behind the key and value inputs are D pins of SDFHx1 scan flops, which load
-SI with ``scan_en`` at 1. The kit's SDFH has two hold arcs on D with the condition
-``!SE`` and a third with none, so shift mode still checks hold there.
+SI with ``scan_en`` at 1. The kit's SDFH has two hold arcs on D with the
+condition ``!SE`` and a third with none, so shift mode still checks hold
+there.
 
 Fix
 ---
@@ -72,7 +73,10 @@ The shift constraints give the key and value inputs a minimum input delay
 equal to their maximum (375 ps) and say why. The ports keep their hold check,
 with no false path and no input delay removed, and functional mode still
 times the same paths from 0 ps. The project's sign-off configuration holds
-the shift SDC to that minimum. The guard stage is out of the flow (SHIFT_GUARD
+the shift SDC to that minimum. With its old entry (a minimum of at most 0)
+sign-off's sdc check on the new layout failed ``input_delay/shift`` on the
+2,308 key and value inputs, 20 of 21 items passed; with the new entry it
+passed 21 of 21. The guard stage is out of the flow (SHIFT_GUARD
 unset in ``flow/atu_top/config.mk``), and its script stays in the tree.
 
 We reran the shift stage from the baseline's ``5_3_eco.odb`` with each
@@ -99,7 +103,8 @@ the baseline's final layout and on the new one.
    * - Flow's final reports: setup, hold (both modes)
      - 0.0 ps, 14.4 ps
      - 0.0 ps, 12.9 ps
-   * - Flow's final reports: key and value capture hold at FF, functional
+   * - Key and value capture hold at FF, functional, on the flow's final
+       extraction (layout tool)
      - 14.39 ps (value), 21.44 ps (key)
      - 13.79 ps (value), 14.96 ps (key)
    * - Same, shift mode
@@ -130,6 +135,8 @@ Not checked
 -----------
 
 Only sign-off's slack and sdc checks ran, on the top, and no whole sign-off.
-The flow's routed stages still count port budgets from a reference register
-picked before extraction, in both modes. That was measured here and not
-changed.
+Flat timing across the levels, the equivalence check and the scan shift
+simulation were not run on the new layout. The flow's routed stages still
+count port budgets from a reference register picked before extraction, in
+both modes. That was measured for the shift stage and not changed, and for
+the routed repair stage it was not measured.
