@@ -474,7 +474,9 @@ builder runs:
   next to it (1.35 um from each at the 5.4 um pitch of M5), FIRM while the
   other cells are legalized, since its current runs along the 18 nm M1 and
   M2 rails to the via stacks under the straps; a driver in the middle of the
-  gap between two VSS straps carries it twice as far.
+  gap between two VSS straps carries it twice as far. It takes the nearest
+  row in which it covers no tap cell and no other driver, since the detailed
+  placer moves no fixed cell.
 * The root, which drives all 14 taps (about 49 uW), has a strap pair of its
   own over the core's centre (``flow/atu_tile/power_grid.tcl``,
   PDN_ROOT_STRAP_OFFSET), so that both its rails reach a via stack within
