@@ -360,3 +360,35 @@ detailed routing.
      - 0
      - 86,936 um2 cells; the shift stage adds no cells (4,626 before)
      - Shift-mode hold on the stream inputs
+   * - da2b80f (release 1.6's RTL, working tree)
+     - atu_tile
+     - clock tree stage, stopped (DPL-0033: the trunk driver
+       ``clk_trunk_se1_gates`` stood on a tap cell)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - trunk drivers now skip rows with a fixed cell (commit 785ce4a)
+     - Release runs
+   * - da2b80f with 785ce4a (working tree)
+     - atu_tile
+     - routed, the flow's final report
+     - +23.3
+     - 0
+     - +9.2 (FF)
+     - n/a
+     - 0
+     - 6,549 um2 cells; sign-off's IR check 0.373% (VSS)
+     - Release runs
+   * - da2b80f with 785ce4a (working tree)
+     - atu_top
+     - routed, the flow's final report and sign-off's slack check
+     - 0.0
+     - 0
+     - +7.5 (FF; 5.4 in sign-off)
+     - n/a
+     - 0
+     - 86,793 um2 cells; the shift stage added no cells with the old shift
+       constraints
+     - Release runs
