@@ -523,6 +523,68 @@ its 133 cells). They
 are 0.67 and 0.69% against the top's share of 2.0% and stay open (pending
 row ``tile_hotspots`` names both levels); no picture of the top was kept.
 
+Release 1.6
+-----------
+
+Release 1.6 changes the tile's value path and lays out both levels again,
+and the top's shift stage no longer adds hold cells on the key and value
+inputs (run record Shift-mode hold on the stream inputs). The same search
+with ``--factor 2.5`` on the IR runs of the release run at commit 9c3e579
+finds one VDD and three VSS hot spots in the tile, against one and four at
+release 1.5. The north-west corner keeps one VSS window, and the others lie
+at the south-west gate tap's leaf buffers and in the north-west row of key
+input registers:
+
+.. code-block:: text
+
+    VDD: 73464 cell pins, worst 2.284 mV (0.326%), median window 0.374 mV, hot spot from 0.934 mV (5.4 um windows)
+    VDD: hot spot x 27.0-32.4 y 56.7-62.1 um: window mean 0.988 mV (0.141%), worst 1.582 mV (0.226%) at clkbuf_leaf_15_clk_trunk_sw_tap_net, 166 cells, 43 flops, 4 clock buffers
+    VSS: 73464 cell pins, worst 2.612 mV (0.373%), median window 0.355 mV, hot spot from 0.888 mV (5.4 um windows)
+    VSS: hot spot x 24.3-32.4 y 56.7-64.8 um: window mean 0.948 mV (0.135%), worst 1.699 mV (0.243%) at clkbuf_leaf_21_clk_trunk_sw_tap_net, 368 cells, 67 flops, 7 clock buffers
+    VSS: hot spot x 13.5-27.0 y 129.6-137.2 um: window mean 1.162 mV (0.166%), worst 1.784 mV (0.255%) at clkbuf_2_0__f_clk_trunk_nw_tap_net, 284 cells, 115 flops, 7 clock buffers
+    VSS: hot spot x 0.0-8.1 y 132.3-137.2 um: window mean 0.964 mV (0.138%), worst 1.210 mV (0.173%) at hold8331, 164 cells, 33 flops, 1 clock buffers
+
+The tile's worst pin, 2.612 mV (0.373%), is now the gate tap
+``clk_trunk_se0_gates`` in the south-east quarter, on a spike along its M1
+rail that falls to about 1 mV within 3 um, so it counts in no window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile VDD, release 1.6 run
+     - Tile VSS, release 1.6 run
+   * - .. image:: images/hotspots_tile_VDD_release16.png
+     - .. image:: images/hotspots_tile_VSS_release16.png
+
+At the top (``--blocks`` for the eight tiles, ``--block-size 68.58
+137.16``) the VSS window beside ``u_tile_0``'s key and value pins is gone
+and one VDD window remains at the west edge, beside the stream inputs of
+``u_tile_5``:
+
+.. code-block:: text
+
+    VDD: 214786 cell pins, worst 5.948 mV (0.850%), median window 1.765 mV, hot spot from 4.413 mV (5.4 um windows)
+    VDD: hot spot x 0.0-10.8 y 383.4-394.2 um: window mean 4.811 mV (0.687%), worst 5.716 mV (0.817%) at PHY_EDGE_ROW_1432_1_Left_5751, 521 cells, 139 flops, 7 clock buffers
+    VSS: 214786 cell pins, worst 5.371 mV (0.767%), median window 1.835 mV, hot spot from 4.588 mV (5.4 um windows)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top hot spot
+     - Release 1.5 (4ee321b)
+     - Release 1.6 (9c3e579)
+   * - VDD, west edge
+     - 4.702 mV window mean (0.672%), 133 cells, 87 of them hold cells
+     - 4.811 mV (0.687%), 521 cells in a 10.8 um window, 200 hold cells
+   * - VSS, west edge at ``u_tile_0``
+     - 4.840 mV (0.691%)
+     - none (no window over 4.588 mV)
+
+The top's hold cells fell from 10,835 to 6,425, the 4,626 of the shift
+stage among them, but the VDD window at the west edge stayed, with the functional hold cells of the key and value inputs in
+it. Both levels' hot spots stay open (pending row ``tile_hotspots``); no fix
+was tried.
+
 Not checked
 -----------
 
