@@ -80,6 +80,14 @@ pending list only.
      - ffaca75
      - ``make signoff``, then ``make handoff`` and ``make handoff-check``,
        from a clean checkout of ffaca75 (this record, Hand-off views)
+   * - 1.5
+     - 4ee321b
+     - ``make signoff``, then ``make handoff`` and ``make handoff-check``,
+       from a clean checkout of 4ee321b; incomplete, one release line over
+   * - 1.6
+     - 9c3e579
+     - ``make signoff``, then ``make handoff`` and ``make handoff-check``,
+       from a clean checkout of 9c3e579; incomplete, six release lines over
 
 The RTL was frozen at commit fd34bdd, and the outlines with it: the tile is
 68.58 by 137.16 um and the top die 102.92 by 1,168.74 um (run record RTL
@@ -118,6 +126,113 @@ commit f8443a2 with an empty HOME on 6 threads beside a release run (14
 passed, and its final DEF files of both levels equal that run's), and 35
 minutes from a clean checkout of b2e9123 on 6 threads beside the release's
 power run (14 passed, its top's final DEF equal to the release run's).
+
+Release 1.6 run at commit 9c3e579 (signed off, six lines over)
+--------------------------------------------------------------
+
+Release 1.6 carries four repairs and one new layout of both levels: the value
+path's exponent ``B`` follows ``p * vs`` and ``w`` is rounded half up
+(specification, Value scale; design review rows 48 to 53), STATUS shows busy
+from a flop one edge later so that busy falls as done rises, every check in
+the RTL is held off in shift mode and for 16 edges after it, and the shift
+constraints give the key and value inputs a minimum delay equal to their
+maximum, so that the shift stage adds no hold cells there and the guard stage
+leaves the flow (run records RTL freeze, Shift-mode hold on the stream
+inputs).
+
+The first layout in a working tree stopped in the tile's clock tree stage on
+DPL-0033: the trunk driver ``clk_trunk_se1_gates``, fixed in place, stood on a
+tap cell, which the detailed placer does not move. The trunk drivers now take
+the nearest row with no fixed cell under them (commit 785ce4a), and both
+levels then routed (runs table).
+
+``make signoff`` from a clean checkout of commit 0fc7fa7 (empty HOME, 7
+threads, 104 minutes) gave SIGNOFF PASS at the tile and SIGNOFF FAIL at the
+top on one check: the gate-level run of ``reset_both`` stopped in its new
+scan shift, where the real chains shift the context outputs and the bench's
+context collector judged them as a waiting transfer (``context data changed
+under a waiting TVALID``). The collector now skips that rule while
+``scan_en`` is 1 (commit 9c3e579), and sign-off's gate-level check on that
+run's netlists then passed 24 of 24. ``make signoff`` from a clean checkout
+of commit 9c3e579, in the same way, gave the figures of the README; its
+layouts are those of the run at 0fc7fa7, file for file (both levels' final
+DEF and GDS compared)::
+
+SUMMARY16B
+
+IR per tile instance, at 1.25 times virus power (``build/ir/ir_tiles.rst``)::
+
+    Instance   Rail  Top (mV)  Tile (mV)  Sum (mV)  Top (%)  Tile (%)  Sum (%)  Limit (%)  Result
+    u_tile_0   VDD   7.22      3.88       11.10     1.032    0.554     1.586    3          over
+    u_tile_4   VSS   6.07      4.51       10.58     0.868    0.644     1.512    3          over
+    u_tile_7   VDD   7.26      4.07       11.33     1.038    0.581     1.619    3          over
+    top cells  VDD   7.43                 7.43      1.062              1.062    2.5        pass
+
+As at release 1.5 every instance stays within 3% (worst sum 1.619%), but
+each tile's own part, 0.55 to 0.64%, is over its share of 0.5%. The worst pin
+is now the gate tap ``clk_trunk_se0_gates`` in the south-east quarter. In
+sign-off's own IR check of the tile it reads 2.612 mV (0.373%, the tile's
+worst), a spike along the driver's M1 rail that falls to about 1 mV within
+3 um; the project's model reads the same pin about 1.37 times higher from
+nearly the same power (17.16 to 17.44 mW a tile from the top's activity,
+17.09 mW in the tile's sign-off). No fix was tried.
+
+The four failing target lines are clock bounds of the new layouts:
+
+* The tile's gate ``u_value.g_acc_group[2]`` lies -11.4 ps from the free
+  registers' mean at FF (bound 10). The routed balancing read it at -7.3 ps
+  (SS) and -11.3 ps (FF) and left it: its one delay cell would have put the
+  slow corner 10.7 ps late, which is not 1 ps better than before, and no size
+  or tap came nearer (``build/atu_tile/5_3_eco.log``).
+* The top's free registers lie 26.8 ps apart at SS and 27.3 ps at FF (bound
+  25; 23.2 and 18.7 at release 1.5), and its gate ``u_readout_chain.g_pin[3]``
+  lies +11.3 ps from their mean at FF (bound 10). These were not analysed.
+
+Other figures of the run, against release 1.5's (commit 4ee321b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - Tile setup at SS, hold at FF
+     - 29.4, 7.7 ps
+     - 30.1, 8.8 ps
+   * - Tile power at virus activity, clock tree
+     - 17.430, 2.595 mW
+     - 17.088, 2.558 mW
+   * - Tile hold cells, utilization as routed
+     - 1,721, 73.6%
+     - 2,148, 73.0%
+   * - Tile mean insertion at SS
+     - 173.3 ps
+     - 172.6 ps
+   * - Top setup at SS (edge-triggered), hold at FF
+     - 0.0 (25.9), 5.8 ps
+     - 0.0 (18.8), 5.4 ps
+   * - Top hold cells (of them from the shift stage)
+     - 10,835 (4,626)
+     - 6,425 (0)
+   * - Top mean clk insertion at SS, port skew
+     - 518.1, 14.1 ps
+     - 536.1, 17.9 ps
+   * - Top's own cells, unit, at virus activity
+     - 27.333, 166.776 mW
+     - 25.380, 162.087 mW
+   * - Top IR (sign-off), hot spots
+     - 0.85%, one window a rail
+     - 0.85%, one VDD window
+   * - Flat timing: setup, hold
+     - 0.0, 6.5 ps
+     - 0.0, 6.0 ps
+
+Mutants: the tile's two survivors and the top's two, as at release 1.5, all
+named in the Verification plan or the pending list. The RTL check rests 76 of
+22,176 compare points of the tile and 5 of 51,046 of the top on random
+cycles.
+
+HANDOFF16B
 
 Release 1.5 run at commit 4ee321b (signed off, IR per tile instance over)
 --------------------------------------------------------------------------

@@ -131,6 +131,38 @@ The query, context and AXI4-Lite inputs keep a minimum of 0 in shift mode.
 With no key or value input below 0, the shift repair found nothing to mend
 and left those alone too.
 
+Release 1.6
+-----------
+
+On release 1.6's layout (new value path in the tile) the shift stage read the
+key and value inputs at +7.47 ps with the old shift constraints too, in a
+working tree at commit da2b80f, and added no cell: the 4,626 cells of release
+1.5 answered two endpoints 0.1 ps short. The release run at commit 9c3e579,
+with the new constraints, added none either. Its figures against release
+1.5's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (4ee321b)
+     - Release 1.6 (9c3e579)
+   * - Cells from the shift stage
+     - 4,626
+     - 0
+   * - Top hold cells in all (key and value ports)
+     - 10,835
+     - 6,425 (5,065)
+   * - Top hold at FF (sign-off)
+     - 5.8 ps
+     - 5.4 ps, at ``g_tile[5].u_kv_ingress.val_data_capture[93]``
+   * - Top IR hot spots at the west edge (window mean)
+     - VDD 4.702 mV, VSS 4.840 mV
+     - VDD 4.811 mV, VSS none
+
+The VDD window stays, with 200 functional hold cells of the stream inputs in
+it (run record IR hot spots, section Release 1.6).
+
 Not checked
 -----------
 
