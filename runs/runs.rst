@@ -392,3 +392,34 @@ detailed routing.
      - 86,793 um2 cells; the shift stage added no cells with the old shift
        constraints
      - Release runs
+   * - 0fc7fa7 (release 1.6 run, first)
+     - atu_top
+     - signed, every check but the gate-level bench (reset_both's scan shift)
+     - 0.0
+     - 0
+     - +5.4 (FF)
+     - n/a
+     - 0
+     - 11,227 um2 cells; 6,425 hold cells; 162.087 mW for the unit
+     - Release runs
+   * - 9c3e579 (release 1.6 run)
+     - atu_tile
+     - signed
+     - +30.1
+     - 0
+     - +8.8 (FF)
+     - n/a
+     - 0
+     - 6,506 um2 cells; IR 0.373%; 17.088 mW
+     - Release runs
+   * - 9c3e579 (release 1.6 run)
+     - atu_top
+     - signed; six release lines over (IR per tile instance, four clock
+       bounds, their summary line)
+     - 0.0
+     - 0
+     - +5.4 (FF)
+     - n/a
+     - 0
+     - 11,227 um2 cells; 6,425 hold cells; 162.087 mW for the unit
+     - Release runs
