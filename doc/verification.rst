@@ -321,6 +321,8 @@ For scan shift the bench stops both clocks low, at the end of a ``clk`` cycle
 in which ``axil_clk`` is low, and then runs them together with aligned edges
 at 100 MHz. ``scan_en`` changes only while both clocks are stopped. The
 functional clocks restart with aligned rising edges, as at power-up.
+While ``scan_en`` is 1 the bench judges no stream transfer, since on a netlist
+the chains shift through the output flops.
 
 Checks in every run:
 
