@@ -220,6 +220,11 @@ Other figures of the run, against release 1.5's (commit 4ee321b):
    * - Top's own cells, unit, at virus activity
      - 27.333, 166.776 mW
      - 25.380, 162.087 mW
+   * - Unit at the sustained workload (``make power-sustained``)
+     - 138.578 mW
+     - 135.817 mW (the top's own cells 20.042, the tiles 13.419 to
+       15.102), in the clone of the run at 0fc7fa7, whose layouts are
+       these
    * - Top IR (sign-off), hot spots
      - 0.85%, one window a rail
      - 0.85%, one VDD window
