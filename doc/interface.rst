@@ -242,9 +242,10 @@ Where requests meet
        set. An event on an earlier edge is cleared. The event of ``done`` is
        the edge that takes the last context beat, of ``key_half`` the edge
        that takes the key TLAST on beat 0, of ``value_early`` the later of the
-       edge that takes the early value TLAST and the edge that completes the
-       key of the first token past the valued ones, and of ``value_late`` the
-       edge that takes the first value beat past token N-1.
+       second ``clk`` edge after the edge that takes the early value TLAST
+       and the first ``clk`` edge after the edge that completes the key of
+       the first token past the valued ones, and of ``value_late`` the edge
+       that takes the first value beat past token N-1.
    * - A read of STATUS after the response of a clearing write
      - Sees the flag cleared, unless a new event has set it since. The write
        response waits until the core side has acted on the clear. A read

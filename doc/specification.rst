@@ -181,13 +181,14 @@ Value scale
    .. code-block:: text
 
       W  = p * mv                                   (28 bits)
-      k  = B - eev + 15                             (-1 or more)
+      k  = B - eev + 15                (-1 or more when xi < 17)
       w  = (W + 2^(k-1)) >> k    if k >= 1          (rounded half up)
          = W << -k               if k <= 0
       w  = sv ? -w : w                              (17-bit signed)
 
-   ``B`` is at least ``eev - xi``, so ``|w|`` is at most
-   ``pf * mv / 2^15`` <= 4,094, and no value scale clamps a weight. A token
+   For a token with ``xi`` < 17, ``B`` is at least ``eev - xi``, so ``|w|``
+   is at most ``pf * mv / 2^15`` <= 4,094. A token with ``xi`` >= 17 has
+   ``p`` = 0 and ``w`` = 0. No value scale clamps a weight. A token
    with the largest ``p * vs`` of the job keeps about 12 bits of its weight,
    and a token whose ``p * vs`` lies 2^n below it keeps about n bits fewer. A
    token dropped by a value TLAST on its beat 0 is not added and does not
